@@ -160,17 +160,18 @@ write that gets SLVERR has no effect.
 Let edge r be the first edge that samples ``core_rst_n`` low, and edge q the
 first later edge that samples it high. Then:
 
-* ``hdr_ready``, ``disp_valid`` and every ``rep_valid`` bit are low from edge
-  r+1 until at least edge q+3.
-* A header that transferred at edge r or earlier and has not yet sent its
-  record and all its replicas is discarded, with no record.
+* No header, record or descriptor transfers at any edge from r+2 until
+  edge q+3: ``hdr_ready``, ``disp_valid`` and every ``rep_valid`` bit are low
+  in the cycles that end at those edges.
+* A header that transferred at edge r+1 or earlier and is not yet finished
+  (section 6.3) is discarded, with no record and no further descriptors.
 * The configuration registers (``CTRL``, ``DEFAULT_VRF``, ``BIFT_*``) and the
   statistics registers return to their reset values, so ``CTRL.ENABLE`` is 0
   and the header port stays closed until software sets it again.
 * The internal core reset lasts at least two cycles, even for a one-cycle
   pulse at the pin.
 * The AXI slave accepts no transfer (``AWREADY``, ``WREADY`` and ``ARREADY``
-  low) at any AXI edge from edge r+2 until edge q+3. A transaction accepted
+  low) at any AXI edge from edge r+3 until edge q+3. A transaction accepted
   before and not yet answered ends with SLVERR. The ready outputs rise again
   within four AXI cycles after edge q+3.
 * Table, list and counter contents are kept, and so are the staging
@@ -380,9 +381,10 @@ applies only when none does. ``STAT_DROP``, ``STAT_PUNT`` and
 5.5 Counters
 ------------
 
-Every proto 2 header that hits a context adds 1 to the packet count and its
-length to the byte count of that context's counter, whatever its outcome.
-Other headers change no counter.
+Every header that passes the checks for reasons 1 to 5 and hits a context
+adds 1 to the packet count and its length to the byte count of that
+context's counter, whatever its later outcome (reasons 0, 7 and 8). Other
+headers change no counter.
 
 5.6 Walks and replicas
 ----------------------
@@ -408,8 +410,10 @@ list order. Descriptors of different walkers have no order between them.
 
 The header port accepts one header every two cycles (700 M headers/s at
 1.4 GHz) as long as every walker keeps up and the output ports are ready.
-This holds for uniformly spread entropy when the replica count of headers
-averages at most 4.
+This holds when consecutive replicated headers are steered to the walkers
+in turn and their replica count averages at most 4. With randomly spread
+entropy, short bursts to one walker fill its queue, and the mean must stay
+at or below 2.5.
 
 6. Registers
 ============
@@ -469,8 +473,9 @@ A header is finished when its record and all its descriptors have
 transferred.
 
 Writing ``COMMAND.FENCE`` sets ``STATUS.FENCE_BUSY`` before the write
-response. It falls when every header that transferred before the write's
-address was accepted is finished. Headers accepted later do not delay it. A fence
+response. It falls when every header that transferred at or before the edge
+at which the later of the write's address and data was accepted is
+finished. Headers accepted later do not delay it. A fence
 written while one is busy is ignored.
 
 Writing ``COMMAND.CLEAR`` sets ``STATUS.CLEAR_BUSY`` before the write

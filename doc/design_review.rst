@@ -1,0 +1,184 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the plan and their fixes
+.. ===========================================================================
+
+=========================
+Hermon-BFER design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults they could
+show, and the plan was fixed before the specification was written.
+
+1. First review
+===============
+
+The findings of the first review are listed below. Sections cited are those
+of the Hermon-BFER specification, and the runs are the testbench runs of its
+section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With ``rep_ready`` registered, ready high in one cycle and low in the
+       next makes the lane load a new descriptor over the one on the port,
+       or send it twice. The ``disp_`` port and the AXI B and R channels
+       fail the same way.
+     - serious
+     - Ready inputs of sending ports drive the load enables of their output
+       registers directly (334 ps east, 623 ps AXI). Receiving ports keep a
+       registered ready and a two-entry skid buffer.
+     - ready_random, sign-off timing of the ready paths
+   * - R2
+     - Two contexts of one counter macro at full rate read on all odd edges
+       and write back on all even ones, so an AXI counter read, which
+       cannot time out, waits for ever. A clear between a read and its
+       write-back is undone.
+     - serious
+     - Same-context bypass. An AXI read takes a free edge, or a header slot
+       after eight slots. A clear stops headers and drains first
+       (sections 3.3 and 4.7).
+     - counters, table_writes
+   * - R3
+     - Six walkers reading on one edge offer six descriptors to four lanes,
+       so two miss each slot: 2.4 cycles per replica (2.55 at N = 7)
+       against the limit of 2.
+     - serious
+     - Even walkers read on even edges and odd walkers on odd ones, at most
+       four descriptors per edge. List writes reach each group on its free
+       edge (section 3.2).
+     - long_lists
+   * - R4
+     - A walk of 2,048 nodes holds a walker for 4,096 cycles and closes the
+       header port. One such header in 1,000 cuts the rate to
+       235 M headers/s. A cleared list loops on node 0, and a 12-bit count
+       can exceed 2,048.
+     - serious
+     - A walk ends after count nodes. Count 0 or above 2,048 is a drop, and
+       a wrong last flag is a counted list error. The stall follows from
+       entropy steering and stays, and the rate is stated for a given mix
+       (section 4.6).
+     - list_limits, workload
+   * - R5
+     - A one-cycle core reset can fall between two ``axi_clk`` edges, so an
+       accepted AXI access never gets its SLVERR and the master hangs. Any
+       one-cycle event from core to AXI can be missed alike.
+     - serious
+     - The internal core reset lasts at least two cycles, and each event to
+       the AXI domain is a level held until acknowledged (sections 2.1 and
+       2.2).
+     - core_reset, axi_reset
+   * - R6
+     - Latency counted at the pins was 10, at the limit, and a registered
+       output FIFO would make it 11.
+     - serious
+     - Pipeline recut so that the record is registered at t+7 and offered
+       at t+8. Latency counts to the first possible transfer, 9. The FIFO
+       falls through when empty (section 3.1).
+     - all runs, workload (``disposition_latency_cycles``)
+   * - R7
+     - The IR basis left out the macro models' clock and leakage power,
+       about 3.9 mW a macro, which brings macro power to 230 mW against
+       82 mW.
+     - serious
+     - Wrappers gate each macro clock with its access enable. Grid and bumps
+       are sized for about 300 mW, and the first IR run decides the bump
+       pitch (section 6.2).
+     - sign-off power and IR, IR run record
+   * - R8
+     - The counter path left out 180 um of wire and an 8:1 select and used
+       50 ps clock-to-output, where ``SS_eol`` gives 76 to 95 ps. It comes
+       to about 620 of 694 ps.
+     - minor
+     - One adder and pending-sum register beside each counter macro.
+       Budgets use 90 ps clock-to-output (section 7).
+     - placed timing of the counter paths, run record
+   * - R9
+     - A 25 fF macro clock pin on a shared leaf buffer gives about 115 ps of
+       slew at ``SS_eol`` against 80 ps.
+     - minor
+     - Each macro has its own clock gate and leaf buffer, which can also
+       clock it early for hold (section 6.1).
+     - sign-off slew and clock checks
+   * - R10
+     - ``headers_mpps`` has 0.04% of headroom (700.28 against 700).
+     - minor
+     - No change to the limit. The window runs from the first to the last
+       header transfer, and the workload mix is stated (section 4.6).
+     - workload
+   * - R11
+     - The rule of choosing N nearest 82,000 cells picks N = 7 from the
+       estimate, which the zones planned for N = 6 cannot hold.
+     - minor
+     - N is set at the first synthesis, and the outline is fixed at RTL
+       freeze from the real area. The N = 7 outline is stated
+       (section 5.1).
+     - first synthesis run record
+   * - R12
+     - The cell limit of 164,000 is twice the required 82,000, so the size
+       check passes a far larger design.
+     - minor
+     - None. The limit is a ceiling, because synthesis settings alone move
+       the count by half. N still aims at 82,000, and the run records watch
+       the single-level fit of about 110,000 cells.
+     - first synthesis run record
+
+2. Second review
+================
+
+A second review of the plan under the same rules found the cases below. Each
+held for the plan and is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A table clear or a list write rewrites nodes while queued headers
+       still point to them, so walkers send descriptors from zeroed or
+       reused nodes.
+     - serious
+     - ``COMMAND.FENCE`` with ``FENCE_BUSY``, and a clear waits until every
+       accepted header is finished (section 4.7).
+     - table_writes
+   * - S2
+     - Round-robin lanes let a later packet of a flow overtake an earlier
+       one on a faster lane.
+     - serious
+     - A fixed lane per walker, with at most one even and one odd walker on
+       a lane (section 4.5).
+     - lane_order
+   * - S3
+     - After an AXI reset the first read can return the data of the read
+       that the reset cut off.
+     - serious
+     - The AXI ready outputs stay low until the core has finished and
+       discarded any outstanding request (section 4.8).
+     - axi_reset
+   * - S4
+     - Skew between the two clock pins is taken as zero, so a hold miss at
+       the chip stays invisible to block sign-off.
+     - serious
+     - A chip-integration limit of 10 ps on pin skew, added to the setup and
+       hold uncertainty of all paths between the clocks (section 2.1).
+     - constraints, sign-off timing
+   * - S5
+     - The own-bit test ignores the BIER set, so a copy for another set is
+       accepted and its receivers get duplicates.
+     - serious
+     - Four BIFT entries map a BIFT-id to a BSL and an own-bit index, and
+       any other BIFT-id reads as own bit clear (section 4.2).
+     - outcomes
