@@ -1,0 +1,19 @@
+// =============================================================================
+// bfer_clock_gate.sv : integrated clock gate wrapper
+// =============================================================================
+
+module bfer_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (scan_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule

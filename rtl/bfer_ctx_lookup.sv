@@ -1,0 +1,312 @@
+// =============================================================================
+// bfer_ctx_lookup.sv : context hashes, context read and route address
+// =============================================================================
+
+module bfer_ctx_lookup
+  import bfer_pkg::*;
+(
+  input  logic                            clock,
+  input  logic                            reset,
+  input  logic                            scan_enable,
+
+  // Checked header
+  input  logic                            check_valid,
+  input  logic [REASON_WIDTH-1:0]         check_reason,
+  input  logic                            check_lookup,
+  input  logic [BFIR_WIDTH-1:0]           check_bfir,
+  input  logic [LABEL_WIDTH-1:0]          check_label,
+  input  logic [ADDRESS_WIDTH-1:0]        check_source,
+  input  logic [ADDRESS_WIDTH-1:0]        check_group,
+  input  logic [WALKER_WIDTH-1:0]         check_walker,
+  input  logic [HANDLE_WIDTH-1:0]         check_handle,
+  input  logic [LENGTH_WIDTH-1:0]         check_length,
+  input  logic                            check_epoch,
+
+  // Configuration
+  input  logic [VRF_WIDTH-1:0]            default_vrf,
+
+  // Table writes
+  input  logic                            write_context,
+  input  logic                            write_all,
+  input  logic [CONTEXT_INDEX_WIDTH-1:0]  write_index,
+  input  logic [63:0]                     write_word,
+
+  // Looked-up header
+  output logic                            lookup_valid,
+  output logic [REASON_WIDTH-1:0]         lookup_reason,
+  output logic                            lookup_route,
+  output logic [VRF_WIDTH-1:0]            lookup_vrf,
+  output logic [ROUTE_HASH_WIDTH-1:0]     lookup_route_address [WAYS],
+  output logic [ADDRESS_WIDTH-1:0]        lookup_source,
+  output logic [ADDRESS_WIDTH-1:0]        lookup_group,
+  output logic [WALKER_WIDTH-1:0]         lookup_walker,
+  output logic [HANDLE_WIDTH-1:0]         lookup_handle,
+  output logic                            lookup_epoch,
+
+  // Counter update
+  output logic                            lookup_count,
+  output logic [CONTEXT_INDEX_WIDTH-1:0]  lookup_context_index,
+  output logic [LENGTH_WIDTH-1:0]         lookup_length
+);
+
+  // Hash stage
+  logic [CONTEXT_KEY_WIDTH-1:0]  context_key;
+  logic [ROUTE_PAIR_WIDTH-1:0]   pair_key;
+  logic [CONTEXT_HASH_WIDTH-1:0] context_hash_next [WAYS];
+  logic [ROUTE_HASH_WIDTH-1:0]   pair_hash_next    [WAYS];
+
+  logic                          hash_valid;
+  logic [REASON_WIDTH-1:0]       hash_reason;
+  logic                          hash_lookup;
+  logic [BFIR_WIDTH-1:0]         hash_bfir;
+  logic [LABEL_WIDTH-1:0]        hash_label;
+  logic [ADDRESS_WIDTH-1:0]      hash_source;
+  logic [ADDRESS_WIDTH-1:0]      hash_group;
+  logic [WALKER_WIDTH-1:0]       hash_walker;
+  logic [HANDLE_WIDTH-1:0]       hash_handle;
+  logic [LENGTH_WIDTH-1:0]       hash_length;
+  logic                          hash_epoch;
+  logic [CONTEXT_HASH_WIDTH-1:0] hash_context [WAYS];
+  logic [ROUTE_HASH_WIDTH-1:0]   hash_pair    [WAYS];
+
+  // Read stage
+  logic                          read_valid;
+  logic [REASON_WIDTH-1:0]       read_reason;
+  logic                          read_lookup;
+  logic [BFIR_WIDTH-1:0]         read_bfir;
+  logic [LABEL_WIDTH-1:0]        read_label;
+  logic [ADDRESS_WIDTH-1:0]      read_source;
+  logic [ADDRESS_WIDTH-1:0]      read_group;
+  logic [WALKER_WIDTH-1:0]       read_walker;
+  logic [HANDLE_WIDTH-1:0]       read_handle;
+  logic [LENGTH_WIDTH-1:0]       read_length;
+  logic                          read_epoch;
+  logic [CONTEXT_HASH_WIDTH-1:0] read_context [WAYS];
+  logic [ROUTE_HASH_WIDTH-1:0]   read_pair    [WAYS];
+
+  // Macros
+  logic [63:0]                   read_data [CONTEXT_MACROS];
+
+  // Compare and select
+  context_word_t                 way_word   [WAYS];
+  logic [WAYS-1:0]               way_hit;
+  logic [ROUTE_HASH_WIDTH-1:0]   way_vrf_hash     [WAYS][WAYS];
+  logic [ROUTE_HASH_WIDTH-1:0]   default_vrf_hash [WAYS];
+  logic                          any_hit;
+  logic [1:0]                    hit_way;
+  logic [VRF_WIDTH-1:0]          hit_vrf;
+  logic [ROUTE_HASH_WIDTH-1:0]   hit_vrf_hash     [WAYS];
+  logic [REASON_WIDTH-1:0]       reason;
+
+  // ===========================================================================
+  // Hashes
+  // ===========================================================================
+
+  assign context_key = {check_bfir, check_label};
+  assign pair_key    = {check_source, check_group};
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_hash
+    bfer_hash #(
+      .TABLE_NUMBER (TABLE_CONTEXT),
+      .WAY          (way),
+      .KEY_WIDTH    (CONTEXT_KEY_WIDTH),
+      .HASH_WIDTH   (CONTEXT_HASH_WIDTH),
+      .FIRST_ROW    (0)
+    ) u_context_hash (
+      .key  (context_key),
+      .hash (context_hash_next[way])
+    );
+
+    // Route key bits 0 to 63 are the group and source
+    bfer_hash #(
+      .TABLE_NUMBER (TABLE_ROUTE),
+      .WAY          (way),
+      .KEY_WIDTH    (ROUTE_PAIR_WIDTH),
+      .HASH_WIDTH   (ROUTE_HASH_WIDTH),
+      .FIRST_ROW    (0)
+    ) u_pair_hash (
+      .key  (pair_key),
+      .hash (pair_hash_next[way])
+    );
+  end
+
+  // ===========================================================================
+  // Hash stage
+  // ===========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      hash_valid <= 1'b0;
+    end else begin
+      hash_valid <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    hash_reason  <= check_reason;
+    hash_lookup  <= check_lookup;
+    hash_bfir    <= check_bfir;
+    hash_label   <= check_label;
+    hash_source  <= check_source;
+    hash_group   <= check_group;
+    hash_walker  <= check_walker;
+    hash_handle  <= check_handle;
+    hash_length  <= check_length;
+    hash_epoch   <= check_epoch;
+    hash_context <= context_hash_next;
+    hash_pair    <= pair_hash_next;
+  end
+
+  // ===========================================================================
+  // Context macros, two per way
+  // ===========================================================================
+
+  // Lookups read on odd edges and table writes come on even edges
+  for (genvar macro = 0; macro < CONTEXT_MACROS; macro++) begin : g_macro
+    localparam int WAY  = macro / 2;
+    localparam int HALF = macro % 2;
+
+    logic                           read_enable;
+    logic                           write_enable;
+    logic [MACRO_ADDRESS_WIDTH-1:0] address;
+
+    assign read_enable  = hash_valid & hash_lookup & (hash_context[WAY][8] == 1'(HALF));
+    assign write_enable = write_context & (write_all | (write_index[10:8] == 3'(macro)));
+    assign address      = write_enable ? write_index[7:0] : hash_context[WAY][7:0];
+
+    bfer_sram_256x64 u_sram (
+      .clock        (clock),
+      .scan_enable  (scan_enable),
+      .enable       (read_enable | write_enable),
+      .write_enable (write_enable),
+      .address      (address),
+      .write_data   (write_word),
+      .read_data    (read_data[macro])
+    );
+  end
+
+  // ===========================================================================
+  // Read stage
+  // ===========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= hash_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    read_reason  <= hash_reason;
+    read_lookup  <= hash_lookup;
+    read_bfir    <= hash_bfir;
+    read_label   <= hash_label;
+    read_source  <= hash_source;
+    read_group   <= hash_group;
+    read_walker  <= hash_walker;
+    read_handle  <= hash_handle;
+    read_length  <= hash_length;
+    read_epoch   <= hash_epoch;
+    read_context <= hash_context;
+    read_pair    <= hash_pair;
+  end
+
+  // ===========================================================================
+  // Compare per way
+  // ===========================================================================
+
+  // The VRF part of each route way's hash is taken from every context way
+  // before the select, to keep the hash off the compare path.
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    assign way_word[way] = read_context[way][8] ? read_data[2 * way + 1] : read_data[2 * way];
+    assign way_hit[way]  = read_lookup
+                         & way_word[way].valid
+                         & (way_word[way].bfir_id == read_bfir)
+                         & (way_word[way].label == read_label);
+
+    for (genvar route_way = 0; route_way < WAYS; route_way++) begin : g_vrf_hash
+      bfer_hash #(
+        .TABLE_NUMBER (TABLE_ROUTE),
+        .WAY          (route_way),
+        .KEY_WIDTH    (VRF_WIDTH),
+        .HASH_WIDTH   (ROUTE_HASH_WIDTH),
+        .FIRST_ROW    (ROUTE_PAIR_WIDTH)
+      ) u_vrf_hash (
+        .key  (way_word[way].vrf),
+        .hash (way_vrf_hash[way][route_way])
+      );
+    end
+
+    bfer_hash #(
+      .TABLE_NUMBER (TABLE_ROUTE),
+      .WAY          (way),
+      .KEY_WIDTH    (VRF_WIDTH),
+      .HASH_WIDTH   (ROUTE_HASH_WIDTH),
+      .FIRST_ROW    (ROUTE_PAIR_WIDTH)
+    ) u_default_hash (
+      .key  (default_vrf),
+      .hash (default_vrf_hash[way])
+    );
+  end
+
+  // ===========================================================================
+  // Lowest hitting way
+  // ===========================================================================
+
+  always_comb begin
+    any_hit      = 1'b0;
+    hit_way      = 2'd0;
+    hit_vrf      = default_vrf;
+    hit_vrf_hash = default_vrf_hash;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (way_hit[way]) begin
+        any_hit      = 1'b1;
+        hit_way      = 2'(way);
+        hit_vrf      = way_word[way].vrf;
+        hit_vrf_hash = way_vrf_hash[way];
+      end
+    end
+  end
+
+  always_comb begin
+    if (read_reason != REASON_NONE) begin
+      reason = read_reason;
+    end else if (read_lookup & ~any_hit) begin
+      reason = REASON_CONTEXT_MISS;
+    end else begin
+      reason = REASON_NONE;
+    end
+  end
+
+  // ===========================================================================
+  // Result stage
+  // ===========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+      lookup_count <= 1'b0;
+    end else begin
+      lookup_valid <= read_valid;
+      lookup_count <= read_valid & any_hit;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    lookup_reason        <= reason;
+    lookup_route         <= reason == REASON_NONE;
+    lookup_vrf           <= hit_vrf;
+    lookup_source        <= read_source;
+    lookup_group         <= read_group;
+    lookup_walker        <= read_walker;
+    lookup_handle        <= read_handle;
+    lookup_epoch         <= read_epoch;
+    lookup_context_index <= {hit_way, read_context[hit_way]};
+    lookup_length        <= read_length;
+    for (int way = 0; way < WAYS; way++) begin
+      lookup_route_address[way] <= read_pair[way] ^ hit_vrf_hash[way];
+    end
+  end
+
+endmodule
