@@ -15,7 +15,7 @@ disposition port at a fixed latency, and sends one replica descriptor per
 receiver on four replica lanes. Tables are written and counters are read over
 an AXI4-Lite slave on ``axi_clk``. This document gives what is seen at the
 ports and registers, fully enough to verify the block from it. The walker
-count N is 6 in this release.
+count N is 7 in this release.
 
 A cycle is one ``core_clk`` period, and an edge is a rising edge of
 ``core_clk``. Edge numbers count from the edge named in each rule. ``axi_clk``
@@ -108,8 +108,8 @@ Lane   Walkers
 ====== ========
 0      0 and 1
 1      2 and 3
-2      4
-3      5
+2      4 and 5
+3      6
 ====== ========
 
 2.5 AXI4-Lite slave (north edge)
@@ -427,7 +427,7 @@ the AXI domain are reset by the AXI reset; all others by the core reset.
 =========== ================ ===== ==== =====================================
 Offset      Name             Dom   Acc  Fields
 =========== ================ ===== ==== =====================================
-0x00000     ID               core  RO   ``0x4246_0601`` (walker count in
+0x00000     ID               core  RO   ``0x4246_0701`` (walker count in
                                         bits 15:8)
 0x00004     CTRL             core  RW   [0] ENABLE
 0x00008     STATUS           core  RO   [0] CLEAR_BUSY, [1] FENCE_BUSY,
@@ -458,7 +458,7 @@ header has a record or a descriptor still to send.
 
 Writing ``COMMIT`` writes the staged word into entry ``INDEX`` of the table
 named by ``TABLE``: context index 0 to 2,047, route index 0 to 4,095, list
-node 0 to 2,047. A list write goes to every walker's copy. The write response
+node 0 to 2,047. For the context and list tables INDEX bit 11 is ignored. A list write goes to every walker's copy. The write response
 comes after every copy is written. A header that transfers after the write
 response is looked up in the new tables. Headers already accepted may see
 either the old or the new entry, and a walk in progress may read either the
@@ -494,5 +494,6 @@ that no header uses. If no such edge comes within eight header slots, the
 next header slot is taken: ``hdr_ready`` stays low for that slot. The value
 returned counts every header whose counter update preceded the read, and the
 whole 64-bit word is kept as the snapshot that ``COUNTER_HI`` returns. When
-no header is in flight, the counts are exact. A read of ``COUNTER_HI``
-without an earlier snapshot returns 0.
+no header is in flight, the counts are exact. ``COUNTER_HI[c]`` returns the
+upper half of the last snapshot, whichever context it was taken from, and 0
+when no snapshot was taken since the core reset.
