@@ -1,0 +1,24 @@
+# ============================================================================
+# kit.mk : SS_eol kit set-up rule
+# ============================================================================
+
+KIT_DIR      = build/kit
+KIT_FLAVOURS = LVT SLVT
+KIT_GROUPS   = AO INVBUF OA SEQ SIMPLE
+KIT_LIBS     = $(foreach flavour,$(KIT_FLAVOURS),$(foreach group,$(KIT_GROUPS),$(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(flavour)_SS_eol.lib))
+KIT_FILES    = $(KIT_LIBS) $(KIT_DIR)/derates.tcl $(KIT_DIR)/clock_layers.tcl
+KIT_STAMP    = $(KIT_DIR)/checked
+
+# The stamp is written only after the check passes.
+$(KIT_STAMP): kit/setup_kit.tcl kit/check_kit.tcl
+	rm -f $@
+	tclsh kit/setup_kit.tcl -out $(KIT_DIR)
+	touch $@
+
+$(KIT_FILES): $(KIT_STAMP) ;
+
+.PHONY: kit kit-check
+kit: $(KIT_STAMP)
+
+kit-check:
+	tclsh kit/check_kit.tcl -out $(KIT_DIR)
