@@ -1,0 +1,26 @@
+# ============================================================================
+# synth.mk : gatesyn synthesis of bfer
+# ============================================================================
+
+SYNTH_DIR      = build/synth
+SYNTH_SOURCES  = rtl/bfer_pkg.sv $(filter-out rtl/bfer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_SDC      = constraints/bfer.sdc
+SYNTH_NETLIST  = $(SYNTH_DIR)/bfer.v
+SYNTH_FLOW_SDC = $(SYNTH_DIR)/bfer.sdc
+
+# Any guess or failed constraint stops the run. GUESS-203 stays a warning,
+# because the clock slew limit steers only the layout.
+SYNTH_RUN = gatesyn --no-guess --allow GUESS-203 --run-record $(SYNTH_DIR)/run.json
+
+# KIT_STAMP comes from kit/kit.mk.
+$(SYNTH_NETLIST) $(SYNTH_FLOW_SDC) &: tools/synth.tcl $(SYNTH_SOURCES) $(SYNTH_SDC) $(KIT_STAMP)
+	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_FLOW_SDC)
+	$(SYNTH_RUN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cell_count.txt
+	cp $(SYNTH_SDC) $(SYNTH_FLOW_SDC)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_FLOW_SDC)
