@@ -473,9 +473,10 @@ A header is finished when its record and all its descriptors have
 transferred.
 
 Writing ``COMMAND.FENCE`` sets ``STATUS.FENCE_BUSY`` before the write
-response. It falls when every header that transferred at or before the edge
+response. It falls once every header that transferred at or before the edge
 at which the later of the write's address and data was accepted is
-finished. Headers accepted later do not delay it. A fence
+finished. Headers that transfer after the write response never delay it,
+and those that transfer in between may. A fence
 written while one is busy is ignored.
 
 Writing ``COMMAND.CLEAR`` sets ``STATUS.CLEAR_BUSY`` before the write

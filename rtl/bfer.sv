@@ -73,8 +73,6 @@ module bfer
 
   // Checker
   logic                            check_valid;
-  logic [REASON_WIDTH-1:0]         check_reason;
-  logic                            check_lookup;
   logic [BFIR_WIDTH-1:0]           check_bfir;
   logic [LABEL_WIDTH-1:0]          check_label;
   logic [ADDRESS_WIDTH-1:0]        check_source;
@@ -84,6 +82,8 @@ module bfer
   logic [LENGTH_WIDTH-1:0]         check_length;
   logic                            check_epoch;
   logic [WALKER_WIDTH-1:0]         check_walker;
+  logic [REASON_WIDTH-1:0]         verdict_reason;
+  logic                            verdict_lookup;
 
   // Context lookup
   logic                            lookup_valid;
@@ -218,28 +218,28 @@ module bfer
   );
 
   bfer_checker u_checker (
-    .clock         (core_clk),
-    .reset         (core_reset),
-    .header_valid  (header_valid),
-    .header_data   (header_data),
-    .header_meta   (header_meta),
-    .header_epoch  (header_epoch),
-    .bift_valid    (bift_valid),
-    .bift_id       (bift_id),
-    .bift_bsl      (bift_bsl),
-    .bift_select   (bift_select),
-    .bift_in_range (bift_in_range),
-    .check_valid   (check_valid),
-    .check_reason  (check_reason),
-    .check_lookup  (check_lookup),
-    .check_bfir    (check_bfir),
-    .check_label   (check_label),
-    .check_source  (check_source),
-    .check_group   (check_group),
-    .check_entropy (check_entropy),
-    .check_handle  (check_handle),
-    .check_length  (check_length),
-    .check_epoch   (check_epoch)
+    .clock          (core_clk),
+    .reset          (core_reset),
+    .header_valid   (header_valid),
+    .header_data    (header_data),
+    .header_meta    (header_meta),
+    .header_epoch   (header_epoch),
+    .bift_valid     (bift_valid),
+    .bift_id        (bift_id),
+    .bift_bsl       (bift_bsl),
+    .bift_select    (bift_select),
+    .bift_in_range  (bift_in_range),
+    .check_valid    (check_valid),
+    .check_bfir     (check_bfir),
+    .check_label    (check_label),
+    .check_source   (check_source),
+    .check_group    (check_group),
+    .check_entropy  (check_entropy),
+    .check_handle   (check_handle),
+    .check_length   (check_length),
+    .check_epoch    (check_epoch),
+    .verdict_reason (verdict_reason),
+    .verdict_lookup (verdict_lookup)
   );
 
   bfer_steer u_steer (
@@ -258,8 +258,6 @@ module bfer
     .reset                (core_reset),
     .scan_enable          (scan_en),
     .check_valid          (check_valid),
-    .check_reason         (check_reason),
-    .check_lookup         (check_lookup),
     .check_bfir           (check_bfir),
     .check_label          (check_label),
     .check_source         (check_source),
@@ -268,6 +266,8 @@ module bfer
     .check_handle         (check_handle),
     .check_length         (check_length),
     .check_epoch          (check_epoch),
+    .verdict_reason       (verdict_reason),
+    .verdict_lookup       (verdict_lookup),
     .default_vrf          (default_vrf),
     .write_context        (write_context),
     .write_all            (write_all),
@@ -410,7 +410,6 @@ module bfer
   bfer_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .axi_reset       (axi_reset),
-    .core_rst_n      (core_rst_n),
     .core_reset_seen (core_reset_seen),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),

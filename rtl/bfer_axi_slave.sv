@@ -7,7 +7,6 @@ module bfer_axi_slave
 (
   input  logic                    axi_clk,
   input  logic                    axi_reset,
-  input  logic                    core_rst_n,
   input  logic                    core_reset_seen,
 
   // AXI4-Lite slave
@@ -81,7 +80,6 @@ module bfer_axi_slave
   logic          read_turn;
   logic          resync_wait;
   logic          accepting;
-  logic          ready_allowed;
   logic          write_waiting;
   logic          read_waiting;
   logic          choose_write;
@@ -102,12 +100,10 @@ module bfer_axi_slave
   // ===========================================================================
 
   // New transfers wait until the core domain is out of reset and has
-  // dropped any earlier request.
+  // dropped any earlier request. The core reset arrives from its pin
+  // register, so a transfer at the first AXI edge after the pin falls is
+  // still taken and answered with SLVERR.
   assign accepting = ~resync_wait & ~core_reset_seen;
-
-  // The core reset pin also reaches the ready registers unregistered, so
-  // that they fall at the edge that first samples it.
-  assign ready_allowed = accepting & core_rst_n;
 
   assign write_address_fill_next = write_address_fill + 2'(s_axi_awvalid & s_axi_awready) - 2'(start & choose_write);
   assign write_data_fill_next    = write_data_fill + 2'(s_axi_wvalid & s_axi_wready) - 2'(start & choose_write);
@@ -128,9 +124,9 @@ module bfer_axi_slave
       read_address_in    <= 1'b0;
       read_address_out   <= 1'b0;
     end else begin
-      s_axi_awready      <= ready_allowed & (write_address_fill_next != 2'd2);
-      s_axi_wready       <= ready_allowed & (write_data_fill_next != 2'd2);
-      s_axi_arready      <= ready_allowed & (read_address_fill_next != 2'd2);
+      s_axi_awready      <= accepting & (write_address_fill_next != 2'd2);
+      s_axi_wready       <= accepting & (write_data_fill_next != 2'd2);
+      s_axi_arready      <= accepting & (read_address_fill_next != 2'd2);
       write_address_fill <= write_address_fill_next;
       write_data_fill    <= write_data_fill_next;
       read_address_fill  <= read_address_fill_next;

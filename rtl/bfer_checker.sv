@@ -25,8 +25,6 @@ module bfer_checker
 
   // Checked header
   output logic                          check_valid,
-  output logic [REASON_WIDTH-1:0]       check_reason,
-  output logic                          check_lookup,
   output logic [BFIR_WIDTH-1:0]         check_bfir,
   output logic [LABEL_WIDTH-1:0]        check_label,
   output logic [ADDRESS_WIDTH-1:0]      check_source,
@@ -34,7 +32,11 @@ module bfer_checker
   output logic [ENTROPY_WIDTH-1:0]      check_entropy,
   output logic [HANDLE_WIDTH-1:0]       check_handle,
   output logic [LENGTH_WIDTH-1:0]       check_length,
-  output logic                          check_epoch
+  output logic                          check_epoch,
+
+  // Verdict, one edge after the checked header
+  output logic [REASON_WIDTH-1:0]       verdict_reason,
+  output logic                          verdict_lookup
 );
 
   localparam int BITSTRING_TOP  = 672;
@@ -62,11 +64,26 @@ module bfer_checker
   logic [ADDRESS_WIDTH-1:0] word_161;
 
   logic [BIFT_ENTRIES-1:0]  entry_match;
-  logic [BIFT_ENTRIES-1:0]  entry_own_bit;
-  logic                     any_match;
-  logic [BSL_WIDTH-1:0]     match_bsl;
-  logic                     match_own_bit;
+  logic [15:0]              entry_slice [BIFT_ENTRIES];
+  logic [BIFT_ENTRIES-1:0]  entry_bsl_equal;
 
+  // Check stage
+  logic                     format_bad;
+  logic                     bsl_bad;
+  logic                     ttl_zero;
+  logic                     proto_bad;
+  logic                     lookup_proto;
+  logic [BIFT_ENTRIES-1:0]  check_match;
+  logic [15:0]              check_slice [BIFT_ENTRIES];
+  logic [3:0]               check_column [BIFT_ENTRIES];
+  logic [BIFT_ENTRIES-1:0]  check_in_range;
+  logic [BIFT_ENTRIES-1:0]  check_bsl_equal;
+  logic [BIFT_ENTRIES-1:0]  check_own_bit;
+
+  // Verdict
+  logic                     any_match;
+  logic                     match_bsl_equal;
+  logic                     match_own_bit;
   logic [REASON_WIDTH-1:0]  reason;
 
   // ===========================================================================
@@ -125,48 +142,20 @@ module bfer_checker
   // BIFT match and own bit
   // ===========================================================================
 
-  // One select per entry from its precomputed bit position
+  // The 256-way own-bit select is split over two stages: each entry keeps
+  // one bit of every 16-bit group here and picks the group after the check
+  // stage register.
   for (genvar entry = 0; entry < BIFT_ENTRIES; entry++) begin : g_entry
-    assign entry_match[entry]   = bift_valid[entry] & (bift_id[entry] == bift_id_field);
-    assign entry_own_bit[entry] = bift_in_range[entry] & bitstring_window[bift_select[entry]];
-  end
+    assign entry_match[entry]     = bift_valid[entry] & (bift_id[entry] == bift_id_field);
+    assign entry_bsl_equal[entry] = bift_bsl[entry] == bsl;
 
-  // Lowest matching entry
-  always_comb begin
-    any_match     = 1'b0;
-    match_bsl     = '0;
-    match_own_bit = 1'b0;
-    for (int entry = BIFT_ENTRIES - 1; entry >= 0; entry--) begin
-      if (entry_match[entry]) begin
-        any_match     = 1'b1;
-        match_bsl     = bift_bsl[entry];
-        match_own_bit = entry_own_bit[entry];
-      end
+    for (genvar group = 0; group < 16; group++) begin : g_group
+      assign entry_slice[entry][group] = bitstring_window[16 * group + int'(bift_select[entry][3:0])];
     end
   end
 
   // ===========================================================================
-  // Reason
-  // ===========================================================================
-
-  always_comb begin
-    if ((nibble != 4'b0101) | (version != 4'd0)) begin
-      reason = REASON_VERSION;
-    end else if (~bsl_known | (any_match & (match_bsl != bsl))) begin
-      reason = REASON_BSL;
-    end else if (ttl == 8'd0) begin
-      reason = REASON_TTL;
-    end else if (~any_match | ~match_own_bit) begin
-      reason = REASON_OWN_BIT;
-    end else if (~proto_mpls & ~proto_ipv4) begin
-      reason = REASON_PROTO;
-    end else begin
-      reason = REASON_NONE;
-    end
-  end
-
-  // ===========================================================================
-  // Stage register
+  // Check stage
   // ===========================================================================
 
   always_ff @(posedge clock) begin
@@ -177,19 +166,75 @@ module bfer_checker
     end
   end
 
-  // Every MPLS header with a known BSL is looked up, so its context counter
-  // counts it whatever the outcome.
   always_ff @(posedge clock) begin
-    check_reason  <= reason;
-    check_lookup  <= proto_mpls & bsl_known;
-    check_bfir    <= header_data[687:672];
-    check_label   <= label;
-    check_source  <= proto_mpls ? word_129 : word_97;
-    check_group   <= proto_mpls ? word_161 : word_129;
-    check_entropy <= header_data[723:704];
-    check_handle  <= header_meta[63:24];
-    check_length  <= header_meta[15:0];
-    check_epoch   <= header_epoch;
+    format_bad      <= (nibble != 4'b0101) | (version != 4'd0);
+    bsl_bad         <= ~bsl_known;
+    ttl_zero        <= ttl == 8'd0;
+    proto_bad       <= ~proto_mpls & ~proto_ipv4;
+    lookup_proto    <= proto_mpls;
+    check_match     <= entry_match;
+    check_slice     <= entry_slice;
+    check_in_range  <= bift_in_range;
+    check_bsl_equal <= entry_bsl_equal;
+    for (int entry = 0; entry < BIFT_ENTRIES; entry++) begin
+      check_column[entry] <= bift_select[entry][7:4];
+    end
+    check_bfir      <= header_data[687:672];
+    check_label     <= label;
+    check_source    <= proto_mpls ? word_129 : word_97;
+    check_group     <= proto_mpls ? word_161 : word_129;
+    check_entropy   <= header_data[723:704];
+    check_handle    <= header_meta[63:24];
+    check_length    <= header_meta[15:0];
+    check_epoch     <= header_epoch;
+  end
+
+  // ===========================================================================
+  // Own bit and lowest matching entry
+  // ===========================================================================
+
+  for (genvar entry = 0; entry < BIFT_ENTRIES; entry++) begin : g_own_bit
+    assign check_own_bit[entry] = check_in_range[entry] & check_slice[entry][check_column[entry]];
+  end
+
+  always_comb begin
+    any_match       = 1'b0;
+    match_bsl_equal = 1'b0;
+    match_own_bit   = 1'b0;
+    for (int entry = BIFT_ENTRIES - 1; entry >= 0; entry--) begin
+      if (check_match[entry]) begin
+        any_match       = 1'b1;
+        match_bsl_equal = check_bsl_equal[entry];
+        match_own_bit   = check_own_bit[entry];
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Reason
+  // ===========================================================================
+
+  always_comb begin
+    if (format_bad) begin
+      reason = REASON_VERSION;
+    end else if (bsl_bad | (any_match & ~match_bsl_equal)) begin
+      reason = REASON_BSL;
+    end else if (ttl_zero) begin
+      reason = REASON_TTL;
+    end else if (~any_match | ~match_own_bit) begin
+      reason = REASON_OWN_BIT;
+    end else if (proto_bad) begin
+      reason = REASON_PROTO;
+    end else begin
+      reason = REASON_NONE;
+    end
+  end
+
+  // Only a header that passes every check reads its context, so a header
+  // dropped by the checks never reaches a counter.
+  always_ff @(posedge clock) begin
+    verdict_reason <= reason;
+    verdict_lookup <= lookup_proto & (reason == REASON_NONE);
   end
 
 endmodule

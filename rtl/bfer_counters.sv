@@ -32,15 +32,19 @@ module bfer_counters
 
   // Stages
   logic                            bypass;
-  logic                            add_valid;
-  logic [CONTEXT_INDEX_WIDTH-1:0]  add_index;
-  logic [COUNTER_MACROS-1:0]       add_here;
-  logic [COUNTER_MACROS-1:0]       add_bypass;
-  logic [LENGTH_WIDTH-1:0]         add_length;
-  logic                            sum_valid;
-  logic [CONTEXT_INDEX_WIDTH-1:0]  sum_index;
-  logic                            store_valid;
-  logic [CONTEXT_INDEX_WIDTH-1:0]  store_index;
+  logic [COUNTER_MACROS-1:0]       lookup_here;
+  logic [COUNTER_MACROS-1:0]       fetch_here;
+  logic [COUNTER_MACROS-1:0]       fetch_bypass;
+  logic [LENGTH_WIDTH-1:0]         fetch_length;
+  logic                            data_valid;
+  logic [CONTEXT_INDEX_WIDTH-1:0]  data_index;
+  logic [COUNTER_MACROS-1:0]       data_here;
+  logic [COUNTER_MACROS-1:0]       data_bypass;
+  logic [LENGTH_WIDTH-1:0]         data_length;
+  logic                            fetch_valid;
+  logic [CONTEXT_INDEX_WIDTH-1:0]  fetch_index;
+  logic [COUNTER_MACROS-1:0]       sum_here;
+  logic [MACRO_ADDRESS_WIDTH-1:0]  sum_address;
 
   // Register read
   logic [COUNTER_MACROS-1:0]       macro_busy;
@@ -48,53 +52,59 @@ module bfer_counters
   logic                            read_issue;
   logic                            read_taken;
   logic                            read_capture;
+  logic                            read_load;
   logic [MACRO_SELECT_WIDTH-1:0]   capture_macro;
   logic [WAIT_WIDTH-1:0]           wait_slots;
 
   // Macros
+  logic [COUNTER_MACROS-1:0]       macro_read;
+  logic [COUNTER_MACROS-1:0]       macro_fetched;
   counter_word_t                   read_data [COUNTER_MACROS];
+  counter_word_t                   read_word [COUNTER_MACROS];
   counter_word_t                   sum       [COUNTER_MACROS];
 
   // ===========================================================================
   // Same-context bypass
   // ===========================================================================
 
-  // A header two slots behind reads before the write-back of the one ahead,
-  // so it takes the pending sum and skips its macro read.
-  assign bypass = sum_valid & (sum_index == lookup_context_index);
+  // The header of the next slot reads its word before the write-back of the
+  // one ahead, so it skips the macro read and adds to the pending sum.
+  assign bypass = data_valid & (data_index == lookup_context_index);
+
+  for (genvar macro = 0; macro < COUNTER_MACROS; macro++) begin : g_here
+    assign lookup_here[macro] = lookup_count & (lookup_context_index[10:8] == 3'(macro));
+  end
 
   // ===========================================================================
   // Stage registers
   // ===========================================================================
 
+  // The bypass and macro selects are kept per macro to hold their fanout to
+  // one word each.
   always_ff @(posedge clock) begin
     if (reset) begin
-      add_valid   <= 1'b0;
-      add_here    <= '0;
-      sum_valid   <= 1'b0;
-      store_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      fetch_here  <= '0;
+      data_valid  <= 1'b0;
+      data_here   <= '0;
+      sum_here    <= '0;
     end else begin
-      add_valid   <= lookup_count;
-      sum_valid   <= add_valid;
-      store_valid <= sum_valid;
-      for (int macro = 0; macro < COUNTER_MACROS; macro++) begin
-        add_here[macro] <= lookup_count & (lookup_context_index[10:8] == 3'(macro));
-      end
-    end
-  end
-
-  // The bypass select is kept per macro to hold its fanout to one word
-  always_ff @(posedge clock) begin
-    for (int macro = 0; macro < COUNTER_MACROS; macro++) begin
-      add_bypass[macro] <= bypass & (lookup_context_index[10:8] == 3'(macro));
+      fetch_valid <= lookup_count;
+      fetch_here  <= lookup_here;
+      data_valid  <= fetch_valid;
+      data_here   <= fetch_here;
+      sum_here    <= data_here;
     end
   end
 
   always_ff @(posedge clock) begin
-    add_length  <= lookup_length;
-    add_index   <= lookup_context_index;
-    sum_index   <= add_index;
-    store_index <= sum_index;
+    fetch_bypass <= lookup_here & {COUNTER_MACROS{bypass}};
+    fetch_length <= lookup_length;
+    fetch_index  <= lookup_context_index;
+    data_bypass  <= fetch_bypass;
+    data_length  <= fetch_length;
+    data_index   <= fetch_index;
+    sum_address  <= data_index[7:0];
   end
 
   // ===========================================================================
@@ -102,10 +112,7 @@ module bfer_counters
   // ===========================================================================
 
   // Macros used by a header read or write-back at the next edge
-  for (genvar macro = 0; macro < COUNTER_MACROS; macro++) begin : g_busy
-    assign macro_busy[macro] = (lookup_count & (lookup_context_index[10:8] == 3'(macro)))
-                             | (store_valid & (store_index[10:8] == 3'(macro)));
-  end
+  assign macro_busy = (lookup_here & ~{COUNTER_MACROS{bypass}}) | sum_here;
 
   assign read_free  = ~macro_busy[read_index[10:8]];
   assign read_issue = read_request & ~read_taken & read_free;
@@ -114,11 +121,13 @@ module bfer_counters
     if (reset) begin
       read_taken   <= 1'b0;
       read_capture <= 1'b0;
+      read_load    <= 1'b0;
       read_done    <= 1'b0;
     end else begin
       read_taken   <= read_request & (read_taken | read_issue);
       read_capture <= read_issue;
-      read_done    <= read_capture;
+      read_load    <= read_capture;
+      read_done    <= read_load;
     end
   end
 
@@ -131,8 +140,8 @@ module bfer_counters
   always_ff @(posedge clock) begin
     if (reset) begin
       snapshot <= '0;
-    end else if (read_capture) begin
-      snapshot <= read_data[capture_macro];
+    end else if (read_load) begin
+      snapshot <= read_word[capture_macro];
     end
   end
 
@@ -152,25 +161,32 @@ module bfer_counters
   // Counter macros, each with its own adder
   // ===========================================================================
 
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      macro_fetched <= '0;
+    end else begin
+      macro_fetched <= macro_read;
+    end
+  end
+
   for (genvar macro = 0; macro < COUNTER_MACROS; macro++) begin : g_macro
     logic                           header_read;
-    logic                           store;
     logic                           register_read;
     logic                           write_enable;
     logic [MACRO_ADDRESS_WIDTH-1:0] address;
     counter_word_t                  write_word;
     counter_word_t                  base;
 
-    assign header_read   = lookup_count & ~bypass & (lookup_context_index[10:8] == 3'(macro));
-    assign store         = store_valid & (store_index[10:8] == 3'(macro));
-    assign register_read = read_issue & (read_index[10:8] == 3'(macro));
-    assign write_enable  = store | clear_write;
+    assign header_read        = lookup_here[macro] & ~bypass;
+    assign register_read      = read_issue & (read_index[10:8] == 3'(macro));
+    assign macro_read[macro]  = header_read | register_read;
+    assign write_enable       = sum_here[macro] | clear_write;
 
     always_comb begin
       if (clear_write) begin
         address = clear_index;
-      end else if (store) begin
-        address = store_index[7:0];
+      end else if (sum_here[macro]) begin
+        address = sum_address;
       end else if (header_read) begin
         address = lookup_context_index[7:0];
       end else begin
@@ -183,20 +199,27 @@ module bfer_counters
     bfer_sram_256x64 u_sram (
       .clock        (clock),
       .scan_enable  (scan_enable),
-      .enable       (header_read | register_read | write_enable),
+      .enable       (macro_read[macro] | write_enable),
       .write_enable (write_enable),
       .address      (address),
       .write_data   (write_word),
       .read_data    (read_data[macro])
     );
 
-    // Pending sum, written back three edges after its read
-    assign base = add_bypass[macro] ? sum[macro] : read_data[macro];
+    // Read data register, so the adder starts from a flip-flop
+    always_ff @(posedge clock) begin
+      if (macro_fetched[macro]) begin
+        read_word[macro] <= read_data[macro];
+      end
+    end
+
+    // Pending sum, written back at the edge after it is formed
+    assign base = data_bypass[macro] ? sum[macro] : read_word[macro];
 
     always_ff @(posedge clock) begin
-      if (add_here[macro]) begin
+      if (data_here[macro]) begin
         sum[macro].packets <= base.packets + 1'b1;
-        sum[macro].bytes   <= base.bytes + BYTES_WIDTH'(add_length);
+        sum[macro].bytes   <= base.bytes + BYTES_WIDTH'(data_length);
       end
     end
   end

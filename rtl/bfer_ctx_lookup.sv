@@ -11,8 +11,6 @@ module bfer_ctx_lookup
 
   // Checked header
   input  logic                            check_valid,
-  input  logic [REASON_WIDTH-1:0]         check_reason,
-  input  logic                            check_lookup,
   input  logic [BFIR_WIDTH-1:0]           check_bfir,
   input  logic [LABEL_WIDTH-1:0]          check_label,
   input  logic [ADDRESS_WIDTH-1:0]        check_source,
@@ -21,6 +19,10 @@ module bfer_ctx_lookup
   input  logic [HANDLE_WIDTH-1:0]         check_handle,
   input  logic [LENGTH_WIDTH-1:0]         check_length,
   input  logic                            check_epoch,
+
+  // Verdict, timed with the hash stage
+  input  logic [REASON_WIDTH-1:0]         verdict_reason,
+  input  logic                            verdict_lookup,
 
   // Configuration
   input  logic [VRF_WIDTH-1:0]            default_vrf,
@@ -56,8 +58,6 @@ module bfer_ctx_lookup
   logic [ROUTE_HASH_WIDTH-1:0]   pair_hash_next    [WAYS];
 
   logic                          hash_valid;
-  logic [REASON_WIDTH-1:0]       hash_reason;
-  logic                          hash_lookup;
   logic [BFIR_WIDTH-1:0]         hash_bfir;
   logic [LABEL_WIDTH-1:0]        hash_label;
   logic [ADDRESS_WIDTH-1:0]      hash_source;
@@ -143,8 +143,6 @@ module bfer_ctx_lookup
   end
 
   always_ff @(posedge clock) begin
-    hash_reason  <= check_reason;
-    hash_lookup  <= check_lookup;
     hash_bfir    <= check_bfir;
     hash_label   <= check_label;
     hash_source  <= check_source;
@@ -170,7 +168,7 @@ module bfer_ctx_lookup
     logic                           write_enable;
     logic [MACRO_ADDRESS_WIDTH-1:0] address;
 
-    assign read_enable  = hash_valid & hash_lookup & (hash_context[WAY][8] == 1'(HALF));
+    assign read_enable  = hash_valid & verdict_lookup & (hash_context[WAY][8] == 1'(HALF));
     assign write_enable = write_context & (write_all | (write_index[10:8] == 3'(macro)));
     assign address      = write_enable ? write_index[7:0] : hash_context[WAY][7:0];
 
@@ -198,8 +196,8 @@ module bfer_ctx_lookup
   end
 
   always_ff @(posedge clock) begin
-    read_reason  <= hash_reason;
-    read_lookup  <= hash_lookup;
+    read_reason  <= verdict_reason;
+    read_lookup  <= verdict_lookup;
     read_bfir    <= hash_bfir;
     read_label   <= hash_label;
     read_source  <= hash_source;

@@ -8,7 +8,7 @@ package bfer_pkg;
   // Sizing
   // ===========================================================================
 
-  localparam int WALKERS            = 6;
+  localparam int WALKERS            = 7;
   localparam int LANES              = 4;
   localparam int WALKER_WIDTH       = 3;
   localparam int QUEUE_DEPTH        = 12;

@@ -420,7 +420,14 @@ module bfer_table_port
   assign write_counter = zeroing & (clear_index[10:8] == '0);
   assign write_list    = zeroing | commit_list;
   assign write_index   = zeroing ? INDEX_WIDTH'(clear_index) : pending_index;
-  assign write_word    = zeroing ? '0 : stage_word;
+
+  // The word reaches every macro, so it comes from a register rather than
+  // through a select on the clear state. No commit is taken while a clear is
+  // busy, so the register holds zeros for the whole clear and the staged word
+  // again before the next commit.
+  always_ff @(posedge clock) begin
+    write_word <= clear_busy ? '0 : stage_word;
+  end
 
   // ===========================================================================
   // Statistics
