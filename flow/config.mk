@@ -1,0 +1,96 @@
+# ==============================================================================
+# config.mk : place and route settings for bfer
+# ==============================================================================
+
+export DESIGN_NAME     = bfer
+export DESIGN_NICKNAME = bfer
+export PLATFORM        = asap7
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export KIT_DIR ?= $(PROJECT_DIR)/build/kit
+
+export SDC_FILE  ?= $(PROJECT_DIR)/constraints/bfer.sdc
+export NUM_CORES ?= 8
+
+# ==============================================================================
+# Libraries and corners
+# ==============================================================================
+
+# Steps that read a single corner take the slow one.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACROS = fakeram_256x64 fakeram_256x128 fakeram7_2048x39
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The slow corner is the end-of-life one that the kit set-up writes.
+SLOW_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                   $(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(vt)_SS_eol.lib))
+
+export SLOW_LIB_FILES = $(SLOW_CELL_LIBS) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file is read, so the list is
+# forced. DFFHQx4 has no scan twin and must never be chosen by repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+export CORE_UTILIZATION  = 62
+export CORE_ASPECT_RATIO = 0.5556
+export CORE_MARGIN       = 2
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# The macros are placed by the floorplan script, which also sets their halos.
+# Without this the macro placer may add 10 um soft blockages around every
+# macro, which close the channels.
+export MACRO_PLACE_HALO = 0 0
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
+export PRE_TAPCELL_TCL    = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# Macros take most of the core, so cells fill under a fifth of the free rows
+# on average. This density lets them gather near their macro pins and ports
+# while leaving the channels room to route.
+export PLACE_DENSITY = 0.55
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Repair waits for the hook, which reads the SDC again once the tree exists.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export FLOW_CONSTRAINTS       = $(SDC_FILE)
+
+# Clock nets above the leaves
+export PRE_CTS_TCL          = $(FLOW_DIR)/clock_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_layers.tcl
+
+# Without a bound the tree builder spends skew on setup, which 1,400 clock
+# gates turn into hold buffers.
+export CTS_ARGS = -max_skew 40
+
+# ==============================================================================
+# Timing repair and routing
+# ==============================================================================
+
+export HOLD_SLACK_MARGIN  = 10
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
