@@ -10,7 +10,7 @@ KIT_FILES    = $(KIT_LIBS) $(KIT_DIR)/derates.tcl $(KIT_DIR)/clock_layers.tcl
 KIT_STAMP    = $(KIT_DIR)/checked
 
 # The stamp is written only after the check passes.
-$(KIT_STAMP): kit/setup_kit.tcl kit/check_kit.tcl
+$(KIT_STAMP): $(call digest,kit)
 	rm -f $@
 	tclsh kit/setup_kit.tcl -out $(KIT_DIR)
 	touch $@

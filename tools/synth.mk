@@ -13,7 +13,7 @@ SYNTH_FLOW_SDC = $(SYNTH_DIR)/bfer.sdc
 SYNTH_RUN = gatesyn --no-guess --allow GUESS-203 --run-record $(SYNTH_DIR)/run.json
 
 # KIT_STAMP comes from kit/kit.mk.
-$(SYNTH_NETLIST) $(SYNTH_FLOW_SDC) &: tools/synth.tcl $(SYNTH_SOURCES) $(SYNTH_SDC) $(KIT_STAMP)
+$(SYNTH_NETLIST) $(SYNTH_FLOW_SDC) &: $(call digest,synth) $(KIT_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_FLOW_SDC)
 	$(SYNTH_RUN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \

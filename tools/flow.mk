@@ -1,0 +1,70 @@
+# ==============================================================================
+# flow.mk : place and route by the stock flow on laypnr
+# ==============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_CONFIG  := $(CURDIR)/flow/config.mk
+FLOW_WORK    := $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+FLOW_NETLIST ?= $(CURDIR)/build/synth/bfer.v
+FLOW_SDC     ?= $(CURDIR)/build/synth/bfer.sdc
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/bfer/$(FLOW_VARIANT)
+
+# The netlist comes from gatesyn, so the flow's own synthesis outputs are
+# marked as made (-o), or make would run every stage again on each call.
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	SDC_FILE=$(FLOW_SDC) \
+	OPENROAD_EXE=/usr/local/bin/laypnr \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v \
+	-o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# The check and the picture run in OpenROAD, which reads the layout as DEF.
+FLOW_OPENROAD = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	SDC_FILE=$(FLOW_SDC) \
+	OPENROAD_EXE=$(shell command -v openroad)
+
+.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-check flow-picture
+
+# A new netlist or SDC drops the stages built from the old one.
+flow-netlist:
+	mkdir -p $(FLOW_RESULTS)
+	if ! cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \
+	  cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; \
+	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	  rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc; \
+	fi
+
+flow-floorplan: flow-netlist
+	$(FLOW_MAKE) floorplan
+
+flow-place: flow-netlist
+	$(FLOW_MAKE) place
+
+flow-cts: flow-netlist
+	$(FLOW_MAKE) cts
+
+flow-grt: flow-netlist
+	$(FLOW_MAKE) grt
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ /usr/local/bin/laypnr -exit -no_splash -no_init $(FLOW_HOME)/scripts/write_def.tcl
+
+flow-check: $(FLOW_RESULTS)/3_place.def
+	$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
+	  FLOW_DEF=$< \
+	  FLOW_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+	  FLOW_SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv
+
+flow-picture: $(FLOW_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  FLOW_DEF=$< \
+	  FLOW_PICTURE=$(FLOW_WORK)/bfer_$(FLOW_VARIANT)_place.png
