@@ -68,3 +68,11 @@ flow-picture: $(FLOW_RESULTS)/3_place.def
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
 	  FLOW_DEF=$< \
 	  FLOW_PICTURE=$(FLOW_WORK)/bfer_$(FLOW_VARIANT)_place.png
+
+# Functional setup slack of a saved stage at SS_eol, for the pending check
+$(FLOW_RESULTS)/place_timing.txt: $(FLOW_RESULTS)/3_place.odb $(KIT_STAMP)
+	STAGE_DB=$< STAGE_CTS=0 STAGE_OUT=$@ /usr/local/bin/laypnr -exit tools/stage_timing.tcl > $(FLOW_RESULTS)/place_timing.log 2>&1 \
+		|| { tail -n 20 $(FLOW_RESULTS)/place_timing.log; exit 1; }
+
+.PHONY: flow-place-timing
+flow-place-timing: $(FLOW_RESULTS)/place_timing.txt
