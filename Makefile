@@ -1,0 +1,81 @@
+# ============================================================================
+# Makefile : build, test and sign-off of bfer
+# ============================================================================
+
+.DEFAULT_GOAL := all
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+
+NUM_CORES ?= 8
+export NUM_CORES
+
+# ============================================================================
+# Content digests
+# ============================================================================
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each digest file is rewritten only when the digest itself moves, and the
+# stages depend on the digest files.
+DIGEST_DIR = build/digest
+digest     = $(DIGEST_DIR)/$(1).sha256
+
+define digest_rule
+$(call digest,$(1)): FORCE
+	@mkdir -p $(DIGEST_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+include kit/kit.mk
+include tools/synth.mk
+include tools/flow.mk
+-include tools/sim.mk
+
+$(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
+$(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))
+$(eval $(call digest_rule,flow,flow/config.mk $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc) tools/flow.mk))
+
+# A changed layout script starts the layout afresh.
+$(FLOW_RESULTS)/inputs.sha256: $(call digest,flow)
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+flow-netlist: $(FLOW_RESULTS)/inputs.sha256
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+.PHONY: all bench lock design ci signoff early place-slack
+
+all: synth flow-place
+
+bench:
+	tb/run_bench.sh
+
+lock:
+	signoff lock
+
+design:
+	signoff run signoff/bfer.toml --only lock,design,bench --out build/signoff/design
+
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/bfer.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+place-slack: flow-place-timing
+	scripts/flow_slack.sh place $(FLOW_RESULTS)/place_timing.txt
+
+# Continuous integration: the test command of the README.
+ci:
+	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh

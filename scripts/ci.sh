@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+NUM_CORES="${NUM_CORES:-8}"
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf '%-12s pass  %5d s\n' "$name" $((SECONDS - start))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf '%-12s FAIL  %5d s  (build/ci/%s.log)\n' "$name" $((SECONDS - start)) "$name"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# ============================================================================
+# Function: lock, design, bench and mutants
+# ============================================================================
+
+step function signoff run signoff/bfer.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci_function -j "$NUM_CORES"
+
+# ============================================================================
+# Implementation at full size
+# ============================================================================
+
+step kit       make kit
+step synth     make synth
+step place     make flow-place NUM_CORES="$NUM_CORES"
+step floorplan make flow-check NUM_CORES="$NUM_CORES"
+step early     make early
+step slack     make place-slack
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
