@@ -44,7 +44,7 @@ $(eval $(call digest_rule,flow,flow/config.mk $(wildcard flow/*.tcl) $(wildcard 
 
 # A changed layout script starts the layout afresh.
 $(FLOW_RESULTS)/inputs.sha256: $(call digest,flow)
-	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)
+	rm -rf $(FLOW_RESULTS) $(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
