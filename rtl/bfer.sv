@@ -103,7 +103,8 @@ module bfer
   // Route lookup
   logic                            compare_valid;
   logic [REASON_WIDTH-1:0]         compare_reason;
-  logic [WAYS-1:0]                 compare_hit;
+  logic [WAYS-1:0]                 compare_first;
+  logic [WAYS-1:0]                 compare_in_range;
   logic [COUNT_WIDTH-1:0]          compare_count [WAYS];
   logic [NODE_WIDTH-1:0]           compare_head  [WAYS];
   logic [VRF_WIDTH-1:0]            compare_vrf;
@@ -153,11 +154,14 @@ module bfer
   // Table writes
   logic                            write_context;
   logic                            write_route;
-  logic                            write_list;
   logic                            write_counter;
   logic                            write_all;
   logic [INDEX_WIDTH-1:0]          write_index;
   logic [STAGE_WIDTH-1:0]          write_word;
+  logic                            list_write;
+  logic                            list_write_all;
+  logic [NODE_WIDTH-1:0]           list_index;
+  logic [LIST_WORD_WIDTH-1:0]      list_word;
 
   // Register requests between the domains
   logic                            request;
@@ -308,7 +312,8 @@ module bfer
     .write_word           (write_word),
     .compare_valid        (compare_valid),
     .compare_reason       (compare_reason),
-    .compare_hit          (compare_hit),
+    .compare_first        (compare_first),
+    .compare_in_range     (compare_in_range),
     .compare_count        (compare_count),
     .compare_head         (compare_head),
     .compare_vrf          (compare_vrf),
@@ -340,7 +345,8 @@ module bfer
     .port_reset        (core_port_reset),
     .compare_valid     (compare_valid),
     .compare_reason    (compare_reason),
-    .compare_hit       (compare_hit),
+    .compare_first     (compare_first),
+    .compare_in_range  (compare_in_range),
     .compare_count     (compare_count),
     .compare_head      (compare_head),
     .compare_vrf       (compare_vrf),
@@ -376,10 +382,10 @@ module bfer
       .push           (record_valid & (record_outcome == OUTCOME_REPLICATE) & (record_walker == WALKER_WIDTH'(walker))),
       .push_walk      (record_walk),
       .queue_level    (queue_level[walker]),
-      .list_write     (write_list),
-      .list_write_all (write_all),
-      .list_index     (write_index[NODE_WIDTH-1:0]),
-      .list_word      (write_word[LIST_WORD_WIDTH-1:0]),
+      .list_write     (list_write),
+      .list_write_all (list_write_all),
+      .list_index     (list_index),
+      .list_word      (list_word),
       .out_valid      (walker_valid[walker]),
       .out_descriptor (walker_descriptor[walker]),
       .out_epoch      (walker_epoch[walker]),
@@ -473,11 +479,14 @@ module bfer
     .list_error        (list_error),
     .write_context     (write_context),
     .write_route       (write_route),
-    .write_list        (write_list),
     .write_counter     (write_counter),
     .write_all         (write_all),
     .write_index       (write_index),
     .write_word        (write_word),
+    .list_write        (list_write),
+    .list_write_all    (list_write_all),
+    .list_index        (list_index),
+    .list_word         (list_word),
     .counter_request   (counter_request),
     .counter_index     (counter_index),
     .counter_done      (counter_done),

@@ -91,7 +91,7 @@ module bfer_axi_slave
   logic          respond;
   logic          respond_write;
   logic [1:0]    respond_code;
-  logic [31:0]   respond_data;
+  logic [31:0]   stage_data;
   logic          response_taken;
   logic [31:0]   stage [4];
 
@@ -202,12 +202,10 @@ module bfer_axi_slave
     respond       = 1'b0;
     respond_write = request_write;
     respond_code  = RESPONSE_OKAY;
-    respond_data  = core_data;
     if (start) begin
       respond       = chosen_cut | chosen_stage;
       respond_write = choose_write;
       respond_code  = chosen_cut ? RESPONSE_SLVERR : RESPONSE_OKAY;
-      respond_data  = chosen_cut ? '0 : stage[chosen_address[1:0]];
     end else if (state == STATE_REQUEST) begin
       respond       = core_reset_seen | core_done;
       respond_code  = (core_reset_seen | core_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
@@ -294,7 +292,19 @@ module bfer_axi_slave
     if (respond) begin
       s_axi_bresp <= respond_code;
       s_axi_rresp <= respond_code;
-      s_axi_rdata <= respond_data;
+    end
+  end
+
+  assign stage_data = stage[chosen_address[1:0]];
+
+  // The read data loads whenever no read response is held, from the staging
+  // registers while idle and from the core's data register while a request
+  // is out. Neither the core reset nor the done level reaches it, so a
+  // response cut off by a core reset carries whatever was loaded, with
+  // SLVERR.
+  always_ff @(posedge axi_clk) begin
+    if (~s_axi_rvalid) begin
+      s_axi_rdata <= (state == STATE_IDLE) ? stage_data : core_data;
     end
   end
 

@@ -56,6 +56,10 @@ module bfer_counters
   logic [MACRO_SELECT_WIDTH-1:0]   capture_macro;
   logic [WAIT_WIDTH-1:0]           wait_slots;
 
+  // Table clear
+  logic                            table_clear;
+  logic [MACRO_ADDRESS_WIDTH-1:0]  table_address;
+
   // Macros
   logic [COUNTER_MACROS-1:0]       macro_read;
   logic [COUNTER_MACROS-1:0]       macro_fetched;
@@ -158,6 +162,24 @@ module bfer_counters
   assign force_slot = wait_slots == WAIT_WIDTH'(FORCED_READ_SLOTS);
 
   // ===========================================================================
+  // Table clear registers
+  // ===========================================================================
+
+  // The table port issues the clear one cycle ahead, so these registers can
+  // sit beside the macros.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      table_clear <= 1'b0;
+    end else begin
+      table_clear <= clear_write;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    table_address <= clear_index;
+  end
+
+  // ===========================================================================
   // Counter macros, each with its own adder
   // ===========================================================================
 
@@ -180,11 +202,11 @@ module bfer_counters
     assign header_read        = lookup_here[macro] & ~bypass;
     assign register_read      = read_issue & (read_index[10:8] == 3'(macro));
     assign macro_read[macro]  = header_read | register_read;
-    assign write_enable       = sum_here[macro] | clear_write;
+    assign write_enable       = sum_here[macro] | table_clear;
 
     always_comb begin
-      if (clear_write) begin
-        address = clear_index;
+      if (table_clear) begin
+        address = table_address;
       end else if (sum_here[macro]) begin
         address = sum_address;
       end else if (header_read) begin
@@ -194,7 +216,7 @@ module bfer_counters
       end
     end
 
-    assign write_word = clear_write ? '0 : sum[macro];
+    assign write_word = table_clear ? '0 : sum[macro];
 
     bfer_sram_256x64 u_sram (
       .clock        (clock),

@@ -84,19 +84,31 @@ module bfer_ctx_lookup
   logic [CONTEXT_HASH_WIDTH-1:0] read_context [WAYS];
   logic [ROUTE_HASH_WIDTH-1:0]   read_pair    [WAYS];
 
+  // Table writes
+  logic [CONTEXT_MACROS-1:0]      table_write;
+  logic [MACRO_ADDRESS_WIDTH-1:0] table_address;
+  logic [63:0]                    table_word;
+
   // Macros
   logic [63:0]                   read_data [CONTEXT_MACROS];
 
-  // Compare and select
+  // Compare per way
   context_word_t                 way_word   [WAYS];
   logic [WAYS-1:0]               way_hit;
   logic [ROUTE_HASH_WIDTH-1:0]   way_vrf_hash     [WAYS][WAYS];
   logic [ROUTE_HASH_WIDTH-1:0]   default_vrf_hash [WAYS];
   logic                          any_hit;
-  logic [1:0]                    hit_way;
-  logic [VRF_WIDTH-1:0]          hit_vrf;
-  logic [ROUTE_HASH_WIDTH-1:0]   hit_vrf_hash     [WAYS];
+  logic [WAYS-1:0]               choice;
+  logic [VRF_WIDTH-1:0]          slot_vrf         [WAYS];
+  logic [ROUTE_HASH_WIDTH-1:0]   slot_vrf_hash    [WAYS][WAYS];
   logic [REASON_WIDTH-1:0]       reason;
+
+  // Result stage, one candidate per context way
+  logic [WAYS-1:0]               lookup_choice;
+  logic [WAYS-1:0]               route_choice            [WAYS];
+  logic [VRF_WIDTH-1:0]          candidate_vrf           [WAYS];
+  logic [CONTEXT_HASH_WIDTH-1:0] candidate_row           [WAYS];
+  logic [ROUTE_HASH_WIDTH-1:0]   candidate_route_address [WAYS][WAYS];
 
   // ===========================================================================
   // Hashes
@@ -156,6 +168,27 @@ module bfer_ctx_lookup
   end
 
   // ===========================================================================
+  // Table write registers
+  // ===========================================================================
+
+  // The table port issues each write one cycle ahead, so these registers sit
+  // beside the macros and the write still lands on an even edge.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      table_write <= '0;
+    end else begin
+      for (int macro = 0; macro < CONTEXT_MACROS; macro++) begin
+        table_write[macro] <= write_context & (write_all | (write_index[10:8] == 3'(macro)));
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    table_address <= write_index[7:0];
+    table_word    <= write_word;
+  end
+
+  // ===========================================================================
   // Context macros, two per way
   // ===========================================================================
 
@@ -165,20 +198,18 @@ module bfer_ctx_lookup
     localparam int HALF = macro % 2;
 
     logic                           read_enable;
-    logic                           write_enable;
     logic [MACRO_ADDRESS_WIDTH-1:0] address;
 
-    assign read_enable  = hash_valid & verdict_lookup & (hash_context[WAY][8] == 1'(HALF));
-    assign write_enable = write_context & (write_all | (write_index[10:8] == 3'(macro)));
-    assign address      = write_enable ? write_index[7:0] : hash_context[WAY][7:0];
+    assign read_enable = hash_valid & verdict_lookup & (hash_context[WAY][8] == 1'(HALF));
+    assign address     = table_write[macro] ? table_address : hash_context[WAY][7:0];
 
     bfer_sram_256x64 u_sram (
       .clock        (clock),
       .scan_enable  (scan_enable),
-      .enable       (read_enable | write_enable),
-      .write_enable (write_enable),
+      .enable       (read_enable | table_write[macro]),
+      .write_enable (table_write[macro]),
       .address      (address),
-      .write_data   (write_word),
+      .write_data   (table_word),
       .read_data    (read_data[macro])
     );
   end
@@ -246,26 +277,32 @@ module bfer_ctx_lookup
       .key  (default_vrf),
       .hash (default_vrf_hash[way])
     );
+
+    // The last slot carries the default VRF when no way hits
+    if (way == WAYS - 1) begin : g_last
+      assign slot_vrf[way]      = way_hit[way] ? way_word[way].vrf : default_vrf;
+      assign slot_vrf_hash[way] = way_hit[way] ? way_vrf_hash[way] : default_vrf_hash;
+    end else begin : g_other
+      assign slot_vrf[way]      = way_word[way].vrf;
+      assign slot_vrf_hash[way] = way_vrf_hash[way];
+    end
   end
 
   // ===========================================================================
   // Lowest hitting way
   // ===========================================================================
 
+  // One-hot, with the last slot taken on a miss
   always_comb begin
-    any_hit      = 1'b0;
-    hit_way      = 2'd0;
-    hit_vrf      = default_vrf;
-    hit_vrf_hash = default_vrf_hash;
-    for (int way = WAYS - 1; way >= 0; way--) begin
+    choice = WAYS'(1) << (WAYS - 1);
+    for (int way = WAYS - 2; way >= 0; way--) begin
       if (way_hit[way]) begin
-        any_hit      = 1'b1;
-        hit_way      = 2'(way);
-        hit_vrf      = way_word[way].vrf;
-        hit_vrf_hash = way_vrf_hash[way];
+        choice = WAYS'(1) << way;
       end
     end
   end
+
+  assign any_hit = |way_hit;
 
   always_comb begin
     if (read_reason != REASON_NONE) begin
@@ -281,29 +318,56 @@ module bfer_ctx_lookup
   // Result stage
   // ===========================================================================
 
+  // The choice is kept once more for each route way, so that each copy
+  // can sit beside that way's macros.
   always_ff @(posedge clock) begin
     if (reset) begin
-      lookup_valid <= 1'b0;
-      lookup_count <= 1'b0;
+      lookup_valid  <= 1'b0;
+      lookup_count  <= 1'b0;
+      lookup_choice <= '0;
+      route_choice  <= '{default: '0};
     end else begin
-      lookup_valid <= read_valid;
-      lookup_count <= read_valid & any_hit;
+      lookup_valid  <= read_valid;
+      lookup_count  <= read_valid & any_hit;
+      lookup_choice <= choice;
+      route_choice  <= '{default: choice};
     end
   end
 
   always_ff @(posedge clock) begin
-    lookup_reason        <= reason;
-    lookup_route         <= reason == REASON_NONE;
-    lookup_vrf           <= hit_vrf;
-    lookup_source        <= read_source;
-    lookup_group         <= read_group;
-    lookup_walker        <= read_walker;
-    lookup_handle        <= read_handle;
-    lookup_epoch         <= read_epoch;
-    lookup_context_index <= {hit_way, read_context[hit_way]};
-    lookup_length        <= read_length;
+    lookup_reason <= reason;
+    lookup_route  <= reason == REASON_NONE;
+    lookup_source <= read_source;
+    lookup_group  <= read_group;
+    lookup_walker <= read_walker;
+    lookup_handle <= read_handle;
+    lookup_epoch  <= read_epoch;
+    lookup_length <= read_length;
+    candidate_vrf <= slot_vrf;
+    candidate_row <= read_context;
     for (int way = 0; way < WAYS; way++) begin
-      lookup_route_address[way] <= read_pair[way] ^ hit_vrf_hash[way];
+      for (int route_way = 0; route_way < WAYS; route_way++) begin
+        candidate_route_address[way][route_way] <= read_pair[route_way] ^ slot_vrf_hash[way][route_way];
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Select by the registered choice
+  // ===========================================================================
+
+  // Only this select lies between the result registers and the route and
+  // counter macro pins.
+  always_comb begin
+    lookup_vrf           = '0;
+    lookup_context_index = '0;
+    lookup_route_address = '{default: '0};
+    for (int way = 0; way < WAYS; way++) begin
+      lookup_vrf           |= {VRF_WIDTH{lookup_choice[way]}} & candidate_vrf[way];
+      lookup_context_index |= {CONTEXT_INDEX_WIDTH{lookup_choice[way]}} & {2'(way), candidate_row[way]};
+      for (int route_way = 0; route_way < WAYS; route_way++) begin
+        lookup_route_address[route_way] |= {ROUTE_HASH_WIDTH{route_choice[route_way][way]}} & candidate_route_address[way][route_way];
+      end
     end
   end
 

@@ -12,7 +12,8 @@ module bfer_disposition
   // Compared header
   input  logic                        compare_valid,
   input  logic [REASON_WIDTH-1:0]     compare_reason,
-  input  logic [WAYS-1:0]             compare_hit,
+  input  logic [WAYS-1:0]             compare_first,
+  input  logic [WAYS-1:0]             compare_in_range,
   input  logic [COUNT_WIDTH-1:0]      compare_count [WAYS],
   input  logic [NODE_WIDTH-1:0]       compare_head  [WAYS],
   input  logic [VRF_WIDTH-1:0]        compare_vrf,
@@ -46,9 +47,9 @@ module bfer_disposition
 
   // Select
   logic                        any_hit;
+  logic                        hit_in_range;
   logic [COUNT_WIDTH-1:0]      hit_count;
   logic [NODE_WIDTH-1:0]       hit_head;
-  logic                        count_bad;
   logic [REASON_WIDTH-1:0]     reason;
   logic [OUTCOME_WIDTH-1:0]    outcome;
   record_t                     record_next;
@@ -83,27 +84,25 @@ module bfer_disposition
   // Route select and record
   // ===========================================================================
 
+  // The lowest hitting way and its count check come registered, one-hot
   always_comb begin
-    any_hit   = 1'b0;
-    hit_count = compare_count[0];
-    hit_head  = compare_head[0];
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (compare_hit[way]) begin
-        any_hit   = 1'b1;
-        hit_count = compare_count[way];
-        hit_head  = compare_head[way];
-      end
+    hit_count = '0;
+    hit_head  = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      hit_count |= {COUNT_WIDTH{compare_first[way]}} & compare_count[way];
+      hit_head  |= {NODE_WIDTH{compare_first[way]}} & compare_head[way];
     end
   end
 
-  assign count_bad = (hit_count == '0) | (hit_count > COUNT_LIMIT);
+  assign any_hit      = |compare_first;
+  assign hit_in_range = |(compare_first & compare_in_range);
 
   always_comb begin
     if (compare_reason != REASON_NONE) begin
       reason = compare_reason;
     end else if (~any_hit) begin
       reason = REASON_ROUTE_MISS;
-    end else if (count_bad) begin
+    end else if (~hit_in_range) begin
       reason = REASON_COUNT;
     end else begin
       reason = REASON_NONE;

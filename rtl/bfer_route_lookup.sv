@@ -30,7 +30,8 @@ module bfer_route_lookup
   // Compared header
   output logic                          compare_valid,
   output logic [REASON_WIDTH-1:0]       compare_reason,
-  output logic [WAYS-1:0]               compare_hit,
+  output logic [WAYS-1:0]               compare_first,
+  output logic [WAYS-1:0]               compare_in_range,
   output logic [COUNT_WIDTH-1:0]        compare_count [WAYS],
   output logic [NODE_WIDTH-1:0]         compare_head  [WAYS],
   output logic [VRF_WIDTH-1:0]          compare_vrf,
@@ -53,12 +54,40 @@ module bfer_route_lookup
   logic [HANDLE_WIDTH-1:0]       read_handle;
   logic                          read_epoch;
 
+  // Table writes
+  logic [ROUTE_MACROS-1:0]        table_write;
+  logic [MACRO_ADDRESS_WIDTH-1:0] table_address;
+  logic [STAGE_WIDTH-1:0]         table_word;
+
   // Macros
   logic [STAGE_WIDTH-1:0]        read_data [ROUTE_MACROS];
 
   // Compare
   route_word_t                   way_word [WAYS];
   logic [WAYS-1:0]               way_hit;
+  logic [WAYS-1:0]               way_first;
+  logic [WAYS-1:0]               way_in_range;
+
+  // ===========================================================================
+  // Table write registers
+  // ===========================================================================
+
+  // The table port issues each write one cycle ahead, so these registers sit
+  // beside the macros and the write still lands on an even edge.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      table_write <= '0;
+    end else begin
+      for (int macro = 0; macro < ROUTE_MACROS; macro++) begin
+        table_write[macro] <= write_route & (write_all | (write_index[11:8] == 4'(macro)));
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    table_address <= write_index[7:0];
+    table_word    <= write_word;
+  end
 
   // ===========================================================================
   // Route macros, four per way
@@ -70,20 +99,18 @@ module bfer_route_lookup
     localparam int BANK = macro % MACROS_PER_WAY;
 
     logic                           read_enable;
-    logic                           write_enable;
     logic [MACRO_ADDRESS_WIDTH-1:0] address;
 
-    assign read_enable  = lookup_valid & lookup_route & (lookup_route_address[WAY][9:8] == 2'(BANK));
-    assign write_enable = write_route & (write_all | (write_index[11:8] == 4'(macro)));
-    assign address      = write_enable ? write_index[7:0] : lookup_route_address[WAY][7:0];
+    assign read_enable = lookup_valid & lookup_route & (lookup_route_address[WAY][9:8] == 2'(BANK));
+    assign address     = table_write[macro] ? table_address : lookup_route_address[WAY][7:0];
 
     bfer_sram_256x128 u_sram (
       .clock        (clock),
       .scan_enable  (scan_enable),
-      .enable       (read_enable | write_enable),
-      .write_enable (write_enable),
+      .enable       (read_enable | table_write[macro]),
+      .write_enable (table_write[macro]),
       .address      (address),
-      .write_data   (write_word),
+      .write_data   (table_word),
       .read_data    (read_data[macro])
     );
   end
@@ -119,12 +146,23 @@ module bfer_route_lookup
   // ===========================================================================
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
-    assign way_word[way] = read_data[MACROS_PER_WAY * way + int'(read_bank[way])];
-    assign way_hit[way]  = read_route
-                         & way_word[way].valid
-                         & (way_word[way].vrf == read_vrf)
-                         & (way_word[way].source == read_source)
-                         & (way_word[way].group == read_group);
+    assign way_word[way]     = read_data[MACROS_PER_WAY * way + int'(read_bank[way])];
+    assign way_hit[way]      = read_route
+                             & way_word[way].valid
+                             & (way_word[way].vrf == read_vrf)
+                             & (way_word[way].source == read_source)
+                             & (way_word[way].group == read_group);
+    assign way_in_range[way] = (way_word[way].count != '0) & (way_word[way].count <= COUNT_LIMIT);
+  end
+
+  // Lowest hitting way, one-hot
+  always_comb begin
+    way_first = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (way_hit[way]) begin
+        way_first = WAYS'(1) << way;
+      end
+    end
   end
 
   // ===========================================================================
@@ -140,12 +178,13 @@ module bfer_route_lookup
   end
 
   always_ff @(posedge clock) begin
-    compare_reason <= read_reason;
-    compare_hit    <= way_hit;
-    compare_vrf    <= read_vrf;
-    compare_walker <= read_walker;
-    compare_handle <= read_handle;
-    compare_epoch  <= read_epoch;
+    compare_reason   <= read_reason;
+    compare_first    <= way_first;
+    compare_in_range <= way_in_range;
+    compare_vrf      <= read_vrf;
+    compare_walker   <= read_walker;
+    compare_handle   <= read_handle;
+    compare_epoch    <= read_epoch;
     for (int way = 0; way < WAYS; way++) begin
       compare_count[way] <= way_word[way].count;
       compare_head[way]  <= way_word[way].head;

@@ -51,11 +51,16 @@ module bfer_table_port
   // Table writes
   output logic                            write_context,
   output logic                            write_route,
-  output logic                            write_list,
   output logic                            write_counter,
   output logic                            write_all,
   output logic [INDEX_WIDTH-1:0]          write_index,
   output logic [STAGE_WIDTH-1:0]          write_word,
+
+  // List writes, one stage nearer the walkers
+  output logic                            list_write,
+  output logic                            list_write_all,
+  output logic [NODE_WIDTH-1:0]           list_index,
+  output logic [LIST_WORD_WIDTH-1:0]      list_word,
 
   // Counter reads
   output logic                            counter_request,
@@ -71,11 +76,14 @@ module bfer_table_port
     STATE_IDLE,
     STATE_COMMIT,
     STATE_LIST,
+    STATE_LIST_HOLD,
+    STATE_LIST_LAST,
     STATE_COUNTER,
     STATE_DONE
   } state_t;
 
-  // Decode
+  // Decode, registered ahead of the request
+  logic                          decoded;
   logic                          word_id;
   logic                          word_control;
   logic                          word_status;
@@ -100,6 +108,7 @@ module bfer_table_port
   logic                          commit_context;
   logic                          commit_route;
   logic                          commit_list;
+  logic                          write_list;
   logic                          finish;
   logic [31:0]                   finish_data;
   logic                          finish_error;
@@ -121,50 +130,65 @@ module bfer_table_port
   // Statistics
   logic [31:0]                   stat [STATS];
   logic [$clog2(WALKERS+1)-1:0]  list_errors;
+  logic [$clog2(WALKERS+1)-1:0]  list_errors_seen;
 
   // ===========================================================================
   // Address decode
   // ===========================================================================
 
-  assign word_id          = request_address == 16'h0000;
-  assign word_control     = request_address == 16'h0001;
-  assign word_status      = request_address == 16'h0002;
-  assign word_command     = request_address == 16'h0003;
-  assign word_default_vrf = request_address == 16'h0004;
-  assign word_bift        = request_address[15:3] == 13'h0001;
-  assign word_stat        = request_address[15:2] == 14'h0004;
-  assign word_commit      = request_address == 16'h0044;
-  assign word_counter     = request_address[15:12] == 4'h4;
-  assign bift_entry       = request_address[2:1];
-
+  // The request's address and data stay unchanged while it is raised, so
+  // their decode is registered here and the request is taken one cycle
+  // later, with the decode complete.
+  assign bift_entry   = request_address[2:1];
   assign commit_table = request_data[30:28];
-  assign commit_known = (commit_table == 3'(TABLE_CONTEXT))
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      decoded <= 1'b0;
+    end else begin
+      decoded <= request;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    word_id          <= request_address == 16'h0000;
+    word_control     <= request_address == 16'h0001;
+    word_status      <= request_address == 16'h0002;
+    word_command     <= request_address == 16'h0003;
+    word_default_vrf <= request_address == 16'h0004;
+    word_bift        <= request_address[15:3] == 13'h0001;
+    word_stat        <= request_address[15:2] == 14'h0004;
+    word_commit      <= request_address == 16'h0044;
+    word_counter     <= request_address[15:12] == 4'h4;
+    commit_known     <= (commit_table == 3'(TABLE_CONTEXT))
                       | (commit_table == 3'(TABLE_ROUTE))
                       | (commit_table == 3'(TABLE_LIST));
+  end
 
   assign mapped    = word_id | word_control | word_status | word_command | word_default_vrf
                    | word_bift | word_stat | word_commit | word_counter;
   assign read_only = word_id | word_status | word_stat | word_counter;
 
-  always_comb begin
-    read_word = '0;
-    if (word_id) begin
-      read_word = IDENTITY;
-    end else if (word_control) begin
-      read_word[0] = enable;
-    end else if (word_status) begin
-      read_word[2:0] = {idle, fence_busy, clear_busy};
-    end else if (word_default_vrf) begin
-      read_word[VRF_WIDTH-1:0] = default_vrf;
-    end else if (word_bift & ~request_address[0]) begin
-      read_word[31]                = bift_valid[bift_entry];
-      read_word[BIFT_ID_WIDTH-1:0] = bift_id[bift_entry];
-    end else if (word_bift) begin
-      read_word[11:0] = {bift_bsl[bift_entry], bift_own_bit[bift_entry]};
-    end else if (word_stat) begin
-      read_word = stat[request_address[1:0]];
-    end else if (word_counter) begin
-      read_word = snapshot[63:32];
+  // Register values are taken one cycle before the request
+  always_ff @(posedge clock) begin
+    read_word <= '0;
+    if (request_address == 16'h0000) begin
+      read_word <= IDENTITY;
+    end else if (request_address == 16'h0001) begin
+      read_word[0] <= enable;
+    end else if (request_address == 16'h0002) begin
+      read_word[2:0] <= {idle, fence_busy, clear_busy};
+    end else if (request_address == 16'h0004) begin
+      read_word[VRF_WIDTH-1:0] <= default_vrf;
+    end else if ((request_address[15:3] == 13'h0001) & ~request_address[0]) begin
+      read_word[31]                <= bift_valid[bift_entry];
+      read_word[BIFT_ID_WIDTH-1:0] <= bift_id[bift_entry];
+    end else if (request_address[15:3] == 13'h0001) begin
+      read_word[11:0] <= {bift_bsl[bift_entry], bift_own_bit[bift_entry]};
+    end else if (request_address[15:2] == 14'h0004) begin
+      read_word <= stat[request_address[1:0]];
+    end else if (request_address[15:12] == 4'h4) begin
+      read_word <= snapshot[63:32];
     end
   end
 
@@ -172,7 +196,7 @@ module bfer_table_port
   // Request handling
   // ===========================================================================
 
-  assign accept = (state == STATE_IDLE) & request;
+  assign accept = (state == STATE_IDLE) & request & decoded;
 
   // Requests that finish at once
   always_comb begin
@@ -195,15 +219,18 @@ module bfer_table_port
     end else if ((state == STATE_COUNTER) & counter_done) begin
       finish      = 1'b1;
       finish_data = snapshot[31:0];
-    end else if (state == STATE_LIST) begin
+    end else if (state == STATE_LIST_LAST) begin
       finish = 1'b1;
-    end else if ((state == STATE_COMMIT) & ~clear_busy & phase & (pending_table != 2'(TABLE_LIST))) begin
+    end else if ((state == STATE_COMMIT) & (commit_context | commit_route)) begin
       finish = 1'b1;
     end
   end
 
-  // A context or route write is timed to a phase 0 cycle, so the macro takes
-  // it on an even edge, away from lookup reads.
+  // Each macro group registers the write once more beside its macros, and
+  // the lists once more on the way. A context or route write is therefore
+  // issued in a phase 0 cycle, so the macro takes it on an even edge, away
+  // from lookup reads, and a list write waits two cycles longer before the
+  // response.
   always_ff @(posedge clock) begin
     if (reset) begin
       state           <= STATE_IDLE;
@@ -229,12 +256,20 @@ module bfer_table_port
             commit_list <= 1'b1;
             state       <= STATE_LIST;
           end else if (finish) begin
+            state <= STATE_DONE;
+          end else if (~clear_busy & ~phase) begin
             commit_context <= pending_table == 2'(TABLE_CONTEXT);
             commit_route   <= pending_table == 2'(TABLE_ROUTE);
-            state          <= STATE_DONE;
           end
         end
         STATE_LIST: begin
+          state <= STATE_LIST_HOLD;
+        end
+        STATE_LIST_HOLD: begin
+          commit_list <= 1'b0;
+          state       <= STATE_LIST_LAST;
+        end
+        STATE_LIST_LAST: begin
           state <= STATE_DONE;
         end
         STATE_COUNTER: begin
@@ -429,6 +464,22 @@ module bfer_table_port
     write_word <= clear_busy ? '0 : stage_word;
   end
 
+  // The list copies lie farthest away, so their writes take one more stage
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      list_write     <= 1'b0;
+      list_write_all <= 1'b0;
+    end else begin
+      list_write     <= write_list;
+      list_write_all <= write_all;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    list_index <= write_index[NODE_WIDTH-1:0];
+    list_word  <= write_word[LIST_WORD_WIDTH-1:0];
+  end
+
   // ===========================================================================
   // Statistics
   // ===========================================================================
@@ -437,6 +488,16 @@ module bfer_table_port
     list_errors = '0;
     for (int walker = 0; walker < WALKERS; walker++) begin
       list_errors = list_errors + $bits(list_errors)'(list_error[walker]);
+    end
+  end
+
+  // The walkers lie far from here, so their error count is registered
+  // before it is added. No walk runs while zeroing.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      list_errors_seen <= '0;
+    end else begin
+      list_errors_seen <= list_errors;
     end
   end
 
@@ -453,7 +514,7 @@ module bfer_table_port
       if (record_valid & (record_outcome == OUTCOME_REPLICATE)) begin
         stat[2] <= stat[2] + 1'b1;
       end
-      stat[3] <= stat[3] + 32'(list_errors);
+      stat[3] <= stat[3] + 32'(list_errors_seen);
     end
   end
 

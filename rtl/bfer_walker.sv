@@ -43,6 +43,7 @@ module bfer_walker
   logic                           array_empty;
   logic                           array_push;
   logic                           array_pop;
+  walk_t                          array_front;
   logic                           next_valid;
   walk_t                          next;
   logic                           next_load;
@@ -54,6 +55,12 @@ module bfer_walker
   logic [HANDLE_WIDTH-1:0]        walk_handle;
   logic [VRF_WIDTH-1:0]           walk_vrf;
   logic                           walk_epoch;
+
+  // List write registers
+  logic                           table_write;
+  logic                           table_write_all;
+  logic [NODE_WIDTH-1:0]          table_address;
+  list_word_t                     table_word;
 
   // Node loop
   logic                           own_edge;
@@ -78,19 +85,40 @@ module bfer_walker
   // A node leaves for the descriptor register as its successor is read
   assign emit          = own_edge & node_full & ~out_valid;
   assign continue_walk = emit & walking;
-  assign start_walk    = own_edge & ~walking & next_valid & (~node_full | ~out_valid) & ~list_write_all;
+  assign start_walk    = own_edge & ~walking & next_valid & (~node_full | ~out_valid) & ~table_write_all;
+
+  // ===========================================================================
+  // List write registers
+  // ===========================================================================
+
+  // The table port issues each list write one cycle ahead, so these
+  // registers can sit beside the macro.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      table_write     <= 1'b0;
+      table_write_all <= 1'b0;
+    end else begin
+      table_write     <= list_write;
+      table_write_all <= list_write_all;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    table_address <= list_index;
+    table_word    <= list_word;
+  end
 
   // ===========================================================================
   // List macro
   // ===========================================================================
 
   // List writes take the edges that reads leave free, every edge during a clear
-  assign write_now = list_write & (list_write_all | ~own_edge);
+  assign write_now = table_write & (table_write_all | ~own_edge);
 
   // Next address straight from the node register
   always_comb begin
     if (write_now) begin
-      address = list_index;
+      address = table_address;
     end else if (start_walk) begin
       address = next.head;
     end else begin
@@ -104,7 +132,7 @@ module bfer_walker
     .enable       (continue_walk | start_walk | write_now),
     .write_enable (write_now),
     .address      (address),
-    .write_data   (list_word),
+    .write_data   (table_word),
     .read_data    (read_data)
   );
 
@@ -224,9 +252,19 @@ module bfer_walker
     end
   end
 
+  // Entry at the read pointer, by constant indices only
+  always_comb begin
+    array_front = array[0];
+    for (int entry = 1; entry < ARRAY_DEPTH; entry++) begin
+      if (array_read == POINTER_WIDTH'(entry)) begin
+        array_front = array[entry];
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (next_load) begin
-      next <= array_empty ? push_walk : array[array_read];
+      next <= array_empty ? push_walk : array_front;
     end
   end
 
