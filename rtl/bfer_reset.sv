@@ -35,8 +35,8 @@ module bfer_reset (
   end
 
   // The port valid and ready registers clear one edge after the pin sees the
-  // reset, before the distributed reset arrives.
-  assign core_port_reset = ~core_pin | core_reset;
+  // reset, and stay clear without a gap until the distributed reset ends.
+  assign core_port_reset = ~core_pin | core_request | core_reset;
 
   // Covers every cycle from the pin register to the end of the internal
   // reset, so the AXI domain sees even a one-cycle pulse.
