@@ -175,7 +175,9 @@ first later edge that samples it high. Then:
   before and not yet answered ends with SLVERR. The ready outputs rise again
   within four AXI cycles after edge q+3.
 * Table, list and counter contents are kept, and so are the staging
-  registers.
+  registers. A table clear answered OKAY and then cut off by the reset
+  leaves the tables partly zeroed, with ``CLEAR_BUSY`` low, and software
+  issues it again.
 
 3.2 AXI reset
 -------------
@@ -458,8 +460,8 @@ header has a record or a descriptor still to send.
 
 Writing ``COMMIT`` writes the staged word into entry ``INDEX`` of the table
 named by ``TABLE``: context index 0 to 2,047, route index 0 to 4,095, list
-node 0 to 2,047. For the context and list tables INDEX bit 11 is ignored. A list write goes to every walker's copy. The write response
-comes after every copy is written. A header that transfers after the write
+node 0 to 2,047. For the context and list tables INDEX bit 11 is ignored. A list write goes to every walker's copy. Once a write is answered OKAY,
+every copy is written, even if a core reset follows. A header that transfers after the write
 response is looked up in the new tables. Headers already accepted may see
 either the old or the new entry, and a walk in progress may read either the
 old or the new node in each copy. To retire a route or list safely, software

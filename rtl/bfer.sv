@@ -447,6 +447,7 @@ module bfer
   bfer_table_port u_table_port (
     .clock             (core_clk),
     .reset             (core_reset),
+    .reset_seen        (core_reset_seen),
     .phase             (phase),
     .request           (request),
     .request_write     (request_write),

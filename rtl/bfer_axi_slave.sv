@@ -207,8 +207,10 @@ module bfer_axi_slave
       respond_write = choose_write;
       respond_code  = chosen_cut ? RESPONSE_SLVERR : RESPONSE_OKAY;
     end else if (state == STATE_REQUEST) begin
+      // Done decides even once the core reset is seen, as the core raises it
+      // only for a request that it has carried out or refused.
       respond       = core_reset_seen | core_done;
-      respond_code  = (core_reset_seen | core_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+      respond_code  = (~core_done | core_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
     end
   end
 

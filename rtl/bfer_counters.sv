@@ -166,16 +166,10 @@ module bfer_counters
   // ===========================================================================
 
   // The table port issues the clear one cycle ahead, so these registers can
-  // sit beside the macros.
+  // sit beside the macros. Like the other table write registers they have no
+  // reset and clear by following the table port.
   always_ff @(posedge clock) begin
-    if (reset) begin
-      table_clear <= 1'b0;
-    end else begin
-      table_clear <= clear_write;
-    end
-  end
-
-  always_ff @(posedge clock) begin
+    table_clear   <= clear_write;
     table_address <= clear_index;
   end
 

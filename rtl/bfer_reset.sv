@@ -39,7 +39,8 @@ module bfer_reset (
   assign core_port_reset = ~core_pin | core_request | core_reset;
 
   // Covers every cycle from the pin register to the end of the internal
-  // reset, so the AXI domain sees even a one-cycle pulse.
+  // reset, so the AXI domain sees even a one-cycle pulse, and the table port
+  // starts nothing that the internal reset would cut off.
   assign core_reset_seen = ~core_pin | core_request | core_reset;
 
   // ===========================================================================

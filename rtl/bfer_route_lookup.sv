@@ -73,14 +73,12 @@ module bfer_route_lookup
   // ===========================================================================
 
   // The table port issues each write one cycle ahead, so these registers sit
-  // beside the macros and the write still lands on an even edge.
+  // beside the macros and the write still lands on an even edge. They have no
+  // reset, so that a core reset never cuts off an issued write. They clear by
+  // following the table port, which is reset.
   always_ff @(posedge clock) begin
-    if (reset) begin
-      table_write <= '0;
-    end else begin
-      for (int macro = 0; macro < ROUTE_MACROS; macro++) begin
-        table_write[macro] <= write_route & (write_all | (write_index[11:8] == 4'(macro)));
-      end
+    for (int macro = 0; macro < ROUTE_MACROS; macro++) begin
+      table_write[macro] <= write_route & (write_all | (write_index[11:8] == 4'(macro)));
     end
   end
 

@@ -7,6 +7,7 @@ module bfer_table_port
 (
   input  logic                            clock,
   input  logic                            reset,
+  input  logic                            reset_seen,
   input  logic                            phase,
 
   // Request from the AXI domain
@@ -72,12 +73,9 @@ module bfer_table_port
   localparam logic [31:0] IDENTITY = {16'h4246, 8'(WALKERS), 8'h01};
   localparam int          STATS    = 4;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_COMMIT,
-    STATE_LIST,
-    STATE_LIST_HOLD,
-    STATE_LIST_LAST,
     STATE_COUNTER,
     STATE_DONE
   } state_t;
@@ -103,6 +101,7 @@ module bfer_table_port
   // Requests
   state_t                        state;
   logic                          accept;
+  logic                          commit_issue;
   logic [1:0]                    pending_table;
   logic [INDEX_WIDTH-1:0]        pending_index;
   logic                          commit_context;
@@ -196,7 +195,12 @@ module bfer_table_port
   // Request handling
   // ===========================================================================
 
-  assign accept = (state == STATE_IDLE) & request & decoded;
+  // Nothing starts once the core reset is seen, so a write that the AXI side
+  // ends with SLVERR has done nothing. A write taken before raises its done
+  // level by the edge at which the pin register takes the reset, and the
+  // level outlasts the first AXI edge that sees the reset.
+  assign accept       = (state == STATE_IDLE) & request & decoded & ~reset_seen;
+  assign commit_issue = (state == STATE_COMMIT) & ~clear_busy & ~phase & ~reset_seen;
 
   // Requests that finish at once
   always_comb begin
@@ -219,18 +223,21 @@ module bfer_table_port
     end else if ((state == STATE_COUNTER) & counter_done) begin
       finish      = 1'b1;
       finish_data = snapshot[31:0];
-    end else if (state == STATE_LIST_LAST) begin
-      finish = 1'b1;
-    end else if ((state == STATE_COMMIT) & (commit_context | commit_route)) begin
+    end else if (commit_issue) begin
       finish = 1'b1;
     end
   end
 
   // Each macro group registers the write once more beside its macros, and
-  // the lists once more on the way. A context or route write is therefore
-  // issued in a phase 0 cycle, so the macro takes it on an even edge, away
-  // from lookup reads, and a list write waits two cycles longer before the
-  // response.
+  // the lists once more on the way. A write is therefore issued in a phase 0
+  // cycle, so a context or route macro takes it on an even edge, away from
+  // lookup reads. A list write stays up for two cycles, so each parity group
+  // of walkers takes it on an edge it does not read on.
+  //
+  // The done level rises at the issue, as the write stages beyond have no
+  // reset and always finish it. Lists wait for phase 0 as well: when a core
+  // reset follows the issue at once, the phase register is reset to 0 just
+  // before the last list write, which is the value that write expects.
   always_ff @(posedge clock) begin
     if (reset) begin
       state           <= STATE_IDLE;
@@ -239,8 +246,9 @@ module bfer_table_port
       commit_list     <= 1'b0;
       counter_request <= 1'b0;
     end else begin
-      commit_context <= 1'b0;
-      commit_route   <= 1'b0;
+      commit_context <= commit_issue & (pending_table == 2'(TABLE_CONTEXT));
+      commit_route   <= commit_issue & (pending_table == 2'(TABLE_ROUTE));
+      commit_list    <= (commit_issue & (pending_table == 2'(TABLE_LIST))) | (commit_list & phase);
       case (state)
         STATE_IDLE: begin
           if (finish) begin
@@ -252,25 +260,9 @@ module bfer_table_port
           end
         end
         STATE_COMMIT: begin
-          if (~clear_busy & (pending_table == 2'(TABLE_LIST))) begin
-            commit_list <= 1'b1;
-            state       <= STATE_LIST;
-          end else if (finish) begin
+          if (finish) begin
             state <= STATE_DONE;
-          end else if (~clear_busy & ~phase) begin
-            commit_context <= pending_table == 2'(TABLE_CONTEXT);
-            commit_route   <= pending_table == 2'(TABLE_ROUTE);
           end
-        end
-        STATE_LIST: begin
-          state <= STATE_LIST_HOLD;
-        end
-        STATE_LIST_HOLD: begin
-          commit_list <= 1'b0;
-          state       <= STATE_LIST_LAST;
-        end
-        STATE_LIST_LAST: begin
-          state <= STATE_DONE;
         end
         STATE_COUNTER: begin
           counter_request <= ~clear_busy & ~counter_done;
@@ -279,7 +271,6 @@ module bfer_table_port
           end
         end
         default: begin
-          commit_list <= 1'b0;
           if (~request) begin
             state <= STATE_IDLE;
           end
@@ -464,20 +455,14 @@ module bfer_table_port
     write_word <= clear_busy ? '0 : stage_word;
   end
 
-  // The list copies lie farthest away, so their writes take one more stage
+  // The list copies lie farthest away, so their writes take one more stage.
+  // Like the stages beside the macros it has no reset, so that a core reset
+  // never cuts off an issued write, and it clears by following the issue.
   always_ff @(posedge clock) begin
-    if (reset) begin
-      list_write     <= 1'b0;
-      list_write_all <= 1'b0;
-    end else begin
-      list_write     <= write_list;
-      list_write_all <= write_all;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    list_index <= write_index[NODE_WIDTH-1:0];
-    list_word  <= write_word[LIST_WORD_WIDTH-1:0];
+    list_write     <= write_list;
+    list_write_all <= write_all;
+    list_index     <= write_index[NODE_WIDTH-1:0];
+    list_word      <= write_word[LIST_WORD_WIDTH-1:0];
   end
 
   // ===========================================================================

@@ -92,20 +92,14 @@ module bfer_walker
   // ===========================================================================
 
   // The table port issues each list write one cycle ahead, so these
-  // registers can sit beside the macro.
+  // registers can sit beside the macro. They have no reset, so that a core
+  // reset never cuts off an issued write in some copies only. They clear by
+  // following the table port, which is reset.
   always_ff @(posedge clock) begin
-    if (reset) begin
-      table_write     <= 1'b0;
-      table_write_all <= 1'b0;
-    end else begin
-      table_write     <= list_write;
-      table_write_all <= list_write_all;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    table_address <= list_index;
-    table_word    <= list_word;
+    table_write     <= list_write;
+    table_write_all <= list_write_all;
+    table_address   <= list_index;
+    table_word      <= list_word;
   end
 
   // ===========================================================================
