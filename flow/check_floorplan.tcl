@@ -370,7 +370,7 @@ proc is_scan_flop {inst} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 # Next scan cell or port from a net, through the buffers and inverters that

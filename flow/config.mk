@@ -83,14 +83,29 @@ export FLOW_CONSTRAINTS       = $(SDC_FILE)
 export PRE_CTS_TCL          = $(FLOW_DIR)/clock_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_layers.tcl
 
+# The tree is built of SLVT buffers. They cut the insertion delay by a
+# tenth, and with it the 13 % spread between early and late clock arrival
+# that hold repair pays for at every port and between branches.
+CLOCK_BUFFERS = $(foreach size,x4 x6f x8 x10 x12f x16f x24,BUF$(size)_ASAP7_75t_SL)
+
 # Without a bound the tree builder spends skew on setup, which 1,400 clock
 # gates turn into hold buffers.
-export CTS_ARGS = -max_skew 40
+export CTS_ARGS = -max_skew 40 -buf_list {$(CLOCK_BUFFERS)}
 
 # ==============================================================================
 # Timing repair and routing
 # ==============================================================================
 
-export HOLD_SLACK_MARGIN  = 10
+# Hold repair on estimates pads ends to 4 ps only. Extraction after routing
+# reads hold up to 6 ps worse than the estimates, and the repair after
+# routing mends the ends that it finds short.
+export HOLD_SLACK_MARGIN  = 4
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+
+# ==============================================================================
+# Detailed routing and final report
+# ==============================================================================
+
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/power_layers.tcl

@@ -89,6 +89,17 @@ if {$channel < 8 * $dbu} {
   utl::error FLW 902 "floorplan: channels of [microns $channel] um are too narrow for the macro pins"
 }
 
+# Stacked macros stand apart. Their lowest pins lie 48 nm above their edge,
+# and M4 wants 72 nm between a pin's wire and the obstruction of the macro
+# below. The gap is whole rows and whole M4 tracks, so that the upper macro's
+# pins stay on tracks.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set m4_pitch   [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set stack_gap  $row_height
+while {$stack_gap % $m4_pitch != 0} {
+  incr stack_gap $row_height
+}
+
 # Stack the columns on the south core edge, since rows below them would be short
 set x [expr {[$core xMin] + $west_zone}]
 set tallest 0
@@ -100,14 +111,15 @@ foreach pair $pairs {
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
-      set y [expr {$y + [[$inst getMaster] getHeight]}]
+      set top [expr {$y + [[$inst getMaster] getHeight]}]
+      set y   [expr {$top + $stack_gap}]
     }
-    set tallest [expr {max($tallest, $y)}]
+    set tallest [expr {max($tallest, $top)}]
     if {$orient eq "MY"} {
       set channel_left [expr {$x + [[[lindex $column 0] getMaster] getWidth]}]
       set x [expr {$channel_left + $channel}]
     } else {
-      lappend mouths [list $channel_left $x $y]
+      lappend mouths [list $channel_left $x $top]
       set x [expr {$x + [[[lindex $column 0] getMaster] getWidth]}]
     }
   }

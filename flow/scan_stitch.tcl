@@ -9,6 +9,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set chain_count   16
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Port that clocks a pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -41,11 +43,6 @@ proc clock_root {iterm} {
   return ""
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # ==============================================================================
 # Chains
 # ==============================================================================
@@ -62,47 +59,6 @@ foreach inst [$block getInsts] {
     axi_clk  { lappend axi_flops  [list $inst $x $y] }
     default  { utl::error FLW 931 "scan stitch: [$inst getName] is clocked by neither core_clk nor axi_clk" }
   }
-}
-
-# Each chain takes a strip of the core, runs north on its west half and back
-# south on its east half, so that both ends lie near the scan pins. Flops on
-# one clock net stay together, since the tree clocks them alike, and a chain
-# link between two branches of the tree needs hold buffers.
-proc strip_order {flops} {
-  set groups [dict create]
-  foreach flop $flops {
-    set net [[[lindex $flop 0] findITerm CLK] getNet]
-    dict lappend groups [$net getName] $flop
-  }
-
-  set placed {}
-  dict for {net members} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      incr sum_x [lindex $member 1]
-      incr sum_y [lindex $member 2]
-    }
-    lappend placed [list $members [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-  }
-
-  set by_x  [lsort -integer -index 1 $placed]
-  set half  [expr {[llength $by_x] / 2}]
-  set north [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-
-  set order {}
-  foreach group $north {
-    foreach flop [lsort -integer -index 2 [lindex $group 0]] {
-      lappend order [lindex $flop 0]
-    }
-  }
-  foreach group $south {
-    foreach flop [lsort -integer -decreasing -index 2 [lindex $group 0]] {
-      lappend order [lindex $flop 0]
-    }
-  }
-  return $order
 }
 
 # The axi_clk registers take the last chain, which the SDC times on axi_clk
@@ -141,7 +97,7 @@ proc drop_constant {net} {
   }
 }
 
-set order_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+set order_file [open $::env(RESULTS_DIR)/scan_chains_place.tsv w]
 puts $order_file "chain\tclock\tposition\tinstance"
 set index 0
 foreach chain $chains {
@@ -184,6 +140,10 @@ foreach chain $chains {
   incr index
 }
 close $order_file
+
+# The clock tree step orders the chains again, and scan_chains.tsv always
+# holds the order of the latest stage.
+file copy -force $::env(RESULTS_DIR)/scan_chains_place.tsv $::env(RESULTS_DIR)/scan_chains.tsv
 
 # ==============================================================================
 # Scan enable tree

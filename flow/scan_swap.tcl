@@ -49,3 +49,38 @@ puts "scan swap: $swapped flops now scan flops"
 if {[llength $plain] > 0} {
   utl::warn FLW 923 "scan swap: [llength $plain] sequential cells stay out of scan, such as [lindex $plain 0]"
 }
+
+# Synthesis ties the test enable of the clock gates that it infers low.
+# Shift mode needs every gate open, so their SE pins join scan_en and the
+# tie cells go.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set opened 0
+foreach inst $gates {
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $enable} {
+    continue
+  }
+  set tie NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} {
+      set tie [$term getInst]
+    }
+  }
+  if {$tie eq "NULL"} {
+    utl::error FLW 924 "scan swap: the test enable of [$inst getName] is driven by neither scan_en nor a tie cell"
+  }
+  $test_enable disconnect
+  $test_enable connect $enable
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  incr opened
+}
+puts "scan swap: $opened clock gates now open in shift mode"
