@@ -30,7 +30,8 @@ FLOW_OPENROAD = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(FLOW_SDC) \
 	OPENROAD_EXE=$(shell command -v openroad)
 
-.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-check flow-picture
+.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-picture
+.PHONY: flow-picture-final flow-trunk flow-skew flow-outline
 
 # A new netlist or SDC drops the stages built from the old one.
 flow-netlist:
@@ -53,6 +54,14 @@ flow-cts: flow-netlist
 flow-grt: flow-netlist
 	$(FLOW_MAKE) grt
 
+flow-route: flow-netlist
+	$(FLOW_MAKE) route
+
+# The final stage writes 6_final.def, which sign-off and OpenROAD read, and
+# KLayout merges the GDS from it.
+flow-final: flow-netlist
+	$(FLOW_MAKE) finish
+
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ /usr/local/bin/laypnr -exit -no_splash -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
@@ -61,7 +70,7 @@ flow-check: $(FLOW_RESULTS)/3_place.def
 	  RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
 	  FLOW_DEF=$< \
 	  FLOW_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
-	  FLOW_SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv
+	  FLOW_SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains_place.tsv
 
 flow-picture: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) run \
@@ -76,3 +85,35 @@ $(FLOW_RESULTS)/place_timing.txt: $(FLOW_RESULTS)/3_place.odb $(KIT_STAMP)
 
 .PHONY: flow-place-timing
 flow-place-timing: $(FLOW_RESULTS)/place_timing.txt
+
+flow-picture-final: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  FLOW_DEF=$< \
+	  FLOW_PICTURE=$(FLOW_WORK)/bfer_$(FLOW_VARIANT)_final.png
+
+# ==============================================================================
+# Reports of the routed layout
+# ==============================================================================
+
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT)
+
+flow-trunk: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/clock_trunk_report.tcl \
+	  FLOW_DEF=$< \
+	  TRUNK_REPORT=$(FLOW_REPORTS)/clock_trunk.rpt
+
+flow-skew: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl \
+	  FLOW_DEF=$< \
+	  SKEW_SDC=constraints/bfer_func.sdc \
+	  SKEW_REPORT=$(FLOW_REPORTS)/clock_skew.rpt
+
+flow-outline: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/6_final.def
+	$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/outline_check.tcl \
+	  FLOOR_DEF=$(FLOW_RESULTS)/2_floorplan.def \
+	  FLOW_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+	  FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v

@@ -72,7 +72,17 @@ set_design_rules -same_polarity
 
 # Inferred gates have their SE pin tied low. The scan swap in layout must
 # connect it to scan_en, or the registers behind them will not shift.
-set_clock_gating -cells $clock_gate
+# Registers loaded by a ready input keep their multiplexer, because the
+# ready arrives late and a gate's enable must settle before the clock
+# reaches the gate, ahead of its registers.
+set ready_loaded {
+    u_lanes.*
+    u_disposition.disp_*
+    u_disposition.output_epoch*
+    u_axi_slave.s_axi_b*
+    u_axi_slave.s_axi_r*
+}
+set_clock_gating -cells $clock_gate -except $ready_loaded
 
 # The SDC sources /opt/signoff/sdc.tcl and the kit's derates.
 read_sdc -read_dir /opt/signoff -read_dir $kit_dir constraints/bfer.sdc
