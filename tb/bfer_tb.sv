@@ -190,16 +190,21 @@ module bfer_tb;
   bit           header_offered;
   int           header_valid_percent;
   int           lane_ready_percent[4];
+  int           lane_ready_pulse[4];
   int           disp_ready_percent;
   bit           axi_ready_random;
+  bit           read_response_held;
 
   initial begin
     header_offered = 0;
     header_valid_percent = 100;
     disp_ready_percent = 100;
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
       lane_ready_percent[i] = 100;
+      lane_ready_pulse[i] = 0;
+    end
     axi_ready_random = 0;
+    read_response_held = 0;
     hdr_valid = 0;
     hdr_data = '0;
     hdr_meta = '0;
@@ -234,13 +239,18 @@ module bfer_tb;
 
   always @(posedge core_clk) begin
     for (int i = 0; i < 4; i++)
-      rep_ready[i] <= chance(lane_ready_percent[i]);
+      if (lane_ready_pulse[i] > 0) begin
+        rep_ready[i] <= 1'b1;
+        lane_ready_pulse[i]--;
+      end else begin
+        rep_ready[i] <= chance(lane_ready_percent[i]);
+      end
     disp_ready <= chance(disp_ready_percent);
   end
 
   always @(posedge axi_clk) begin
     s_axi_bready <= axi_ready_random ? chance(50) : 1'b1;
-    s_axi_rready <= axi_ready_random ? chance(50) : 1'b1;
+    s_axi_rready <= read_response_held ? 1'b0 : axi_ready_random ? chance(50) : 1'b1;
   end
 
   // The runner class sets these and a module process applies them at the falling edge. Verilator does not
@@ -471,11 +481,18 @@ module bfer_tb;
   // Header port
   // --------------------------------------------------------------------------
 
+  // a header slot that passed without hdr_ready while a header waited
+  int     hdr_ready_low_cycles = 0;
+  longint last_slot_gap_edge = -1;
+
   task automatic monitor_header(longint k);
     header_result result;
     walk_fifo fifo;
     if (hdr_ready && previous_hdr_ready)
       fail("hdr_ready high in two consecutive cycles");
+    hdr_ready_low_cycles = hdr_ready ? 0 : hdr_ready_low_cycles + 1;
+    if (hdr_ready_low_cycles >= 3 && hdr_ready_low_cycles % 2 == 1 && header_offered)
+      last_slot_gap_edge = k;
     if (core_quiet(k) && hdr_ready)
       fail($sformatf("hdr_ready high inside the core reset window (r=%0d q=%0d)", core_reset_start, core_reset_end));
     if (hdr_valid && hdr_ready) begin
@@ -826,6 +843,73 @@ module bfer_tb;
   endfunction
 
   // ==========================================================================
+  // Keys for chosen table rows
+  // ==========================================================================
+
+  // The H3 hash is linear in the key bits, so the low key bits that move a hash by a given value come from
+  // Gaussian elimination over their rows.
+  function automatic logic [31:0] solve_hash(int unsigned table_id, int unsigned way, int bits, int width,
+                                             logic [31:0] change);
+    logic [31:0] basis_row[32];
+    logic [31:0] basis_bits[32];
+    bit          basis_used[32];
+    logic [31:0] mask;
+    logic [31:0] chosen;
+    mask = (32'd1 << width) - 1;
+    for (int pivot = 0; pivot < 32; pivot++)
+      basis_used[pivot] = 0;
+    for (int i = 0; i < bits; i++) begin
+      logic [31:0] row;
+      logic [31:0] used;
+      row = h3_row(table_id, way, i) & mask;
+      used = 32'd1 << i;
+      for (int pivot = width - 1; pivot >= 0 && row != 0; pivot--)
+        if (row[pivot]) begin
+          if (basis_used[pivot]) begin
+            row ^= basis_row[pivot];
+            used ^= basis_bits[pivot];
+          end else begin
+            basis_used[pivot] = 1;
+            basis_row[pivot] = row;
+            basis_bits[pivot] = used;
+            row = 0;
+          end
+        end
+    end
+    change &= mask;
+    chosen = 0;
+    for (int pivot = width - 1; pivot >= 0; pivot--)
+      if (change[pivot]) begin
+        if (!basis_used[pivot]) begin
+          fail($sformatf("no key bits reach hash %h of table %0d way %0d", change, table_id, way));
+          return 0;
+        end
+        change ^= basis_row[pivot];
+        chosen ^= basis_bits[pivot];
+      end
+    return chosen;
+  endfunction
+
+  // a label that puts the key in a chosen row of a context way
+  function automatic logic [19:0] label_for_row(int way, logic [15:0] bfir_id, int row);
+    logic [19:0] label;
+    label = 20'(solve_hash(TABLE_CONTEXT, way, 20, CONTEXT_BITS,
+                           32'(context_hash(way, {bfir_id, 20'd0})) ^ 32'(row)));
+    if (context_index(way, bfir_id, label) != way * 512 + row)
+      fail("context row helper broken");
+    return label;
+  endfunction
+
+  // a group that puts the key in a chosen row of a route way
+  function automatic logic [31:0] group_for_row(int way, logic [11:0] vrf, logic [31:0] source, int row);
+    logic [31:0] group;
+    group = solve_hash(TABLE_ROUTE, way, 32, ROUTE_BITS, 32'(route_hash(way, {vrf, source, 32'd0})) ^ 32'(row));
+    if (route_index(way, vrf, source, group) != way * 1024 + row)
+      fail("route row helper broken");
+    return group;
+  endfunction
+
+  // ==========================================================================
   // Flows
   // ==========================================================================
 
@@ -1028,6 +1112,113 @@ module bfer_tb;
       last_read_offered = offered;
       if (cut_by_core_reset(accepted, offered) && response != RESP_SLVERR)
         fail($sformatf("read of %h cut off by a core reset answered %b, expected SLVERR", address, response));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // AXI channels one at a time
+    // -----------------------------------------------------------------------
+
+    // responses seen by collect_responses
+    longint      b_edges[$];
+    logic [1:0]  b_codes[$];
+    longint      r_edges[$];
+    logic [31:0] r_values[$];
+    logic [1:0]  r_codes[$];
+
+    // Each task drives one channel until its handshake, so address and data of a write can be offered apart
+    // and several transactions can wait in the slave together. The valid falls inside the loop, as in
+    // axi_write: lowered after the loop, Verilator 5.046 never drove it high.
+    task automatic send_write_address(logic [17:0] address, output longint handshake);
+      longint start;
+      start = edge_count;
+      handshake = -1;
+      drive_awvalid = 1;
+      drive_awaddr = address;
+      forever begin
+        @(posedge axi_clk);
+        if (s_axi_awvalid && s_axi_awready) begin
+          handshake = edge_count;
+          drive_awvalid = 0;
+          break;
+        end
+        if (edge_count - start > AXI_TIMEOUT) begin
+          fail($sformatf("write address %h not accepted", address));
+          drive_awvalid = 0;
+          break;
+        end
+      end
+    endtask
+
+    task automatic send_write_data(logic [31:0] data, output longint handshake);
+      longint start;
+      start = edge_count;
+      handshake = -1;
+      drive_wvalid = 1;
+      drive_wdata = data;
+      drive_wstrb = 4'hF;
+      forever begin
+        @(posedge axi_clk);
+        if (s_axi_wvalid && s_axi_wready) begin
+          handshake = edge_count;
+          drive_wvalid = 0;
+          break;
+        end
+        if (edge_count - start > AXI_TIMEOUT) begin
+          fail($sformatf("write data %h not accepted", data));
+          drive_wvalid = 0;
+          break;
+        end
+      end
+      last_write_data_edge = handshake;
+    endtask
+
+    task automatic send_read_address(logic [17:0] address, output longint handshake);
+      longint start;
+      start = edge_count;
+      handshake = -1;
+      drive_arvalid = 1;
+      drive_araddr = address;
+      forever begin
+        @(posedge axi_clk);
+        if (s_axi_arvalid && s_axi_arready) begin
+          handshake = edge_count;
+          drive_arvalid = 0;
+          break;
+        end
+        if (edge_count - start > AXI_TIMEOUT) begin
+          fail($sformatf("read address %h not accepted", address));
+          drive_arvalid = 0;
+          break;
+        end
+      end
+    endtask
+
+    // responses in the order they transfer
+    task automatic collect_responses(int writes, int reads);
+      longint start;
+      start = edge_count;
+      b_edges.delete();
+      b_codes.delete();
+      r_edges.delete();
+      r_values.delete();
+      r_codes.delete();
+      while (b_edges.size() < writes || r_edges.size() < reads) begin
+        @(posedge axi_clk);
+        if (s_axi_bvalid && s_axi_bready) begin
+          b_edges.push_back(edge_count);
+          b_codes.push_back(s_axi_bresp);
+        end
+        if (s_axi_rvalid && s_axi_rready) begin
+          r_edges.push_back(edge_count);
+          r_values.push_back(s_axi_rdata);
+          r_codes.push_back(s_axi_rresp);
+        end
+        if (edge_count - start > AXI_TIMEOUT) begin
+          fail($sformatf("%0d of %0d write and %0d of %0d read responses", b_edges.size(), writes,
+                         r_edges.size(), reads));
+          return;
+        end
+      end
     endtask
 
     // -----------------------------------------------------------------------
@@ -1282,6 +1473,11 @@ module bfer_tb;
         if (status[0])
           wait_edges(40);
       end while (status[0]);
+      foreach (headers[i])
+        if (headers[i].transfer_edge <= answered && !headers[i].discarded &&
+            (headers[i].finish_edge < 0 || headers[i].finish_edge > status_answered))
+          fail($sformatf("CLEAR_BUSY fell before header %0d, accepted ahead of the clear, was finished",
+                         headers[i].id));
 
       drained = answered;
       foreach (headers[i])

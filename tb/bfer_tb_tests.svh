@@ -52,6 +52,16 @@
         reason_seen[headers[i].reason]++;
     endfunction
 
+    task automatic expect_idle_status();
+      logic [31:0] status;
+      longint accepted;
+      longint answered;
+      wait_edges(10);
+      read_status(status, accepted, answered);
+      if (!status[2])
+        fail("STATUS.IDLE is 0 with no header outstanding");
+    endtask
+
     task automatic final_checks(flow flows[$]);
       logic [31:0] status;
       longint accepted;
@@ -119,6 +129,114 @@
         read_expect(ADDR_BIFT_ID + 18'(8 * k), model.bift_id[k], 32'h800F_FFFF);
         read_expect(ADDR_BIFT_CFG + 18'(8 * k), model.bift_cfg[k], 32'h0000_0FFF);
       end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Own bit in every entry and every 16-bit group
+    // -----------------------------------------------------------------------
+
+    task automatic own_bit_round(flow target, int bsl, int own[4]);
+      for (int k = 0; k < 4; k++)
+        write_bift(k, 1, 20'h30000 + 20'(k), 4'(bsl), 8'(own[k]));
+      for (int k = 0; k < 4; k++)
+        for (int value = 0; value < 2; value++) begin
+          header_fields h;
+          h = flow_fields(target, -1);
+          h.bift_id = 20'h30000 + 20'(k);
+          h.bsl = 4'(bsl);
+          h.layout_bits = 64 << (bsl - 1);
+          h.own_bit = own[k];
+          h.own_value = value[0];
+          send_fields(h);
+        end
+      // the entries change only once these headers are checked
+      while (headers_waiting() > 0)
+        @(posedge core_clk);
+      wait_edges(4);
+    endtask
+
+    task automatic own_bit_sweep(flow target);
+      int own[4];
+      for (int bsl = 1; bsl <= 3; bsl++) begin
+        int length;
+        length = 64 << (bsl - 1);
+        for (int group = 0; group < length / 16; group++) begin
+          for (int k = 0; k < 4; k++)
+            own[k] = 16 * group + (5 * group + 7 * k + bsl) % 16;
+          own_bit_round(target, bsl, own);
+        end
+        own = '{0, length - 1, length - 16, 15};
+        own_bit_round(target, bsl, own);
+        own = '{length - 1, 0, 15, length - 16};
+        own_bit_round(target, bsl, own);
+      end
+      wait_idle(5000);
+      configure();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Entries in every macro, at a row and at each of its one-bit neighbours
+    // -----------------------------------------------------------------------
+
+    // Context entry w * 512 + hash sits in context and counter macro 2w + hash[8], route entry
+    // w * 1024 + hash in route macro 4w + hash[9:8]; both at word hash[7:0].
+    task automatic macro_sweep(output flow contexts[$], output flow routes[$]);
+      int head;
+      head = next_node;
+      add_chain(next_node, 3, random_range(0, 60000));
+      next_node += 3;
+      for (int macro = 0; macro < 8; macro++) begin
+        int word;
+        word = random_range(0, 255);
+        for (int flipped = -1; flipped < 8; flipped++) begin
+          flow f;
+          int row;
+          row = 256 * (macro % 2) + (flipped < 0 ? word : word ^ (1 << flipped));
+          f = new();
+          f.mpls = 1;
+          f.bfir_id = 16'(random32());
+          f.label = label_for_row(macro / 2, f.bfir_id, row);
+          f.vrf = 12'(random32());
+          f.source = random32();
+          f.group = random32();
+          f.route = -1;
+          f.context_entry = 512 * (macro / 2) + row;
+          commit_entry(TABLE_CONTEXT, f.context_entry, 128'(context_word(1, f.bfir_id, f.label, f.vrf)));
+          contexts.push_back(f);
+        end
+      end
+      for (int macro = 0; macro < 16; macro++) begin
+        int word;
+        word = random_range(0, 255);
+        for (int flipped = -1; flipped < 8; flipped++) begin
+          flow f;
+          int row;
+          row = 256 * (macro % 4) + (flipped < 0 ? word : word ^ (1 << flipped));
+          f = ipv4_flow();
+          f.group = group_for_row(macro / 4, f.vrf, f.source, row);
+          f.route = 1024 * (macro / 4) + row;
+          commit_entry(TABLE_ROUTE, f.route, route_word(1, f.vrf, f.source, f.group, 12'((flipped + 1) % 3),
+                                                        11'(head)));
+          routes.push_back(f);
+        end
+      end
+    endtask
+
+    task automatic macro_traffic(flow contexts[$], flow routes[$]);
+      int first;
+      first = headers.size();
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (contexts[i])
+          send_flow(contexts[i], -1);
+        foreach (routes[i])
+          send_flow(routes[i], -1);
+      end
+      wait_idle(20000);
+
+      // every entry written must be one that the model finds
+      for (int i = first; i < headers.size(); i++)
+        if (headers[i].reason == 4'd6 || (headers[i].reason == 4'd7 && headers[i].context_entry < 0))
+          fail($sformatf("header %0d of the macro sweep has no entry in the model", headers[i].id));
     endtask
 
     // -----------------------------------------------------------------------
@@ -349,6 +467,15 @@
         read_expect(ADDR_COUNTER + 18'(8 * a.context_entry), word[31:0]);
         read_expect(ADDR_COUNTER + 18'(8 * b.context_entry + 4), word[63:32]);
       end
+      own_bit_sweep(v);
+      begin
+        flow contexts[$];
+        flow routes[$];
+        macro_sweep(contexts, routes);
+        macro_traffic(contexts, routes);
+        final_checks(contexts);
+      end
+
       count_reasons();
       $display("bench: reasons 0-8 seen %0d %0d %0d %0d %0d %0d %0d %0d %0d", reason_seen[0], reason_seen[1],
                reason_seen[2], reason_seen[3], reason_seen[4], reason_seen[5], reason_seen[6], reason_seen[7],
@@ -598,6 +725,21 @@
       send_flow(one, 0);
       wait_idle(20000);
 
+      // every walker, counts with each of their low bits set and clear, ending on the node flagged last
+      begin
+        int counts[9];
+        flow walks[9];
+        counts = '{1, 2, 7, 8, 9, 15, 16, 100, 300};
+        foreach (counts[i]) begin
+          walks[i] = ipv4_flow();
+          add_route(walks[i].vrf, walks[i].source, walks[i].group, counts[i], NODES - counts[i], i % 4, walks[i].route);
+        end
+        for (int w = 0; w < WALKERS; w++)
+          foreach (walks[i])
+            send_flow(walks[i], w);
+        wait_idle(20000);
+      end
+
       // circular lists and last flags that disagree with the count
       commit_entry(TABLE_LIST, 100, 128'(list_word(11'd101, 0, 16'h0100, 11'd1)));
       commit_entry(TABLE_LIST, 101, 128'(list_word(11'd100, 1, 16'h0101, 11'd2)));
@@ -682,10 +824,38 @@
                        core_reset_end));
     endtask
 
+    // Descriptors held in every walker and lane register are discarded by a core reset
+    task automatic reset_with_lanes_held(flow held, int offset);
+      for (int i = 0; i < 4; i++)
+        lane_ready_percent[i] = 0;
+      wait_edges(2);
+      for (int w = 0; w < WALKERS; w++)
+        send_flow(held, w);
+      while (headers_waiting() > 0)
+        @(posedge core_clk);
+      wait_edges(40);
+      @(posedge axi_clk);
+      repeat (offset)
+        @(posedge core_clk);
+      drive_core_reset(0);
+      @(posedge core_clk);
+      drive_core_reset(1);
+      wait_edges(4);
+      for (int i = 0; i < 4; i++)
+        lane_ready_percent[i] = 100;
+      $display("bench: core reset at edge %0d with every lane stalled", core_reset_start);
+      access_after_core_reset(-1);
+      wait_edges(100);
+      configure();
+      set_enable(1);
+      expect_idle_status();
+    endtask
+
     task automatic test_core_reset();
       flow flows[$];
       flow counted;
       flow probe;
+      flow held;
       int cuts[2];
       int pulse_edge;
 
@@ -693,6 +863,8 @@
       core_setup(flows, counted);
       probe = ipv4_flow();
       add_walk(probe, 2, 2, 0);
+      held = ipv4_flow();
+      add_walk(held, 4, 4, 1);
       cuts = '{0, 0};
       set_enable(1);
 
@@ -711,6 +883,7 @@
       configure();
       set_enable(1);
       wait_idle(20000);
+      expect_idle_status();
       check_statistics();
       check_counter(counted.context_entry, 1);
 
@@ -780,6 +953,7 @@
           $display("bench: one-cycle core reset at edge %0d, %s accepted at %0d, answered %b at %0d", core_reset_start,
                    access == 0 ? "counter read" : "route COMMIT", accepted, response, answered);
           access_after_core_reset(answered);
+          check_core_registers_reset();
           configure();
           set_enable(1);
           wait_idle(20000);
@@ -787,6 +961,7 @@
           // the cut write had no effect
           send_flow(target, -1);
           wait_idle(2000);
+          expect_idle_status();
           if (access == 1 && response == RESP_SLVERR && int'(headers[$].record_seen[11:0]) != route_count) begin
             fail($sformatf("route count %0d after a COMMIT that got SLVERR, expected %0d",
                            headers[$].record_seen[11:0], route_count));
@@ -796,6 +971,9 @@
       for (int parity = 0; parity < 2; parity++)
         if (cuts[parity] == 0)
           fail($sformatf("no access was cut by a core reset at an %s edge", parity == 0 ? "AXI" : "odd"));
+
+      reset_with_lanes_held(held, 0);
+      reset_with_lanes_held(held, 1);
 
       for (int i = 0; i < 4; i++)
         lane_ready_percent[i] = 100;
@@ -807,8 +985,190 @@
     // axi_reset: AXI reset alone, in traffic, with a counter read waiting
     // -----------------------------------------------------------------------
 
+    // another context whose counter shares the reference's counter macro
+    task automatic context_in_macro(flow reference, logic [11:0] vrf, output flow f);
+      int way;
+      int row;
+      way = reference.context_entry / 512;
+      row = (reference.context_entry % 512) ^ random_range(1, 255);
+      f = new();
+      f.mpls = 1;
+      f.bfir_id = 16'(random32());
+      f.label = label_for_row(way, f.bfir_id, row);
+      f.vrf = vrf;
+      f.source = random32();
+      f.group = random32();
+      f.route = -1;
+      f.context_entry = 512 * way + row;
+      commit_entry(TABLE_CONTEXT, f.context_entry, 128'(context_word(1, f.bfir_id, f.label, f.vrf)));
+    endtask
+
+    // An AXI reset while the core waits for a forced slot to read a counter. Two contexts of one macro in
+    // alternate slots leave it no free edge, so the read cannot finish before the slot it takes, and the
+    // ready outputs must stay low until then.
+    task automatic axi_reset_in_forced_read(flow first, flow second, flow quiet);
+      logic [31:0] data;
+      logic [1:0] response;
+      bit dropped;
+      longint accepted;
+      longint answered;
+      longint handshake;
+      longint ready_edge;
+      logic [63:0] expected;
+      for (int i = 0; i < 400; i++)
+        send_flow(i % 2 == 0 ? first : second, -1);
+      wait_edges(100);
+      @(posedge axi_clk);
+      handshake = -1;
+      ready_edge = -1;
+      fork
+        axi_read(ADDR_COUNTER + 18'(8 * first.context_entry), data, response, dropped, accepted, answered);
+        begin
+          do
+            @(posedge axi_clk);
+          while (!(s_axi_arvalid && s_axi_arready));
+          handshake = edge_count;
+          repeat (2)
+            @(posedge axi_clk);
+          drive_axi_reset(0);
+          @(posedge axi_clk);
+          drive_axi_reset(1);
+          stage_reset();
+        end
+      join
+      if (!dropped)
+        fail($sformatf("counter read answered at edge %0d before the AXI reset at %0d", answered, axi_reset_start));
+
+      // the next read is offered at once, and the ready outputs are watched until they rise
+      expected = model.counter_table[quiet.context_entry];
+      fork
+        read_expect(ADDR_COUNTER + 18'(8 * quiet.context_entry), expected[31:0]);
+        while (ready_edge < 0) begin
+          @(posedge axi_clk);
+          if (s_axi_awready || s_axi_wready || s_axi_arready)
+            ready_edge = edge_count;
+        end
+      join
+      read_expect(ADDR_COUNTER + 18'(8 * quiet.context_entry + 4), expected[63:32]);
+      $display("bench: counter read at %0d cut by the AXI reset at %0d, ready again at %0d, slot taken at %0d",
+               handshake, axi_reset_start, ready_edge, last_slot_gap_edge);
+      if (last_slot_gap_edge <= handshake)
+        fail("no header slot was taken for the counter read cut by the AXI reset");
+      else if (ready_edge <= last_slot_gap_edge)
+        fail($sformatf("AXI ready at edge %0d after the AXI reset, before the old counter read took its slot at %0d",
+                       ready_edge, last_slot_gap_edge));
+      wait_idle(5000);
+    endtask
+
+    // Address and data of a write apart, and a read while write data waits alone
+    task automatic axi_channels_apart();
+      longint address_edge;
+      longint data_edge;
+      longint read_edge;
+      for (int round = 0; round < 2; round++) begin
+        logic [31:0] value;
+        int j;
+        value = random32();
+        j = 1 + round;
+        fork
+          collect_responses(1, 0);
+          if (round == 0) begin
+            send_write_data(value, data_edge);
+            wait_edges(16);
+            send_write_address(ADDR_STAGE + 18'(4 * j), address_edge);
+          end else begin
+            send_write_address(ADDR_STAGE + 18'(4 * j), address_edge);
+            wait_edges(16);
+            send_write_data(value, data_edge);
+          end
+        join
+        if (b_codes.size() == 1 && b_codes[0] != RESP_OKAY)
+          fail($sformatf("write of STAGE%0d answered %b", j, b_codes[0]));
+        if (b_edges.size() == 1 && (b_edges[0] <= address_edge || b_edges[0] <= data_edge))
+          fail($sformatf("write of STAGE%0d answered at %0d, address taken at %0d and data at %0d", j, b_edges[0],
+                         address_edge, data_edge));
+        stage_shadow[j] = value;
+        read_expect(ADDR_STAGE + 18'(4 * j), value);
+      end
+
+      // transactions act in the order of their responses
+      begin
+        logic [31:0] value;
+        logic [31:0] old;
+        old = stage_shadow[3];
+        value = random32();
+        fork
+          collect_responses(1, 1);
+          begin
+            send_write_data(value, data_edge);
+            send_read_address(ADDR_STAGE + 18'hC, read_edge);
+            wait_edges(16);
+            send_write_address(ADDR_STAGE + 18'hC, address_edge);
+          end
+        join
+        if (b_edges.size() == 1 && r_edges.size() == 1) begin
+          if (r_codes[0] != RESP_OKAY || b_codes[0] != RESP_OKAY)
+            fail("read and write of STAGE3 not answered OKAY");
+          else if (r_values[0] != (r_edges[0] < b_edges[0] ? old : value))
+            fail($sformatf("read of STAGE3 answered at %0d returned %h, write answered at %0d, old %h, new %h",
+                           r_edges[0], r_values[0], b_edges[0], old, value));
+        end
+        stage_shadow[3] = value;
+        read_expect(ADDR_STAGE + 18'hC, value);
+      end
+    endtask
+
+    // A read holds the slave while two writes and a read wait; writes and reads are then served in turn
+    task automatic axi_turns();
+      for (int round = 0; round < 3; round++) begin
+        logic [31:0] first_value;
+        logic [31:0] second_value;
+        longint hold_edge;
+        longint address_edge;
+        longint data_edge;
+        longint read_edge;
+        first_value = random32();
+        second_value = random32();
+        read_response_held = 1;
+        fork
+          collect_responses(2, 2);
+          begin
+            send_read_address(ADDR_ID, hold_edge);
+            while (!s_axi_rvalid)
+              @(posedge axi_clk);
+            fork
+              begin
+                send_write_address(ADDR_STAGE, address_edge);
+                send_write_address(ADDR_STAGE, address_edge);
+              end
+              begin
+                send_write_data(first_value, data_edge);
+                send_write_data(second_value, data_edge);
+              end
+              send_read_address(ADDR_STAGE, read_edge);
+            join
+            wait_edges(4);
+            read_response_held = 0;
+          end
+        join
+        if (b_edges.size() == 2 && r_edges.size() == 2) begin
+          if (r_values[0] != ID_VALUE)
+            fail($sformatf("ID read returned %h", r_values[0]));
+          if (!(r_edges[0] < b_edges[0] && b_edges[0] < r_edges[1] && r_edges[1] < b_edges[1]))
+            fail($sformatf("round %0d: responses R %0d, B %0d, R %0d, B %0d, expected a read, a write, a read, a write",
+                           round, r_edges[0], b_edges[0], r_edges[1], b_edges[1]));
+          if (r_values[1] != first_value)
+            fail($sformatf("round %0d: STAGE0 read between the writes returned %h, expected %h", round, r_values[1],
+                           first_value));
+        end
+        stage_shadow[0] = second_value;
+        read_expect(ADDR_STAGE, second_value);
+      end
+    endtask
+
     task automatic test_axi_reset();
       flow busy;
+      flow partner;
       flow quiet;
       flow busy_route;
       flow quiet_route;
@@ -900,7 +1260,11 @@
         read_expect(ADDR_STAGE + 18'(4 * j), 32'd0);
 
       wait_idle(20000);
-      final_checks('{busy, quiet});
+      context_in_macro(busy, 12'h0E3, partner);
+      axi_reset_in_forced_read(busy, partner, quiet);
+      axi_channels_apart();
+      axi_turns();
+      final_checks('{busy, quiet, partner});
     endtask
 
     // -----------------------------------------------------------------------
@@ -947,6 +1311,87 @@
       fence_accept_edge = -1;
     endtask
 
+    // A fence while older walks are held by stalled lanes. The lanes then let one descriptor go at a time,
+    // so the number of walks still held passes through every value while STATUS is read.
+    task automatic fence_with_walks_held(flow single, int offset);
+      logic [1:0] response;
+      bit dropped;
+      longint accepted;
+      longint answered;
+      logic [31:0] status;
+      longint status_accepted;
+      longint status_answered;
+      int polls;
+      for (int i = 0; i < LANES; i++)
+        lane_ready_percent[i] = 0;
+      wait_edges(2);
+      for (int i = 0; i < 6 * WALKERS; i++)
+        send_flow(single, i % WALKERS);
+      while (headers_waiting() > 0)
+        @(posedge core_clk);
+      wait_edges(20);
+      axi_write(ADDR_COMMAND, 32'h2, response, dropped, accepted, answered);
+      if (dropped || response != RESP_OKAY) begin
+        fail("COMMAND.FENCE not accepted");
+        return;
+      end
+      fence_accept_edge = accepted > last_write_data_edge ? accepted : last_write_data_edge;
+      fence_answer_edge = answered;
+      polls = 0;
+      fork
+        begin
+          int lane;
+          lane = 0;
+          @(posedge axi_clk);
+          wait_edges(offset);
+          while (outstanding > 0) begin
+            if (rep_valid[lane])
+              lane_ready_pulse[lane] = 1;
+            wait_edges(10);
+            lane = (lane + 1) % LANES;
+          end
+        end
+        do begin
+          read_status(status, status_accepted, status_answered);
+          polls++;
+          if (polls > 2000) begin
+            fail("FENCE_BUSY never fell");
+            break;
+          end
+        end while (status[1]);
+      join
+      fence_accept_edge = -1;
+      $display("bench: fence over %0d held walks, %0d STATUS reads", 6 * WALKERS, polls);
+      for (int i = 0; i < LANES; i++)
+        lane_ready_percent[i] = 100;
+    endtask
+
+    // A clear waits for a walk that a stalled lane holds, and the walk goes on reading the old list
+    task automatic clear_with_walk_held(int walker);
+      flow held;
+      int lane;
+      commit_entry(TABLE_LIST, 100, 128'(list_word(11'd101, 0, 16'h0100, 11'd1)));
+      commit_entry(TABLE_LIST, 101, 128'(list_word(11'd100, 1, 16'h0101, 11'd2)));
+      held = ipv4_flow();
+      add_route(held.vrf, held.source, held.group, 300, 100, 0, held.route);
+      lane = lane_of(walker);
+      lane_ready_percent[lane] = 0;
+      wait_edges(2);
+      send_flow(held, walker);
+      while (headers_waiting() > 0)
+        @(posedge core_clk);
+      if (headers[$].count != 300)
+        fail("the walk to hold through the clear was not replicated");
+      wait_edges(40);
+      fork
+        table_clear();
+        begin
+          wait_edges(3000);
+          lane_ready_percent[lane] = 100;
+        end
+      join
+    endtask
+
     task automatic test_table_writes();
       flow base;
       flow route_a;
@@ -955,6 +1400,7 @@
       flow route_d;
       flow route_e;
       flow long_walk;
+      flow single;
       flow flows[$];
       int nodes_a;
       logic [1:0] response;
@@ -974,6 +1420,8 @@
       add_walk(route_a, 8, 8, 0);
       route_c = ipv4_flow();
       add_walk(route_c, 4, 4, 1);
+      single = ipv4_flow();
+      add_walk(single, 1, 1, 3);
       commit_entry(TABLE_LIST, 60, 128'(list_word(11'd60, 0, 16'h6060, 11'd60)));
       long_walk = ipv4_flow();
       add_route(long_walk.vrf, long_walk.source, long_walk.group, 2000, 60, 2, long_walk.route);
@@ -1004,6 +1452,12 @@
       add_route(route_d.vrf, route_d.source, route_d.group, 5, nodes_a, 1, route_d.route);
       send_random_traffic('{route_a, route_b, route_c, route_d}, 200, 0);
       wait_idle(20000);
+      fence_with_walks_held(single, 0);
+      wait_idle(5000);
+      expect_idle_status();
+      fence_with_walks_held(single, 1);
+      wait_idle(5000);
+      expect_idle_status();
 
       // Clear during traffic, with a table write and a counter read waiting on it. The traffic is IPv4, so
       // the context written during the clear cannot change how a header is looked up.
@@ -1036,11 +1490,46 @@
       count_reasons();
       expect_reasons(0, 0);
       expect_reasons(6, 7);
+
+      clear_with_walk_held(3);
+      final_checks('{base});
     endtask
 
     // -----------------------------------------------------------------------
     // lane_order: one flow with lane ready toggling
     // -----------------------------------------------------------------------
+
+    // With its lane stalled, a walker takes headers until its queue is full. The interface description gives
+    // no depth, so the bounds come from the 12-entry queue of the specification and what can be held beyond
+    // it: the walk in progress, the descriptor at the lane and the headers in the pipeline.
+    task automatic queue_depth_check(flow single);
+      for (int w = 0; w < WALKERS; w++) begin
+        int lane;
+        int first;
+        int taken;
+        longint last_taken;
+        lane = lane_of(w);
+        lane_ready_percent[lane] = 0;
+        wait_edges(2);
+        first = headers.size();
+        for (int i = 0; i < 24; i++)
+          send_flow(single, w);
+        taken = 0;
+        last_taken = edge_count;
+        while (edge_count - last_taken < 200) begin
+          @(posedge core_clk);
+          if (headers.size() - first != taken) begin
+            taken = headers.size() - first;
+            last_taken = edge_count;
+          end
+        end
+        $display("bench: walker %0d with lane %0d stalled took %0d headers", w, lane, taken);
+        if (taken < 12 || taken > 18)
+          fail($sformatf("walker %0d with its lane stalled took %0d headers, expected 12 to 18", w, taken));
+        lane_ready_percent[lane] = 100;
+        wait_idle(5000);
+      end
+    endtask
 
     task automatic test_lane_order();
       flow base;
@@ -1088,6 +1577,9 @@
       wait_idle(30000);
       for (int i = 0; i < 4; i++)
         lane_ready_percent[i] = 100;
+
+      // each walker alone on a stalled lane
+      queue_depth_check(routes[0]);
       final_checks('{base});
     endtask
 
