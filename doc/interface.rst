@@ -74,6 +74,11 @@ taken is offered again unchanged.
 * the disposition FIFO has room for every header in flight;
 * the slot is not taken by a forced counter read (section 6.4).
 
+Each walker queues 12 headers. Behind a stalled lane, a walker also holds
+one header in its walk and one descriptor in each of its output and lane
+registers, so the header port accepts between 12 and 18 headers for one
+stalled walker before it closes (15 in this release).
+
 2.3 Disposition port (east edge)
 --------------------------------
 
@@ -165,8 +170,9 @@ first later edge that samples it high. Then:
   in the cycles that end at those edges.
 * A header that transferred at edge r+1 or earlier and is not yet finished
   (section 6.3) is discarded, with no record and no further descriptors.
-* The configuration registers (``CTRL``, ``DEFAULT_VRF``, ``BIFT_*``) and the
-  statistics registers return to their reset values, so ``CTRL.ENABLE`` is 0
+* The configuration registers (``CTRL``, ``DEFAULT_VRF``, ``BIFT_*``), the
+  statistics registers and ``STATUS`` return to their reset values (a fence
+  or clear in progress is dropped), so ``CTRL.ENABLE`` is 0
   and the header port stays closed until software sets it again.
 * The internal core reset lasts at least two cycles, even for a one-cycle
   pulse at the pin.
