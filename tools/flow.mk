@@ -31,7 +31,7 @@ FLOW_OPENROAD = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(shell command -v openroad)
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-picture
-.PHONY: flow-picture-final flow-trunk flow-skew flow-outline
+.PHONY: flow-picture-final flow-picture-doc flow-trunk flow-skew flow-outline
 
 # A new netlist or SDC drops the stages built from the old one.
 flow-netlist:
@@ -91,6 +91,14 @@ flow-picture-final: $(FLOW_RESULTS)/6_final.def
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
 	  FLOW_DEF=$< \
 	  FLOW_PICTURE=$(FLOW_WORK)/bfer_$(FLOW_VARIANT)_final.png
+
+# The small picture of the routed block that the README shows
+flow-picture-doc: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  FLOW_DEF=$< \
+	  FLOW_PICTURE_WIDTH=1000 \
+	  FLOW_PICTURE=$(CURDIR)/doc/bfer_layout.png
 
 # ==============================================================================
 # Reports of the routed layout

@@ -82,7 +82,14 @@ set ready_loaded {
     u_axi_slave.s_axi_b*
     u_axi_slave.s_axi_r*
 }
-set_clock_gating -cells $clock_gate -except $ready_loaded
+
+# The header input registers sit beside their pins along the whole west
+# edge, so a gate of theirs would drive a leaf over 200 um long and break
+# the 80 ps clock slew limit. They keep their multiplexer too.
+set edge_spread {
+    u_ingress.header_*
+}
+set_clock_gating -cells $clock_gate -except [concat $ready_loaded $edge_spread]
 
 # The SDC sources /opt/signoff/sdc.tcl and the kit's derates.
 read_sdc -read_dir /opt/signoff -read_dir $kit_dir constraints/bfer.sdc
