@@ -40,7 +40,10 @@ include tools/flow.mk
 
 $(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
 $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))
-$(eval $(call digest_rule,flow,flow/config.mk $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc) tools/flow.mk))
+# The floorplan check and the picture only read the layout.
+FLOW_INPUTS = flow/config.mk $(filter-out flow/check_floorplan.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) \
+              $(wildcard constraints/*.sdc)
+$(eval $(call digest_rule,flow,$(FLOW_INPUTS)))
 
 # A changed layout script starts the layout afresh.
 $(FLOW_RESULTS)/inputs.sha256: $(call digest,flow)
@@ -54,9 +57,9 @@ flow-netlist: $(FLOW_RESULTS)/inputs.sha256
 # Tests
 # ============================================================================
 
-.PHONY: all bench lock design ci signoff early place-slack
+.PHONY: all bench lock design ci signoff early flow-metrics
 
-all: synth flow-place
+all: synth flow-final
 
 bench:
 	tb/run_bench.sh
@@ -70,8 +73,8 @@ design:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/bfer.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-place-slack: flow-place-timing
-	scripts/flow_slack.sh place $(FLOW_RESULTS)/place_timing.txt
+flow-metrics:
+	scripts/flow_metrics.py $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)
 
 # Continuous integration: the test command of the README.
 ci:

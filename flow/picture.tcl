@@ -10,8 +10,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(FLOW_DEF)
 
 # Cells are drawn only where a pixel is smaller than a cell row, so the
-# picture is taken wide.
-save_image -width 4000 \
+# working picture is taken wide. The small one shows macros and wires.
+set width 4000
+if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
+  set width $::env(FLOW_PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

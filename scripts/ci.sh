@@ -38,12 +38,15 @@ step function signoff run signoff/bfer.toml --only lock,design,bench,mutants \
 # Implementation at full size
 # ============================================================================
 
-step kit       make kit
-step synth     make synth
-step place     make flow-place NUM_CORES="$NUM_CORES"
-step floorplan make flow-check NUM_CORES="$NUM_CORES"
-step early     make early
-step slack     make place-slack
+step kit         make kit
+step synth       make synth
+step flow        make flow-final NUM_CORES="$NUM_CORES"
+step floorplan   make flow-check NUM_CORES="$NUM_CORES"
+step early       make early
+step metrics     make flow-metrics
+step trunk       make flow-trunk NUM_CORES="$NUM_CORES"
+step outline     make flow-outline NUM_CORES="$NUM_CORES"
+step equivalence make equivalence NUM_CORES="$NUM_CORES"
 
 # ============================================================================
 # Summary
