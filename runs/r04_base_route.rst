@@ -11,7 +11,7 @@ R04 Routed block of the current RTL
 
 The netlist of the RTL after the commit-against-reset fix (36,018 cells)
 was taken from synthesis to GDS with ``make flow-final`` at commit
-``38aff6a``, in 1 minute 43 seconds on eight threads.
+``bd883ed``, in 1 minute 43 seconds on eight threads.
 
 2. Cause and fix before the run
 ===============================

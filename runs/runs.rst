@@ -18,7 +18,7 @@ R01   7fd10d5    synthesis      +2       0        n/a    n/a      n/a   62,614  
 R02   7fd10d5    global route   -193     < 0      +10.2  0        n/a   n/a         r02_first_placement
 R03A  cf269cc    detailed route +14.1    0        +7.9   0        0     n/a         r03_routed_clean
 R03E  cf269cc    detailed route +26.2    0        +7.0   0        0     n/a         r03_routed_clean
-R04   38aff6a    detailed route +19.4    0        +10.3  0        0     67,369      r04_base_route
+R04   bd883ed    detailed route +19.4    0        +10.3  0        0     67,369      r04_base_route
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 R02's TNS was not recorded; R03 ran on a netlist copied at 01:36 from the
