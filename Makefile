@@ -36,7 +36,8 @@ FORCE:
 include kit/kit.mk
 include tools/synth.mk
 include tools/flow.mk
--include tools/sim.mk
+include tools/sim.mk
+include tools/scan.mk
 
 $(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
 $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))

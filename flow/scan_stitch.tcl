@@ -169,7 +169,7 @@ proc buffer_level {net loads grid limit level} {
       set group [lrange $members $first [expr {$first + $limit - 1}]]
       set name scan_en_${level}_$count
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach member $group {
