@@ -1,0 +1,187 @@
+#!/usr/bin/env bash
+# ============================================================================
+# equivalence.sh : eqcheck proof of a netlist against the RTL
+# ============================================================================
+#
+# usage, from the project root:
+#   tools/equivalence.sh --work DIR --netlist FILE --synth FILE --hints DIR
+#     [--from FILE] [--threads N] [--wall SECONDS] [--invert PORT]
+#     --libs "FILES" --sources "FILES"
+#
+# Exits 0 only on a proof. With --invert the copy of the netlist has that
+# output inverted, and the run exits 0 only if eqcheck finds the difference.
+set -uo pipefail
+
+top=bfer
+scan_outputs=scan_out
+clocks="core_clk, axi_clk"
+work= netlist= synth= hints= from= threads=8 wall=1800 invert= libs= sources=
+
+fail() {
+    echo "equivalence: $*" >&2
+    exit 1
+}
+
+while [ $# -gt 0 ]; do
+    case $1 in
+        --work) work=$2 ;;
+        --netlist) netlist=$2 ;;
+        --synth) synth=$2 ;;
+        --hints) hints=$2 ;;
+        --from) from=$2 ;;
+        --threads) threads=$2 ;;
+        --wall) wall=$2 ;;
+        --invert) invert=$2 ;;
+        --libs) libs=$2 ;;
+        --sources) sources=$2 ;;
+        *) fail "unknown option $1" ;;
+    esac
+    shift 2 || fail "option $1 needs a value"
+done
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+for tool in gatesyn eqcheck python3 timeout realpath; do
+    command -v "$tool" >/dev/null || fail "$tool is not on PATH"
+done
+[ -n "$work" ] && [ -n "$netlist" ] && [ -n "$synth" ] && [ -n "$hints" ] \
+    || fail "--work, --netlist, --synth and --hints are required"
+[ -n "$libs" ] && [ -n "$sources" ] || fail "--libs and --sources are required"
+[[ $threads =~ ^[1-8]$ ]] || fail "threads must be 1 to 8, not $threads"
+[[ $wall =~ ^[0-9]+$ ]] && [ "$wall" -gt 0 ] || fail "wall must be seconds, not $wall"
+
+for file in "$netlist" "$synth" "$hints/hints.lec" $libs $sources; do
+    [ -s "$file" ] || fail "missing input $file"
+done
+
+# eqcheck refuses paths through symbolic links
+netlist=$(realpath "$netlist")
+synth=$(realpath "$synth")
+hints=$(realpath "$hints")
+real_libs=()
+for lib in $libs; do
+    real_libs+=("$(realpath "$lib")")
+done
+
+# Stages and hints fit only the netlist of their own synthesis run; with
+# another run's hints a sound netlist ends undecided after many minutes.
+if [ -n "$from" ]; then
+    [ -s "$from" ] || fail "missing $from, the synthesis netlist of the layout"
+    cmp -s "$from" "$synth" || fail "$netlist was laid out from $from, which differs from $synth: rerun synthesis and the layout, or give the hints of that run"
+fi
+
+# ============================================================================
+# Working folder
+# ============================================================================
+
+# eqcheck runs in the real folder and reads its inputs one folder below
+mkdir -p "$work" || fail "cannot make $work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" \
+    "$work/eqcheck.out" "$work/difference.vcd" "$work/ref.log" "$work/verdict.txt"
+mkdir -p "$work/in"
+
+# ============================================================================
+# Reference
+# ============================================================================
+
+lib_args=()
+for lib in "${real_libs[@]}"; do
+    lib_args+=(--lib "$lib")
+done
+remove_args=()
+for port in $scan_outputs; do
+    remove_args+=(--remove-port "$port")
+done
+
+# shellcheck disable=SC2086
+gatesyn ref --top "$top" --threads "$threads" "${lib_args[@]}" "${remove_args[@]}" \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $sources \
+    > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; fail "the reference was not written"; }
+[ -s "$work/in/ref.v" ] && [ -f "$work/in/ref.v.boxes" ] || fail "the reference is incomplete"
+if grep -q '^stop' "$work/in/ref.findings"; then
+    grep '^stop' "$work/in/ref.findings"
+    fail "the reference stopped"
+fi
+
+# ============================================================================
+# Netlist copy and hints
+# ============================================================================
+
+# The scan chains end at the scan outputs, which the RTL ties low
+copy_args=(--top "$top")
+for port in $scan_outputs; do
+    copy_args+=(--drop "$port")
+done
+if [ -n "$invert" ]; then
+    copy_args+=(--invert "$invert")
+fi
+python3 "$(dirname "$0")/netlist_copy.py" "$netlist" "$work/in/net.v" "${copy_args[@]}" \
+    || fail "the netlist copy failed"
+cp -r "$hints" "$work/in/hints" || fail "the hints were not copied"
+
+# ============================================================================
+# Job
+# ============================================================================
+
+quoted_libs=$(printf "'%s', " "${real_libs[@]}")
+quoted_libs=${quoted_libs%, }
+
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$quoted_libs]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$clocks]
+control_rule: off
+constants: {scan_en: 0}
+clock_gates: as_enables
+hints: ['in/hints']
+threads: $threads
+budget_wall_s: $wall
+report_json: report.json
+log_file: eqcheck.log
+trace_vcd: difference.vcd
+EOF
+
+# ============================================================================
+# Proof
+# ============================================================================
+
+echo "equivalence: $netlist against the RTL in $work"
+start=$SECONDS
+(cd "$work" && timeout --kill-after=30 $((wall + 120)) eqcheck --config job.yaml > eqcheck.out 2>&1)
+code=$?
+elapsed=$((SECONDS - start))
+
+grep -E 'Verdict|diagnosis|Found difference' "$work/eqcheck.out" | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' | cut -c1-700 \
+    | tee "$work/verdict.txt"
+echo "equivalence: eqcheck exit $code after $elapsed s" | tee -a "$work/verdict.txt"
+
+# ============================================================================
+# Outcome
+# ============================================================================
+
+if [ -n "$invert" ]; then
+    [ "$code" -eq 1 ] || fail "the netlist with $invert inverted was not refuted (exit $code)"
+    grep -q '"verdict": *"NOT-EQUIVALENT"' "$work/report.json" || fail "no refutation in the report"
+    echo "equivalence: the inverted $invert was found, as it should"
+    exit 0
+fi
+
+case $code in
+    0) ;;
+    1) fail "not equivalent; waves in $work/difference.vcd" ;;
+    2) fail "no answer within the budget; nothing is proved" ;;
+    124 | 137) fail "stopped after $elapsed s" ;;
+    *) fail "eqcheck could not run (exit $code); see $work/eqcheck.out" ;;
+esac
+grep -q '"verdict": *"EQUIVALENT"' "$work/report.json" || fail "exit 0 without a proof in the report"
+echo "equivalence: proved"
