@@ -28,10 +28,10 @@ step() {
 }
 
 # ============================================================================
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants
 # ============================================================================
 
-step function signoff run signoff/bfer.toml --only lock,design,bench,mutants \
+step function signoff run signoff/bfer.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function -j "$NUM_CORES"
 
 # ============================================================================
