@@ -39,6 +39,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/equivalence.mk
+include tools/present.mk
 
 $(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
 $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))
