@@ -31,6 +31,8 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 # ============================================================================
 
+# Sign-off reads the end-of-life corner's Liberty even for the RTL checks.
+step kit         make kit
 step function signoff run signoff/bfer.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function -j "$NUM_CORES"
 
@@ -38,7 +40,6 @@ step function signoff run signoff/bfer.toml --only lock,design,bench,coverage,mu
 # Implementation at full size
 # ============================================================================
 
-step kit         make kit
 step synth       make synth
 step flow        make flow-final NUM_CORES="$NUM_CORES"
 step floorplan   make flow-check NUM_CORES="$NUM_CORES"
