@@ -34,8 +34,10 @@ section 8.
        fail the same way.
      - serious
      - Ready inputs of sending ports drive the load enables of their output
-       registers directly (334 ps east, 623 ps AXI). Receiving ports keep a
-       registered ready and a two-entry skid buffer.
+       registers directly (334 ps east, 623 ps AXI), and synthesis keeps a
+       load-enable multiplexer rather than a clock gate on these registers.
+       Receiving ports keep a registered ready and a two-entry skid buffer
+       (sections 6.1 and 7).
      - ready_random, sign-off timing of the ready paths
    * - R2
      - Two contexts of one counter macro at full rate read on all odd edges
@@ -46,7 +48,7 @@ section 8.
      - Same-context bypass. An AXI read takes a free edge, or a header slot
        after eight slots. A clear stops headers and drains first
        (sections 3.3 and 4.7).
-     - counters, table_writes
+     - counters, table_writes, axi_reset
    * - R3
      - Six walkers reading on one edge offer six descriptors to four lanes,
        so two miss each slot: 2.4 cycles per replica (2.55 at N = 7)
@@ -72,9 +74,12 @@ section 8.
        accepted AXI access never gets its SLVERR and the master hangs. Any
        one-cycle event from core to AXI can be missed alike.
      - serious
-     - The internal core reset lasts at least two cycles, and each event to
-       the AXI domain is a level held until acknowledged (sections 2.1 and
-       2.2).
+     - The internal core reset lasts at least two cycles, the AXI side sees
+       the reset from the pin register on, and each event to the AXI domain
+       is a level held until acknowledged. An issued table write always
+       completes, and a cut request is answered by the core's done level,
+       so SLVERR goes only to a request the core did not carry out
+       (sections 2.1, 2.2, 3.2 and 4.8).
      - core_reset, axi_reset
    * - R6
      - Latency counted at the pins was 10, at the limit, and a registered
@@ -92,15 +97,16 @@ section 8.
      - Wrappers gate each macro clock with its access enable. Grid and bumps
        are sized for about 300 mW, and the first IR run decides the bump
        pitch (section 6.2).
-     - sign-off power and IR, IR run record
+     - sign-off power and IR, not yet run
    * - R8
      - The counter path left out 180 um of wire and an 8:1 select and used
        50 ps clock-to-output, where ``SS_eol`` gives 76 to 95 ps. It comes
        to about 620 of 694 ps.
      - minor
-     - One adder and pending-sum register beside each counter macro.
-       Budgets use 90 ps clock-to-output (section 7).
-     - placed timing of the counter paths, run record
+     - One read data register, adder and pending-sum register beside each
+       counter macro, so the adder starts from a flip-flop. Budgets use
+       90 ps clock-to-output (sections 3.3 and 7).
+     - routed timing of the counter paths, run record R04
    * - R9
      - A 25 fF macro clock pin on a shared leaf buffer gives about 115 ps of
        slew at ``SS_eol`` against 80 ps.
@@ -118,18 +124,17 @@ section 8.
      - The rule of choosing N nearest 82,000 cells picks N = 7 from the
        estimate, which the zones planned for N = 6 cannot hold.
      - minor
-     - N is set at the first synthesis, and the outline is fixed at RTL
-       freeze from the real area. The N = 7 outline is stated
-       (section 5.1).
-     - first synthesis run record
+     - N = 7 was set at the first synthesis, and the outline was fixed
+       from the real area, a core of 430.9 x 239.2 um (section 5.1).
+     - run records R01 and R04
    * - R12
      - The cell limit of 164,000 is twice the required 82,000, so the size
        check passes a far larger design.
      - minor
      - None. The limit is a ceiling, because synthesis settings alone move
-       the count by half. N still aims at 82,000, and the run records watch
-       the single-level fit of about 110,000 cells.
-     - first synthesis run record
+       the count by half. At N = 7, the largest count allowed, synthesis
+       gives 36,018 cells, and no logic was added to reach 82,000.
+     - run records R01 and R04
 
 2. Second review
 ================

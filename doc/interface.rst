@@ -149,8 +149,10 @@ s_axi_rresp      out   2     Read response
 Address bits 1 and 0 are ignored. The slave handles one transaction at a
 time: a write (address and data) or a read. When a write and a read are both
 waiting, they are served alternately, starting with the write after reset.
-Each transaction takes effect completely before its response is given, so
-transactions act in the order in which their responses are given. The
+Each transaction is taken by the core before its response is given, and
+anything that a later header or transaction can observe has taken effect
+by then, so transactions act in the order in which their responses are
+given. The
 response is OKAY (``2'b00``) or SLVERR (``2'b10``). SLVERR is given for an
 unmapped address, for a write to a read-only register, for an unsupported
 ``COMMIT.TABLE`` value and for a transaction cut off by a core reset. A
@@ -178,8 +180,10 @@ first later edge that samples it high. Then:
   pulse at the pin.
 * The AXI slave accepts no transfer (``AWREADY``, ``WREADY`` and ``ARREADY``
   low) at any AXI edge from edge r+3 until edge q+3. A transaction accepted
-  before and not yet answered ends with SLVERR. The ready outputs rise again
-  within four AXI cycles after edge q+3.
+  before and not yet answered ends with SLVERR, unless the core carried it
+  out by edge r, in which case it is answered OKAY by AXI edge r+4. A write
+  answered SLVERR has changed nothing. The ready outputs rise again within
+  four AXI cycles after edge q+3.
 * Table, list and counter contents are kept, and so are the staging
   registers. A table clear answered OKAY and then cut off by the reset
   leaves the tables partly zeroed, with ``CLEAR_BUSY`` low, and software

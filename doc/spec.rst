@@ -27,16 +27,18 @@ gives the internals behind them and derives the main sizes and margins.
 
 A header enters ``bfer_ingress`` on the west edge and is registered with its
 epoch tag. ``bfer_checker`` validates it, selects the own bit and extracts the
-keys, and ``bfer_hash`` forms the context hashes and the (S,G) part of the
-route hashes. ``bfer_ctx_lookup`` reads the four context ways and yields the
-VRF, ``bfer_route_lookup`` reads the four route ways, and ``bfer_counters``
-updates the context's counter word. ``bfer_disposition`` forms the record and
-sends it out on the east edge. A replicated header goes through ``bfer_steer``
-into the queue of one of N walkers. Each ``bfer_walker`` follows the list in
-its copy of the list memory and hands descriptors to ``bfer_lanes``, which
-drives the four replica lanes on the east edge. ``bfer_axi_slave`` and
-``bfer_table_port`` sit in the north band beside the datapath and write the
-tables, run fences and clears, and read the counters.
+keys. ``bfer_ctx_lookup`` forms the context hashes and the (S,G) part of the
+route hashes in instances of ``bfer_hash``, reads the four context ways and
+registers for each way its hit, its VRF and the route addresses that follow
+from that VRF. ``bfer_route_lookup`` reads and compares the four route ways,
+and ``bfer_counters`` updates the context's counter word. ``bfer_disposition``
+forms the record and sends it out on the east edge. A replicated header goes
+into the queue of the walker that ``bfer_steer`` chose from its entropy. Each
+``bfer_walker`` follows the list in its copy of the list memory and hands
+descriptors to ``bfer_lanes``, which drives the four replica lanes on the east
+edge. ``bfer_axi_slave`` and ``bfer_table_port`` sit in the north band beside
+the datapath. They write the tables, run fences and clears, and read the
+counters. ``bfer_reset`` registers both resets.
 
 The units are listed below in data-flow order with the zone of the floorplan
 (section 5) that holds them.
@@ -44,18 +46,19 @@ The units are listed below in data-flow order with the zone of the floorplan
 ================= ===================================================== =======
 Unit              Function                                              Zone
 ================= ===================================================== =======
+bfer_reset        reset pin registers and distribution stages           band
 bfer_ingress      header register, slot phase, epoch tag, ``hdr_ready`` W
 bfer_checker      checks, BIFT match, own-bit select, proto dispatch    W
-bfer_hash         H3 hash, one instance per way and key                 W, RTE
-bfer_ctx_lookup   context read, compare per way, VRF and context index  CTX
-bfer_route_lookup route read, compare per way, select                   RTE
-bfer_counters     adder and pending sum beside each counter macro       RTE
-bfer_disposition  record, fall-through output FIFO                      band, E
-bfer_steer        walker choice, one credit count per walker queue      band
+bfer_hash         H3 hash of one key for one way                        W, CTX
+bfer_ctx_lookup   context read, compare and route addresses per way     CTX
+bfer_route_lookup route read, compare and first hit per way             RTE
+bfer_counters     read register, adder, pending sum per counter macro   RTE
+bfer_disposition  record, fall-through FIFO, skid and output registers  E
+bfer_steer        walker choice, count of headers ahead of the queues   band
 bfer_walker       12-entry queue, list copy, node loop                  WLK
 bfer_lanes        fixed lane per walker, lane output registers          E
 bfer_axi_slave    AXI4-Lite slave on ``axi_clk``, staging registers     band
-bfer_table_port   table writes, list broadcast, fence, clear, snapshots band
+bfer_table_port   registers, table writes, fence, clear, counter reads  band
 bfer_clock_gate   integrated clock gate, test enable on ``scan_en``     all
 ================= ===================================================== =======
 
@@ -68,10 +71,14 @@ each edge, and forces the chip enable low while ``scan_en`` is high.
 1.2 Walker count
 ----------------
 
-The walker count N sets the size of the block. It is 6 in this release, and
-any value from 3 to 7 is allowed. The estimate is 78,000 cells at N = 6, of which each walker
-takes about 6,500. N is confirmed at the first synthesis, and the ``ID``
-register reports it.
+The walker count N sets the size of the block. It is 7 in this release, and
+the RTL and the floorplan take any value from 3 to 7. The plan estimated
+78,000 cells at N = 6, about 6,500 for each walker. The first synthesis gave
+30,023 cells at N = 6 and 32,808 at N = 7, macros included, so a walker
+costs about 2,400 cells and no count from 3 to 7 comes near the estimate of
+82,000 cells. N was set to 7, the count nearest it, and no logic was added
+to reach a size. The RTL as built synthesizes to 36,018 cells, macros
+included, of which 13,752 are registers. The ``ID`` register reports N.
 
 2. Clocks, resets and modes
 ===========================
@@ -85,8 +92,8 @@ second ``core_clk`` edge, so the crossings between the domains are timed as
 synchronous paths with one core period for setup, and no synchronizer is used.
 A one-cycle pulse in the core domain can fall between two ``axi_clk`` edges.
 Each event from the core to the AXI domain is therefore a level held until the
-AXI side acknowledges it. The ``axi_clk`` tree is built to the insertion delay
-of the ``core_clk`` tree at the crossing registers.
+AXI side acknowledges it. The ``axi_clk`` tree is matched to the ``core_clk``
+tree at the registers where the two clocks meet (section 6.1).
 
 Block timing cannot see a skew between the two clock pins, because it arises
 in the chip's clock distribution. Chip integration must keep that skew within
@@ -105,19 +112,26 @@ between the two clocks 30 ps 18 ps
 ----------
 
 Each domain has a reset synchronous to its clock, and a reset of one domain
-alone leaves the other running. The exact edges are given in the interface
-description, section 3. ``core_rst_n`` is registered at the pin and
-distributed through two more register stages. The registers behind
-``hdr_ready``, ``disp_valid``, ``rep_valid`` and the AXI ready outputs take
-the pin register itself, so that the ports close ahead of the distributed
-reset. The internal
-core reset is stretched to at least two cycles, so that the AXI domain sees
-even a one-cycle pulse and can end an accepted transaction with SLVERR.
-``axi_rst_n`` is registered at the pin, and the slave's outputs take that
-register the same way.
+alone leaves the other running. The edges seen at the ports are given in the
+interface description, section 3.
+
+``core_rst_n`` is registered at the pin and passes two more register stages.
+The last stage registers the OR of the first stage and a copy of it delayed
+by one cycle, so the internal core reset lasts at least two cycles, even for
+a one-cycle pulse at the pin. With r the first edge that samples the pin low and q the first later
+edge that samples it high, the internal reset acts at edges r+3 to q+3.
+
+The registers behind ``hdr_ready``, ``disp_valid`` and ``rep_valid``, and the
+disposition skid register, are reset by the OR of the pin register, the first
+stage and the internal reset. They clear at edge r+1 and stay clear until the
+internal reset ends, with no gap between the pin register and the
+distributed reset. The same OR, called the reset-seen level below, goes to
+the table port and the AXI slave (section 4.8). ``axi_rst_n`` is registered
+at the pin, and that register resets the AXI slave.
 
 Each flip-flop has a synchronous reset or none, so that all of them can be
-scan flip-flops. SRAM contents survive both resets.
+scan flip-flops. The stages that carry an issued table write to the macros
+have no reset (section 3.2). SRAM contents survive both resets.
 
 2.3 Modes
 ---------
@@ -131,6 +145,11 @@ func  714 ps and 1428 ps 0       enabled                by access enable
 shift both 10 ns         1       chip enable forced low open (test enable)
 ===== ================== ======= ====================== ==================
 
+``scan_en`` changes only in shift mode. The layout's constraints therefore
+make its paths false, so that timing repair builds no cells on its 14,000
+loads at the functional clock. Sign-off holds it at 0 by case analysis in
+functional mode and at 1 in shift mode.
+
 3. Pipeline
 ===========
 
@@ -142,26 +161,42 @@ marks the even edges, and headers transfer only at even edges. The stages
 below count from the transfer edge t of a header, and each is a register
 boundary.
 
-==== =================================================================
+==== ====================================================================
 Edge Registered at this edge
-==== =================================================================
+==== ====================================================================
 t    header, metadata and epoch tag
-t+1  check results, BIFT match, own bit, dispatch and extracted keys
-t+2  context hashes and the (S,G) part of each route hash
+t+1  check results, BIFT match, own-bit candidates, extracted keys
+t+2  verdict with the own bit, context hashes, (S,G) part of each route
+     hash
 t+3  context macros capture the address
-t+4  context hit, VRF, context index and the route address of each way
+t+4  first hit, VRF, row and the address in each route way, for each
+     context way
 t+5  route macros and the counter macro capture the address
-t+6  route compare per way, counter sum
-t+7  selected route and disposition record
+t+6  first hit, count in range, count and head of each route way, and
+     the counter read data
+t+7  record and walk, counter sum
 t+8  record in the ``disp_`` output register, counter write-back,
-     replicated header pushed into its walker queue
+     replicated header in its walker queue
 t+9  first edge at which the record can transfer
-==== =================================================================
+==== ====================================================================
 
-The VRF part of each route hash is computed at t+4 from each context way's
-read data before the hit select, which keeps the route address at t+4. Latency
-counts from the transfer edge to the first edge at which the record can
-transfer, so it is 9 cycles against the specification's limit of 10. The
+The 256-way own-bit select is split over t+1 and t+2. At t+1 each BIFT entry
+keeps the bit at its own-bit offset within each 16-bit group of the
+BitString. After the register a 16:1 select by the group number gives the
+own bit, which enters the verdict at t+2.
+
+The context stage keeps the select by hit off its compare path. At t+4 it
+registers, for each context way, a one-hot first hit, the way's VRF and row,
+and the four route addresses formed from the hash of that VRF and the (S,G)
+part. The last way's slot carries ``DEFAULT_VRF`` when no way hits, which
+serves proto 4. Only a 4:1 select by the registered first hit lies between
+these registers and the route and counter macro pins at t+5. The first-hit
+register is kept once for each route way, so that each copy sits beside that
+way's macros. The route stage registers the first hit and each way's count
+check at t+6, so the record is formed at t+7 from registered bits.
+
+Latency counts from the transfer edge to the first edge at which the record
+can transfer, so it is 9 cycles against the specification's limit of 10. The
 disposition FIFO falls through when it is empty, so it adds nothing while
 ``disp_ready`` is high.
 
@@ -182,17 +217,32 @@ list, even walker even     odd       none
 list, odd walker  odd      even      none
 ================= ======== ========= ===============================
 
-A context or route write waits at most one cycle for an even edge. A list
-write is broadcast to all copies and reaches each parity group on the edges
-that group does not read on, so it takes two cycles. During a table clear the
+``bfer_table_port`` issues a table write in the cycle before an even edge.
+Each macro group (context, route, counter and list) registers the write once
+more beside its macros, so a context or route write reaches its macro at an
+even edge, away from lookup reads. A write waits at most one cycle to start.
+List writes take one more register stage on the way to the walkers. A list
+write is held for two cycles and broadcast to all copies, so each parity group
+takes it on an edge it does not read on. The written word comes to all groups
+from a register of the table port, which holds zeros for the whole of a clear.
+
+The table port's write enables are reset. The stages beyond them have no
+reset and follow them, so a write once issued completes in all macros and
+copies even when a core reset follows. When the reset comes right after a
+list write is issued, the phase bit is reset to 0 just before the last list
+write, which is the value that write expects. During a table clear the
 pipeline and the walkers are idle, and all macros are written at each edge.
 
 3.3 Counter update and bypass
 -----------------------------
 
-A counter word is read at t+5 and written back at t+8. The header of the next
-slot reads at t+7, before that write-back, so when it hits the same context it
-skips the macro read and adds to the pending sum held beside the macro.
+A counter word is read at t+5. Its read data is registered at t+6, so that
+the adder starts from a flip-flop, the sum is registered at t+7 as the
+pending sum, and it is written back at t+8. Each counter macro has a read
+register, an adder and a pending sum beside it. The header of the next slot
+would read at t+7, before that write-back, so when it hits the same context
+it skips the macro read and adds to the pending sum. The bypass is decided
+from registered context indices and registered per macro.
 
 An AXI counter read uses an edge at which its macro neither reads nor writes
 for a header. A stream of one context leaves the odd edges free through the
@@ -200,7 +250,8 @@ bypass. Two contexts of one macro in alternate slots use every edge, so if no
 free edge comes within eight header slots, ``bfer_ingress`` holds
 ``hdr_ready`` low for the next slot, and the read takes that slot's t+5 edge.
 The value read is the last written-back word, and a pending sum is not
-included.
+included. It is registered after the read and loaded as the 64-bit snapshot
+one edge later.
 
 4. Operation
 ============
@@ -219,24 +270,30 @@ Unit              Reasons Decision
 bfer_checker      1 to 5  Nibble and version, BSL, TTL, BIFT match and own
                           bit, proto
 bfer_ctx_lookup   6       context miss of a proto 2 header
-bfer_route_lookup 7, 8, 0 route miss, count out of range, replicate
-bfer_disposition  all     lowest code, record, replica count
+bfer_route_lookup 7, 8    first hit and count in range per way
+bfer_disposition  all     route miss, count out of range, lowest code,
+                          record, replica count
 ================= ======= ================================================
 
-``bfer_counters`` updates the counter of each header that passes the checks
-for reasons 1 to 5 and hits a context, whatever its later outcome (the
-interface description, section 5.5).
+Only a proto 2 header that passes the checks for reasons 1 to 5 reads its
+context. ``bfer_counters`` updates the counter of each such header that hits
+a context, whatever its later outcome (the interface description, section
+5.5).
 
 4.2 BIFT entries and the own bit
 --------------------------------
 
 The checker holds four BIFT entries (``BIFT_ID[k]`` and ``BIFT_CFG[k]``), each
-mapping a BIFT-id to a BSL and to the index of the own bit. At t+1 it compares
-the header's BIFT-id with the valid entries, takes the lowest match, checks
-the BSL against it and selects the own bit from the BitString with a 256-way
-select. A header that matches no entry reads as own bit clear and is dropped.
-This keeps a copy sent for another BIER set from being accepted here as well
-as by that set's receivers (the Hermon-BFER design review, case S5).
+mapping a BIFT-id to a BSL and to the index of the own bit. The table port
+turns each index into a position in the BitString field for the entry's BSL,
+with a flag for an index beyond the BitString, and keeps both in registers.
+At t+1 the checker compares the header's BIFT-id with the valid entries and
+registers each entry's match, BSL check and own-bit candidates. Before t+2
+it takes the lowest match, checks the BSL against it and completes the
+own-bit select (section 3.1). A header that matches no entry reads as own bit
+clear and is dropped. This keeps a copy sent for another BIER set from being
+accepted here as well as by that set's receivers (the Hermon-BFER design
+review, case S5).
 
 4.3 Table placement
 -------------------
@@ -245,8 +302,8 @@ A context entry index i (way w times 512 plus the hash) lives in context macro
 i[10:8] at word i[7:0], so way w takes macros 2w and 2w+1. A route entry index
 j lives in route macro j[11:8] at word j[7:0], four macros per way. The
 counter word of context i lives in counter macro i[10:8] at word i[7:0], so
-contexts 256m to 256m+255 share counter macro m. Each walker holds a full copy
-of the 2,048-node list.
+contexts 256m to 256m+255 share counter macro m. Each of the seven walkers
+holds a full copy of the 2,048-node list.
 
 4.4 Counter word
 ----------------
@@ -274,35 +331,49 @@ interval grows in inverse proportion to a context's share of the headers.
 4.5 Walkers and lanes
 ---------------------
 
-A walker reads a node at edge e, registers its data at e+1 and issues the next
-read at e+2, so it sends one descriptor every two cycles while its descriptor
-register is free. Even-numbered walkers read on even edges and odd-numbered
-walkers on odd edges.
+Each walker queues 12 walks, in a front register ahead of an 11-entry array,
+so that the next walk starts from a register. A walker reads a node at edge
+e, registers its data at e+1 and issues the next read at e+2 as the node
+moves to its descriptor register, so it sends one descriptor every two
+cycles while that register is free. Walkers 0, 2, 4 and 6 read on even edges
+and walkers 1, 3 and 5 on odd edges, so at most four descriptors are offered
+at one edge.
 
 Walker w always sends on lane L(w) (the interface description, section 2.4).
-Lanes 0 and 1 each take one even and one odd walker, which offer descriptors
-on opposite edges and are served alternately when the lane stalls. Lanes 2
-and 3 take one walker each. A lane carries at most one descriptor per cycle,
-so the lanes carry at most four descriptors per cycle. The headers of one flow
-carry one entropy value and go to one walker, which sends its descriptors in
-order on its one lane, so packets of a flow stay in order (the Hermon-BFER
-design review, case S2).
+Lanes 0, 1 and 2 take the walker pairs {0,1}, {2,3} and {4,5}, and lane 3
+takes walker 6 alone. The two walkers of a pair offer descriptors on opposite
+edges and take turns when both wait, by a turn bit held in a register. A lane
+carries at most one descriptor per cycle, so the lanes carry at most four
+descriptors per cycle. The headers of one flow carry one entropy value and go
+to one walker, which sends its descriptors in order on its one lane, so
+packets of a flow stay in order (the Hermon-BFER design review, case S2).
 
 4.6 Sustained rate
 ------------------
 
-Headers arrive one per slot, so with entropy spread evenly over N = 6 walkers
-each walker receives one header per 12 cycles. In that time it can send
-6 descriptors. ``hdr_ready`` needs a credit in all walker queues, because a
-header's walker is not known before it transfers, so a header that waits for a
-credit stops the whole header port. The 12-entry queues absorb bursts of
-uneven entropy.
+Headers arrive one per slot, so with replicated headers steered to the seven
+walkers in turn, each walker receives one header per 14 cycles. In that time
+it can send 7 descriptors. ``hdr_ready`` needs room in all walker queues,
+because a header's walker is not known before it transfers. The port opens
+only while the level of each queue, plus the headers accepted and not yet at
+the record stage, is below 12. A header that waits for room therefore stops
+the whole header port, and the 12-entry queues absorb bursts of uneven
+entropy. Behind a stalled lane and with one-node lists, a walker holds three
+headers beyond its queue, in its node, descriptor and lane registers, so the
+port accepts 15 headers for that walker before it closes.
+
+The disposition side admits a header while fewer than six headers are held
+from the header register until their record has left the port. Six records
+fill the four-entry FIFO, the skid register and the output register, so no
+record is lost while ``disp_ready`` is low. At the full rate with
+``disp_ready`` high five are held when a slot is decided, so the rule does not
+slow the port.
 
 The sustained rate of one header per slot (700.28 M headers/s) therefore holds
 under the conditions below.
 
-* Replicated headers carry at most 4 replicas on average, which leaves a
-  third of the walker time below the bound of 6 for queueing.
+* Replicated headers carry at most 4 replicas on average, which leaves three
+  sevenths of the walker time below the bound of 7 for queueing.
 * The entropy is spread evenly over the walkers.
 * All outputs are ready, and no counter read takes a header slot.
 
@@ -321,39 +392,63 @@ is full.
 ``bfer_table_port`` keeps one outstanding count per epoch value. A header adds
 1 to the count of its epoch when it transfers and 1 more when it enters a
 walker queue. It takes 1 off when its record transfers and 1 more when its
-last descriptor transfers. A count is therefore zero exactly when all headers
+last descriptor transfers. A count is therefore zero only when all headers
 of its epoch are finished, and ``STATUS.IDLE`` is high when both counts are
-zero.
+zero and the header register is empty.
 
 A ``COMMAND.FENCE`` flips the epoch when the core takes the command, which is
-after the later of the write's address and data was accepted, so every header
-that transferred by then carries the old epoch, and ``STATUS.FENCE_BUSY`` falls when the count of the old epoch reaches
-zero. A fence written while one is busy is ignored, so two counts are enough.
+after the later of the write's address and data was accepted, so each header
+that transferred by then carries the old epoch. ``STATUS.FENCE_BUSY`` falls
+when the count of the old epoch reaches zero. A fence written while one is
+busy is ignored, so two counts are enough.
 
 A ``COMMAND.CLEAR`` closes the header port from the next slot and waits until
-both counts are zero, so no queued header or walk in progress still points at
-a route or a list node. The table port then writes zeros into all macros at
-each edge. The list copies take 2,048 edges and the other macros 256, within
-the 2,100 cycles allowed by the interface description, section 6.3. Table
-writes and counter reads wait for the clear. The fence and the full drain
-before a clear answer the Hermon-BFER design review, case S1.
+both counts are zero and no header can transfer at the next edge, so no
+queued header or walk in progress still points at a route or a list node. The
+table port then writes zeros into all macros at each edge and clears the
+statistics registers. The list copies take 2,048 edges and the other macros
+256, within the 2,100 cycles allowed by the interface description, section
+6.3. Table writes and counter reads wait for the clear. The fence and the
+full drain before a clear answer the Hermon-BFER design review, case S1.
 
-4.8 AXI slave and AXI reset
----------------------------
+4.8 AXI slave and resets
+------------------------
 
-``bfer_axi_slave`` holds the staging registers and passes each access to a
-core register or table to ``bfer_table_port`` as a request level, with its
-address and data. The staging registers stay unchanged until the response,
-because the slave serves one transaction at a time, and the core reads them
-over the synchronous crossing. The core answers with a done level, the read
-data and the response, which are held until the slave lowers the request.
+``bfer_axi_slave`` takes the write address, write data and read address into
+two-entry skid buffers behind registered ready outputs and serves one
+transaction at a time, writes and reads in turn. It holds the staging
+registers and answers their accesses itself. Each other access goes to
+``bfer_table_port`` as a request level with its address, data and the staged
+word, which stay unchanged until the response, and the core reads them over
+the synchronous crossing. The table port registers the address decode and the
+register value at the first edge after the request rises and takes the
+request at the next edge. It answers with a done level, the read data and the
+response, which are held until the slave lowers the request. The slave's read
+data register loads from a 2:1 select between the staging registers, while
+the slave is idle, and the core's data register, while a request is out.
 
-An AXI reset clears the request level, but a request that the core has already
-taken is finished there. After the reset the slave keeps its ready outputs low
-until the core's done level has fallen, so the result of the old request is
-thrown away and the first transaction after the reset cannot receive it (the
-Hermon-BFER design review, case S3). After a core reset the slave answers an
-accepted transaction with SLVERR from the stretched reset level.
+Once the reset-seen level is high (section 2.2), the table port takes no new
+request and issues no table write. It raises its done level at the edge at
+which it issues a table write or finishes any other request, and an issued
+write always completes (section 3.2). The done level falls with the internal
+reset, no earlier than edge r+3, so it outlasts the first AXI edge after
+edge r. From that AXI edge the slave's ready outputs are low, and at that
+edge the slave answers a request that is out to the core by the done level.
+It gives the core's response when done is high, and SLVERR when it is not,
+which happens only for a request that the core did not take or did not carry
+out. Entries that the skid buffers hold when the reset is seen are answered
+with SLVERR in turn, without reaching the core. A write answered with SLVERR
+therefore has no effect. A clear answered OKAY and then cut off by the reset
+leaves the tables partly zeroed, and software issues it again. After the
+reset the slave keeps its ready outputs low until the core's busy and done
+levels have fallen.
+
+An AXI reset clears the request level, the staging registers and the slave's
+ready and valid outputs, but a request that the core has already taken is
+finished there. After the reset the slave keeps its ready outputs low until
+the core's busy and done levels have fallen, so the result of the old request
+is thrown away and the first transaction after the reset cannot receive it
+(the Hermon-BFER design review, case S3).
 
 5. Floorplan
 ============
@@ -361,62 +456,78 @@ accepted transaction with SLVERR from the stretched reset level.
 5.1 Outline
 -----------
 
-The outline is derived from the macro area. The macros are listed below at
-N = 6.
+The outline is derived from the area of the synthesized netlist. The macros
+at N = 7 are listed below.
 
 ================ ============= ========== ===== ===========
 Macro            Size (um)     Area (um2) Count Total (um2)
 ================ ============= ========== ===== ===========
 fakeram_256x64   16.72 x 42.0  702.2      16    11,235.8
 fakeram_256x128  16.72 x 84.0  1,404.5    16    22,471.7
-fakeram7_2048x39 20.33 x 166.6 3,387.0    6     20,321.9
-total                                     38    54,029.4
+fakeram7_2048x39 20.33 x 166.6 3,387.0    7     23,708.9
+total                                     39    57,416.4
 ================ ============= ========== ===== ===========
 
-With cells estimated at 12,000 um2 the block needs 66,029 um2 of placed area.
-At 62% starting utilization this gives 106,500 um2, and a 1.8:1 rectangle of
-that area is about 437 x 243 um. At N = 7 the macros grow to 57,416 um2 and
-the cells to about 13,000 um2, giving about 452 x 251 um. The final outline is
-fixed at RTL freeze from the real cell area and recorded in the run records.
+The synthesized netlist takes 63,983 um2 with its macros, of which 6,567 um2
+are standard cells. At 62% starting utilization this gives 103,200 um2, and a
+1.8:1 rectangle of that area is 431.0 x 239.4 um. Snapped to rows and sites,
+the core is 430.9 x 239.2 um, which gives 62.1% starting utilization and an
+aspect of 1.80:1. With a margin of about 2 um on each side the die is
+435.0 x 243.5 um. The plan assumed 12,000 um2 of standard cells and about
+82,000 cells in all. N = 7 does not reach that estimate, and nothing was
+added to reach it. After scan insertion, the clock tree and timing repair the
+routed block holds 57,157 standard cells, taps and fill aside.
 
 5.2 Zones
 ---------
 
 The zones run west to east in data-flow order, as given below.
 
-==== ====== ============================= ================================
-Zone Width  Macros                        Logic
-==== ====== ============================= ================================
-W    35 um  none                          header register, checker, hashes
-CTX  45 um  8 context, two facing columns compare in the channel
-RTE  180 um 16 route and 8 counter, four  route compare per way in the
-            facing column pairs           channels, counter adders on top
-WLK  155 um 6 list, three facing pairs    loop registers in the channels,
-                                          queues in the band above
-E    15 um  none                          lane and disposition registers
-==== ====== ============================= ================================
+==== ======== ============================= ================================
+Zone Width    Macros                        Logic
+==== ======== ============================= ================================
+W    35.0 um  none                          header register, checker, hashes
+CTX  41.8 um  8 context, one facing column  compare in the channel
+              pair
+RTE  167.0 um 16 route and 8 counter, four  route compare per way in the
+              facing column pairs           channels, counter adders on top
+WLK  171.4 um 7 list, three facing pairs    loop registers in the channels,
+              and one single column         queues in the band above
+E    15.7 um  none                          lane and disposition registers
+==== ======== ============================= ================================
 
-Each RTE column holds two route macros and one counter macro on top (210 um
-high), and each way takes one column pair with its two counter macros. This
-leaves a logic band of about 33 um along the north edge, which holds the AXI
-slave, the table port, steering and the disposition FIFO. The list macros
-leave about 76 um above them for the walker queues. Each facing pair leaves a
-channel of about 11 um (45 - 2 x 16.72 in CTX, (180 - 8 x 16.72) / 4 in RTE,
-(155 - 6 x 20.33) / 3 in WLK). The zones take 430 um of the 437 um width, and
-the difference is spread when the outline is fixed.
+The columns stand on the south edge of the core. Stacked macros are placed
+2.16 um apart, a whole number of rows and M4 tracks, which keeps the M4
+wires of their lowest pins clear of the macro below. Each RTE column holds
+two route macros and one counter macro on top (214.3 um high), and each way
+takes one column pair with its two counter macros. This leaves a logic band
+of 24.9 um along the north edge. The band and the 64.7 um above the context
+columns (174.5 um high) hold the AXI slave, the table port and the reset
+registers. The list macros leave 72.6 um above them for the walker queues and
+steering.
+
+Each facing pair shares a channel of 8.3 um, and the single list column
+faces a half channel of 4.2 um. The channels share the width that remains
+after the edge zones and the 17 columns, 430.9 - 50.0 - 10 x 16.72 -
+7 x 20.33 = 71.4 um, as eight channels and one half channel, rounded down
+to whole pairs of sites.
 
 5.3 Pins and macros
 -------------------
 
 The ``hdr_`` pins are placed on the west edge, ``disp_`` and ``rep_`` on the
-east edge, ``s_axi_`` on the north edge over the band, and ``scan_``, clocks
-and resets on the south edge with the clocks at its middle. Signals route on
-M2 to M7.
+east edge, ``s_axi_`` on the north edge over the band, and ``scan_`` and the
+resets on the south edge. The clock pins enter the south edge at the macro
+channel nearest its middle (route way 3, at about x = 225 um), so the root of
+each tree sits in rows rather than under a macro column. Signals route on M2
+to M7.
 
-The macro pins are on the west side on M4 in orientation R0. Macros use only
-R0, MX, MY and R180, so their pins stay on a vertical side (west for R0 and
-MX, east for MY and R180). They stand in columns whose pin sides face a shared
-channel, and soft placement blockages keep the channel mouths clear.
+The macro pins are on the west side on M4 in orientation R0. The west column
+of each pair is mirrored (MY), so that its pins face east into the shared
+channel, and the east column stands in R0. The single list column stands in
+R0 with its pins facing the half channel to its west. Each macro has a halo
+of 1.08 um, and soft placement blockages keep the channel mouths clear where
+the channel wiring turns into the north band.
 
 6. Clock, power and test structure
 ==================================
@@ -424,28 +535,46 @@ channel, and soft placement blockages keep the channel mouths clear.
 6.1 Clock tree
 --------------
 
-Both clock pins enter at the middle of the south edge. Nets above the leaf
-level route on M5 to M7, where lower resistance keeps the slews, and hence the
-aging of the clock buffers, down. At least 90% of each clock's trunk length
-must lie on these layers. Each macro clock pin is driven by its own clock gate
-and leaf buffer, because one 25 fF macro pin on a shared leaf gives about
-115 ps of slew at ``SS_eol``. This leaf can also clock a macro ahead of its
-registers to cover hold. Clock slew must stay under 80 ps and data slew under
-150 ps.
+Both clock trees are built of SLVT buffers, which cut the insertion delay by
+about a tenth and with it the hold buffers that the spread between early and
+late clock arrival costs. The tree is built to a skew bound of 40 ps. Nets
+above the leaf level route on M5 to M7, where lower resistance keeps the
+slews, and hence the aging of the clock buffers, down. Nets that feed only
+clock gates are given these layers by name, since the router would take them
+for leaves. At least 90% of each clock's trunk length must lie on M5 to M7,
+and the routed block has 98.8% there.
+
+Each macro clock pin is driven by its own clock gate and leaf buffer, because
+one 25 fF macro pin on a shared leaf gives about 115 ps of slew at
+``SS_eol``. This leaf can also clock a macro ahead of its registers to cover
+hold. The ``axi_clk`` tree serves far fewer registers than the ``core_clk``
+tree and would arrive earlier, so delay buffers ahead of its root bring its
+mean arrival at the registers where the two clocks meet to that of
+``core_clk``, within half a buffer. Clock slew must stay under 80 ps and data
+slew under 150 ps.
+
+Synthesis keeps a load-enable multiplexer, and no clock gate, on two groups
+of registers. The registers loaded by a ready input (the lane registers, the
+``disp_`` output register and the AXI B and R registers) keep it because the
+ready arrives late, and a gate's enable must settle before the clock reaches
+the gate, ahead of its registers. The header input registers keep it because
+they sit beside their pins along the whole west edge, and a gate of theirs
+would drive a leaf over 200 um long and break the clock slew limit.
 
 6.2 Power grid
 --------------
 
 The grid uses the layers given below.
 
-====== =================================
+====== ==============================================
 Layers Use
-====== =================================
+====== ==============================================
 M1, M2 standard cell rails
 M5, M6 mesh, crossing all macros
 M7     via stacks only
-M8, M9 top mesh, block supply pins on M9
-====== =================================
+M8, M9 top mesh, each M8 strap over an M6 strap of its
+       net, block supply pins on M9
+====== ==============================================
 
 The stated macro powers at full load are listed below.
 
@@ -454,97 +583,137 @@ Macro            Count Each   Total
 ================ ===== ====== =====
 fakeram_256x64   16    1.5 mW 24 mW
 fakeram_256x128  16    2.5 mW 40 mW
-fakeram7_2048x39 6     3.0 mW 18 mW
-total            38           82 mW
+fakeram7_2048x39 7     3.0 mW 21 mW
+total            39           85 mW
 ================ ===== ====== =====
 
 Sign-off adds the clock and leakage power of each macro model, about 3.9 mW a
-macro at the full clock rate (1.345 pJ per edge), or 148 mW for all 38. The
-wrapper clock gating cuts the clock part in proportion to the access rate. The
-grid is sized for about 300 mW in all, near 2.8 W/mm2 over the outline. The
-static drop must stay within 3% per rail (19 mV at 0.63 V). The supply is fed
-from bumps on a 50 um pitch per rail, and the first IR run decides whether the
-pitch must shrink toward 40 um. Power figures that rest on the typical-only
-macro models are estimates.
+macro at the full clock rate (1.345 pJ per edge), or 152 mW for all 39. The
+wrapper clock gating cuts the clock part in proportion to the access rate.
+These macro figures rest on the typical-only macro models and are estimates.
+The grid is sized for about 300 mW in all, near 2.9 W/mm2 over the core. The
+static drop must stay within 3% per rail (19 mV at 0.63 V).
+
+The supply is fed from bumps on a 50 um pitch per rail. The VDD bumps sit at
+(25 + 50i, 25 + 50j) um, and the VSS bumps are offset from them by 25 um in
+both directions. A bump pad is 16 um wide, so each M9 strap of the bump's net
+that passes under the pad is fed at the pad's centre line and 6 um above and
+below it. The power analysis takes its activity from the workload run
+(section 8). The IR drop has not been measured yet, and the first IR run
+decides whether the pitch must shrink toward 40 um.
 
 6.3 Test
 --------
 
-Scan uses 16 chains stitched by placement. Each chain stays on one clock, and
-the ``axi_clk`` registers take a chain of their own. In shift mode the clock
-gates are opened by their test enable and the macros are disabled. SLVT cells
-are at most 32% of all cells, and LVT is unrestricted.
+All 13,752 flip-flops are replaced by scan flip-flops after synthesis and
+stitched into 16 chains after placement. Chains 0 to 14 take the
+``core_clk`` registers, and chain 15 takes the 362 ``axi_clk`` registers, so
+each chain stays on one clock. The chains are reordered by clock leaf after
+the tree is built, so that most links share their clock path and need no
+hold buffer. Synthesis ties the test enable of the clock gates it infers
+low, and scan insertion connects all 1,421 of them to ``scan_en``. In shift
+mode the clock gates are opened by their test enable and the macros are
+disabled. SLVT cells are at most 32% of all cells, and LVT is unrestricted.
 
 7. Timing budgets
 =================
 
 At ``SS_eol`` a core path has 714 - 20 = 694 ps. Cell delays are scaled by
 1.06 and derated 5% late, and clock-path cells 8% late (5% plus 3% for aging).
-A register's clock-to-output is about 90 ps. The SRAM models are typical only
-and are derated 10%, so a macro read costs 240 ps and its input setup and hold
-55 ps each. The worst planned paths and their margins against 694 ps are given
-below. The context path ends at the route address, and the node loop includes
-100 um of wire to the list address pins. The estimates rest on typical-only
-SRAM models.
+A register's clock-to-output is about 90 ps. The SRAM macros have typical
+timing views only and are derated 10%, so a macro read is estimated at
+240 ps and its input setup and hold at 55 ps each. The worst planned paths
+of the pipeline as built and their margins against 694 ps are given below.
+The context and route paths end at the per-way registers of section 3.1, and
+the node loop includes 100 um of wire to the list address pins. Figures that
+contain a macro read or setup rest on the typical-only views and are
+estimates.
 
-================================================= ====================== ======
-Path                                              Estimate (ps)          Margin
-================================================= ====================== ======
-counter read, bypass mux, 38-bit add, pending sum 240+30+160+20+40 = 490 204 ps
-route read, 77-bit compare in the way channel     240+120+60 = 420       274 ps
-context read, compare, VRF hash per way, select   240+110+60+40+40 = 490 204 ps
-node data register, next-address mux, list setup  90+40+60+55 = 245      449 ps
-``hdr_data`` pin to header register               285+60 = 345           349 ps
-``rep_ready`` pin to 97 lane load enables         360+120 = 480          214 ps
-lane register to ``rep_data`` pin                 90+40+360 = 490        204 ps
-================================================= ====================== ======
+======================================================= ===================== ======
+Path                                                    Estimate (ps)         Margin
+======================================================= ===================== ======
+context read, compare per way, first hit                240+110+40+40 = 430   264 ps
+route read, 77-bit compare in the way channel           240+120+60 = 420      274 ps
+counter read data register, bypass mux, 38-bit add, sum 90+30+160+20+40 = 340 354 ps
+node data register, next-address mux, list setup        90+40+60+55 = 245     449 ps
+``hdr_data`` pin to header register                     285+60 = 345          349 ps
+``rep_ready`` pin to 97 lane load enables               360+120 = 480         214 ps
+lane register to ``rep_data`` pin                       90+40+360 = 490       204 ps
+======================================================= ===================== ======
 
 The ready inputs of the sending ports drive their output registers' load
 enables directly, so the in-block share is 714 - 360 - 20 = 334 ps on the east
 edge and 1428 - 785 - 20 = 623 ps on the AXI port. A path between the clocks
-has 714 - 30 = 684 ps. Each macro input needs 55 ps of hold at all corners.
-Held write data and enables may take a multicycle path only with a testbench
-assertion that proves it.
+has 714 - 30 = 684 ps. Macro input hold is checked at all corners, and the
+constraints hold no multicycle path. The routed block meets setup at
+``SS_eol`` with 19.4 ps to spare and hold at FF with 10.3 ps, and its worst
+setup path runs from ``rep_ready`` to the lane load enables.
 
 8. Verification
 ===============
 
 The self-checking testbench compares each record, descriptor and AXI response
-with the reference model. Its runs are selected by name (``+test=NAME``) and
-are listed below.
+with the reference model, on the kit's SRAM models with their write corrected
+to replace the stored word. Each run also checks the port rules of the
+interface description in all traffic. The record of a header transferred at
+edge t must be offered from edge t+8 (section 3.1), ``hdr_ready`` is not high
+in two consecutive cycles, a waiting record, descriptor or AXI response stays
+unchanged, each descriptor comes on its walker's lane in order, and no port
+transfers inside a reset window. The runs are selected by name
+(``+test=NAME``) and are listed below.
 
 ============ ================================================================
 Run          Covers
 ============ ================================================================
-outcomes     all reason codes, BIFT entries of several sets, own bit, proto
-             dispatch, default VRF
-ready_random random ready on all lanes, ``disp_``, B and R, with no loss,
-             duplicate or reorder
-counters     one context, then two contexts of one counter macro, at full
-             rate while counters are read, exact counts, bounded read wait,
-             a clear in traffic
-long_lists   all walkers busy on long lists, list writes during walks in
-             both parity groups
-list_limits  a 2,048-node list, a circular list, counts 0, 1, 2,048 and
-             2,049, list errors
-core_reset   one-cycle core reset at each ``axi_clk`` phase with an access in
-             flight, reset in mid-traffic, access in the first cycle after
-axi_reset    AXI reset in mid-traffic with a request outstanding, access in
-             the first cycle after, core traffic unaffected
-table_writes table writes in traffic, fence and ``FENCE_BUSY``, clear with
-             headers queued
-lane_order   flows of fixed entropy under random lane ready, order per flow
-workload     the sustained workload of section 4.6, activity for power
+outcomes     register map and its SLVERR cases, all reason codes, BIFT
+             entries of several sets, the own bit in each entry and 16-bit
+             group for each BSL, proto dispatch, default VRF, ``INDEX``
+             bit 11, entries in each macro at a row and its one-bit
+             neighbours, headers with random field damage
+ready_random random ready on all lanes, ``disp_``, B and R, random
+             ``hdr_valid``, register and counter reads in traffic, with no
+             loss, duplicate or reorder
+counters     one context, then two contexts of one counter macro in
+             alternate slots, at full rate while their counters are read,
+             bounded read wait through the forced slot, exact counts when
+             idle
+long_lists   all seven walkers on walks of 1,400 and 1,500 nodes, list
+             writes during walks in both parity groups, replica interval
+list_limits  a 2,048-node list, counts 0, 1, 2,048, 2,049 and 4,095, a walk
+             that wraps past node 2,047, each walker at nine counts, circular
+             lists and list errors
+core_reset   reset in mid-traffic, one-cycle pulses one to four edges after
+             the handshake of a counter read or a route ``COMMIT`` (both
+             ``axi_clk`` phases), no effect of a write answered SLVERR,
+             register values after the reset, reset with all lanes stalled,
+             access in the first cycle after
+axi_reset    AXI reset during a counter read and during a forced counter
+             read, access in the first cycle after, staging registers
+             cleared, write before read after the reset, address and data
+             apart, writes and reads in turn and in the order of their
+             responses, core traffic unaffected
+table_writes route and list writes in traffic, fences in traffic and over
+             42 walks held by stalled lanes, a route retired and its nodes
+             reused after a fence, a clear in traffic with a table write and
+             a counter read waiting, a clear waiting for a held walk
+lane_order   one flow of fixed entropy under random lane ready, two walkers
+             of one lane under a ready that toggles, each walker alone on a
+             stalled lane (12 to 18 headers taken, 15 as built)
+workload     the sustained workload of section 4.6 (2,400 headers, 64%
+             replicated), rate and latency, activity for power
 ============ ================================================================
 
-Each run checks that the record of a header transferred at edge t is offered
-from edge t+8 (section 3.1). The figures are printed by the runs given below,
-against the specification's bounds.
+The figures are printed by the runs given below, against the specification's
+bounds.
 
-========================== ========== ============
-Figure                     Run        Bound
-========================== ========== ============
-headers_mpps               workload   at least 700
-disposition_latency_cycles workload   at most 10
-replica_interval_cycles    long_lists at most 2
-========================== ========== ============
+========================== ========== ============ ======
+Figure                     Run        Bound        Result
+========================== ========== ============ ======
+headers_mpps               workload   at least 700 700.28
+disposition_latency_cycles workload   at most 10   9
+replica_interval_cycles    long_lists at most 2    2.00
+========================== ========== ============ ======
+
+Apart from the runs, the control outputs are checked in four-state simulation
+after reset, each scan chain of the routed netlist is shifted in simulation,
+and equivalence checking compares the routed netlist with the RTL.

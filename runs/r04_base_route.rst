@@ -28,7 +28,7 @@ input registers, so no gate spans the edge.
 ========================== =========================================
 Figure                     Value
 ========================== =========================================
-Core, die                  430.9 x 239.2 um, 434.7 x 243.3 um
+Core, die                  430.9 x 239.2 um, 435.0 x 243.5 um
 Starting utilization       62.1%
 Placed cells               57,157 (taps and fill aside), 39 macros
 Setup WNS, flow, SS_eol    +19.4 ps (TNS 0)
