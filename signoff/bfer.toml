@@ -2,7 +2,7 @@
 # bfer.toml : sign-off configuration of the bfer block
 # ============================================================================
 
-include = ["signoff/bfer.limits.toml", "signoff/bfer_power.toml"]
+include = ["signoff/bfer.limits.toml", "signoff/bfer_power.toml", "signoff/bfer_unread.toml"]
 design  = "design.json"
 patience = 3
 
