@@ -41,7 +41,8 @@ axi_rst_n      in    1     AXI domain reset, active low, synchronous to
                            ``axi_clk``
 scan_en        in    1     Scan shift enable, low in functional mode
 scan_in        in    16    Scan chain inputs
-scan_out       out   16    Scan chain outputs, low until chains are stitched
+scan_out       out   16    Scan chain outputs; in functional mode each
+                           shows the last register of its chain
 ============== ===== ===== ==================================================
 
 2.2 Header port (west edge)

@@ -439,8 +439,6 @@ module bfer_tb;
     end
 
     if (core_checked(k)) begin
-      if (scan_out != '0)
-        fail($sformatf("scan_out %h before the chains are stitched", scan_out));
       monitor_header(k);
       monitor_record(k);
       monitor_lanes(k);
