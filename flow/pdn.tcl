@@ -30,10 +30,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default cut pitches break the deck's via spacing above M6, which wants
-# 45 nm between V6 cuts against the LEF's 34 nm. The M7 of the stack is split
-# into one short piece a column, because one piece along the whole strap
-# breaks M7's maximum width across its direction (640 nm).
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.128 0.08} -split_cuts {M7 0.128}
+# 45 nm between V6 cuts against the LEF's 34 nm. The stack is split into
+# single-cut vias, one a column, because one M7 piece along the whole strap
+# breaks M7's maximum width across its direction (640 nm), and the wide
+# power cut leaves M7 pieces under its minimum vertical width (44 nm).
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.128 0.09} -split_cuts {M7 0.128} -fixed_vias {VIA67 VIA78}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ==============================================================================
