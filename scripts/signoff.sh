@@ -41,7 +41,7 @@ step picture     make flow-picture-final NUM_CORES="$NUM_CORES"
 # Sign-off
 # ============================================================================
 
-step signoff     signoff run signoff/bfer.toml -j "$SIGNOFF_CORES"
+step signoff     signoff run signoff/bfer.toml -j "$SIGNOFF_CORES" ${SIGNOFF_ARGS:-}
 
 # ============================================================================
 # Own checks
