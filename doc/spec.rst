@@ -576,6 +576,11 @@ M8, M9 top mesh, each M8 strap over an M6 strap of its
        net, block supply pins on M9
 ====== ==============================================
 
+M6 and M8 run the same way, so each M8 strap is joined to the M6 strap
+under it by single-cut stacks on a 128 nm pitch along the strap. A stack of
+wide power cuts would leave one M7 shape along the whole strap, across
+M7's direction, which the kit's deck does not allow.
+
 The stated macro powers at full load are listed below.
 
 ================ ===== ====== =====
