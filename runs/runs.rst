@@ -20,8 +20,9 @@ R03A  cf269cc    detailed route +14.1    0        +7.9   0        0     n/a     
 R03E  cf269cc    detailed route +26.2    0        +7.0   0        0     n/a         r03_routed_clean
 R04   bd883ed    detailed route +19.4    0        +10.3  0        0     67,369      r04_base_route
 R05   be8ef2f    sign-off       +16.8    0        +9.7   0        0     66,845      r05_first_signoff
+R06   e3268f8    sign-off pass  +9.0     0        +1.6   0        0     66,923      r06_signoff_pass
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
-found 49,528 more (record R05). R02's TNS was not recorded; R03 ran on a netlist copied at 01:36 from the
+found 49,528 more (record R05), and R06's none. R02's TNS was not recorded; R03 ran on a netlist copied at 01:36 from the
 RTL of commit ``05429c1``, and its area was not recorded.
