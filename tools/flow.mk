@@ -125,3 +125,35 @@ flow-outline: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/6_final.def
 	  FLOOR_DEF=$(FLOW_RESULTS)/2_floorplan.def \
 	  FLOW_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
 	  FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# Each corner's timing view is written in a session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output. The
+# views come from a copy of the final stage whose SDC has no driving cells:
+# those name the slow library, and a view would count the driver into every
+# arc.
+FLOW_VIEWS       = $(FLOW_WORK)/views
+FLOW_VIEW_STAGE  = $(FLOW_WORK)/results/asap7/bfer/views
+
+.PHONY: flow-views
+flow-views: $(FLOW_RESULTS)/6_final.def
+	rm -rf $(FLOW_VIEW_STAGE) $(FLOW_VIEWS)
+	mkdir -p $(FLOW_VIEW_STAGE) $(FLOW_VIEWS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v \
+		$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEW_STAGE)/
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_VIEW_STAGE)/6_final.sdc
+	for corner in slow fast; do \
+		$(FLOW_MAKE) FLOW_VARIANT=views do-generate_abstract CORNERS=$$corner \
+			> $(FLOW_VIEWS)/abstract_$$corner.log 2>&1 \
+			|| { tail -n 20 $(FLOW_VIEWS)/abstract_$$corner.log; exit 1; }; \
+		cp $(FLOW_VIEW_STAGE)/bfer_$$corner.lib $(FLOW_VIEWS)/bfer_$$corner.lib; \
+	done
+	cp $(FLOW_VIEW_STAGE)/bfer.lef $(FLOW_VIEWS)/bfer.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/bfer.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/bfer.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/bfer.spef
+	cp constraints/bfer_func.sdc constraints/bfer_shift.sdc constraints/bfer.sdc $(FLOW_VIEWS)/
+	ls $(FLOW_VIEWS)
