@@ -60,7 +60,7 @@ flow-netlist: $(FLOW_RESULTS)/inputs.sha256
 # Tests
 # ============================================================================
 
-.PHONY: all bench lock design ci signoff early flow-metrics
+.PHONY: all bench lock design ci signoff early flow-metrics views
 
 all: synth flow-final
 
@@ -75,6 +75,10 @@ design:
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/bfer.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+# Hand-off views in build/flow/views: GDS, LEF abstract, Liberty of the
+# slow and fast corners, netlist, SPEF and the constraints by mode.
+views: flow-views
 
 flow-metrics:
 	scripts/flow_metrics.py $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)

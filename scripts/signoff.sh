@@ -36,6 +36,7 @@ step kit         make kit
 step synth       make synth
 step flow        make flow-final NUM_CORES="$NUM_CORES"
 step picture     make flow-picture-final NUM_CORES="$NUM_CORES"
+step views       make views NUM_CORES="$NUM_CORES"
 
 # ============================================================================
 # Sign-off
