@@ -97,7 +97,7 @@ section 8.
      - Wrappers gate each macro clock with its access enable. Grid and bumps
        are sized for about 300 mW, and the first IR run decides the bump
        pitch (section 6.2).
-     - sign-off power and IR, not yet run
+     - sign-off power and IR, run R06: 133.5 mW and 1.81% static drop, estimates
    * - R8
      - The counter path left out 180 um of wire and an 8:1 select and used
        50 ps clock-to-output, where ``SS_eol`` gives 76 to 95 ps. It comes

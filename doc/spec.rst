@@ -604,8 +604,10 @@ The supply is fed from bumps on a 50 um pitch per rail. The VDD bumps sit at
 both directions. A bump pad is 16 um wide, so each M9 strap of the bump's net
 that passes under the pad is fed at the pad's centre line and 6 um above and
 below it. The power analysis takes its activity from the workload run
-(section 8). The IR drop has not been measured yet, and the first IR run
-decides whether the pitch must shrink toward 40 um.
+(section 8). The sign-off run of record R06 measured 133.5 mW on that
+workload and a static drop of 12.7 mV (1.81%) at the typical corner, so
+the 50 um pitch stands. Both figures rest on the typical-only SRAM models
+and the stated macro powers, and are estimates.
 
 6.3 Test
 --------
