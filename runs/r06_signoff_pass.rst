@@ -68,3 +68,11 @@ Hold slack at FF is under 3 ps in both modes; the flow's own report read
 the SRAMs' typical-only models and the stated macro powers. The deck ran
 on 220 of the 1,100 windows of 10 um that sign-off draws; another seed
 would check others. The SRAMs are black boxes in LVS and DRC.
+
+Two control mutants of the draw survive, and the check passes without
+them (18 of 20 against a bar of 14). Mutant 94 inverts bit 3 of a walker's
+remaining count on every cycle, and the walker reads that count only every
+second cycle, so the two flips cancel. Mutant 103 keeps walker 0's output
+valid through a core reset, but the lane register reloads during the port
+reset and the walker's node register is reset, so nothing reaches the
+ports. Both were judged by reading the RTL, not by a proof.
