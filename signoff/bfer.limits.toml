@@ -1,7 +1,8 @@
 # Hermon-BFER block: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 164000
+# Planned size: twice the synthesized count of about 36,000 cells at seven walkers
+cells = 72000
 
 [limits]
 ir_drop_pct = 3
@@ -102,3 +103,8 @@ max = 10
 [[goal]]
 figure = "bench_replica_interval_cycles"
 max = 2
+
+# Outline fixed at RTL freeze: 62% starting utilization, about 1.8:1
+[[goal]]
+figure = "die_area_um2"
+max = 105900
