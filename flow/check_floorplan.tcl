@@ -2,6 +2,8 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ==============================================================================
 
+set frozen_die         {0.000 0.000 434.979 243.452}
+set frozen_core        {2.052 2.160 432.972 241.380}
 set utilization_target 62.0
 set utilization_band    3.0
 set aspect_low          1.6
@@ -120,6 +122,14 @@ set placed [expr {100.0 * $placed_area / $core_area}]
 puts [format "core %.1f x %.1f um, die %.1f x %.1f um" $core_width $core_height \
         [um [expr {[$die xMax] - [$die xMin]}]] [um [expr {[$die yMax] - [$die yMin]}]]]
 puts [format "utilization %.1f %% at the start, %.1f %% placed" $starting $placed]
+
+# Die and core stay as frozen with the RTL
+foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  set found [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [um $edge]}]
+  if {$found ne $frozen} {
+    fail "the $name is ($found), not the frozen ($frozen)"
+  }
+}
 
 if {abs($starting - $utilization_target) > $utilization_band} {
   fail [format "starting utilization %.1f %% is outside %.0f +- %.0f %%" $starting $utilization_target $utilization_band]

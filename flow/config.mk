@@ -42,9 +42,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Floorplan
 # ==============================================================================
 
-export CORE_UTILIZATION  = 62
-export CORE_ASPECT_RATIO = 0.5556
-export CORE_MARGIN       = 2
+# The outline was frozen with the RTL, from the floorplan that 62% starting
+# utilization at an aspect of 1.8:1 gave the frozen netlist. It is fixed by
+# coordinates, so that a later netlist moves neither the die, the pins nor
+# the grid.
+export DIE_AREA  = 0 0 434.979 243.452
+export CORE_AREA = 2.052 2.160 432.972 241.380
 
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

@@ -188,8 +188,3 @@ puts "floorplan: core [microns $core_width] x [microns [expr {[$core yMax] - [$c
 puts "floorplan: macros [format %.0f $macro_area] um2, cells [format %.0f $cell_area] um2"
 puts "floorplan: utilization [format %.1f $utilization] %"
 puts "floorplan: channels [microns $channel] um, north band [microns $band] um"
-
-# The outline comes from CORE_UTILIZATION over the netlist with its macros
-if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
-  utl::error FLW 904 "floorplan: utilization [format %.1f $utilization] % is off the outline's $::env(CORE_UTILIZATION) %"
-}
