@@ -83,8 +83,8 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export FLOW_CONSTRAINTS       = $(SDC_FILE)
 
 # Clock nets above the leaves
-export PRE_CTS_TCL          = $(FLOW_DIR)/clock_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_layers.tcl
+export PRE_CTS_TCL          = $(PROJECT_DIR)/tools/clock_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/clock_layers.tcl
 
 # The tree is built of SLVT buffers. They cut the insertion delay by a
 # tenth, and with it the 13 % spread between early and late clock arrival
@@ -110,5 +110,5 @@ export MAX_ROUTING_LAYER  = M7
 # Detailed routing and final report
 # ==============================================================================
 
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/power_layers.tcl

@@ -65,6 +65,20 @@ flow-final: flow-netlist
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ /usr/local/bin/laypnr -exit -no_splash -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
+# Parasitics by the extractor that sign-off uses, for the hand-off views and
+# the final timing, since the router's own extraction reads about 7% more
+# wire capacitance and up to 4 ps more hold slack on long nets.
+$(FLOW_RESULTS)/6_final_rcx.spef: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/extract_spef.tcl \
+	  FLOW_DEF=$< \
+	  FLOW_SPEF=$@.new > $(FLOW_RESULTS)/extract_spef.log 2>&1 \
+	  || { tail -n 20 $(FLOW_RESULTS)/extract_spef.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: flow-spef
+flow-spef: $(FLOW_RESULTS)/6_final_rcx.spef
+
 flow-check: $(FLOW_RESULTS)/3_place.def
 	$(FLOW_OPENROAD) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
