@@ -27,12 +27,16 @@ MACROS = fakeram_256x64 fakeram_256x128 fakeram7_2048x39
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# The slow corner is the end-of-life one that the kit set-up writes.
+# Both corners come from the kit set-up: the end-of-life slow one, and the
+# fast one with the clock gates' arcs as sign-off times them.
 SLOW_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
                    $(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(vt)_SS_eol.lib))
 
+FAST_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                   $(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(vt)_FF.lib))
+
 export SLOW_LIB_FILES = $(SLOW_CELL_LIBS) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(FAST_CELL_LIBS) $(ADDITIONAL_LIBS)
 
 # The platform sets its own list after this file is read, so the list is
 # forced. DFFHQx4 has no scan twin and must never be chosen by repair.

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_kit.tcl : SS_eol Liberty compared against the ASAP7 kit
+# check_kit.tcl : SS_eol and FF Liberty compared against the kit
 # ============================================================================
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -60,14 +60,14 @@ proc decimal {text} {
     return [list $mantissa $power]
 }
 
-# True when new equals exactly 1.06 times old.
-proc scaled_exactly {old new} {
+# True when new equals exactly factor hundredths of old
+proc scaled_exactly {old new factor} {
     lassign [decimal $old] old_mantissa old_power
     lassign [decimal $new] new_mantissa new_power
     set new_power [expr {$new_power + 2}]
     set common [expr {min($old_power, $new_power)}]
     set left  [expr {$new_mantissa * 10 ** ($new_power - $common)}]
-    set right [expr {$old_mantissa * 106 * 10 ** ($old_power - $common)}]
+    set right [expr {$old_mantissa * $factor * 10 ** ($old_power - $common)}]
     return [expr {$left == $right}]
 }
 
@@ -95,7 +95,7 @@ proc cell_names {lines} {
 # One library
 # ============================================================================
 
-proc compare_library {kit_path out_path new_name} {
+proc compare_library {kit_path out_path new_name factor} {
     set kit_lines [split [read_text $kit_path] \n]
     set out_lines [split [read_text $out_path] \n]
 
@@ -119,6 +119,8 @@ proc compare_library {kit_path out_path new_name} {
     set tables 0
     set numbers 0
     set libraries 0
+    set blanked 0
+    set kit_group none
     set state outside
     set number 0
     foreach kit_line $kit_lines out_line $out_lines {
@@ -129,6 +131,20 @@ proc compare_library {kit_path out_path new_name} {
                     || $written_name ne $new_name || $written_rest ne $rest} {
                 error "line $number: library statement is '$out_line', expected $new_name"
             }
+            continue
+        }
+        if {[regexp {^\s*(timing|internal_power|leakage_power|pin)\s*\(} $kit_line -> group]} {
+            set kit_group $group
+        }
+        if {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $kit_line -> type]} {
+            set kit_group $type
+        }
+        if {[string match combinational* $kit_group]
+                && [regexp {^(\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $kit_line -> indent]} {
+            if {$out_line ne $indent} {
+                error "line $number: the clock gate condition is not blanked"
+            }
+            incr blanked
             continue
         }
         switch -- $state {
@@ -158,8 +174,8 @@ proc compare_library {kit_path out_path new_name} {
             error "line $number: [llength $new] values against [llength $old] in the kit"
         }
         foreach old_value $old new_value $new {
-            if {![scaled_exactly $old_value $new_value]} {
-                error "line $number: $new_value is not 1.06 x $old_value"
+            if {![scaled_exactly $old_value $new_value $factor]} {
+                error "line $number: $new_value is not $factor % of $old_value"
             }
             incr numbers
         }
@@ -176,7 +192,7 @@ proc compare_library {kit_path out_path new_name} {
     if {$tables == 0 || $numbers == 0} {
         error "no delay tables found"
     }
-    return [list [llength $kit_cells] $tables $numbers]
+    return [list [llength $kit_cells] $tables $numbers $blanked]
 }
 
 # ============================================================================
@@ -184,26 +200,34 @@ proc compare_library {kit_path out_path new_name} {
 # ============================================================================
 
 set failures 0
-foreach flavour $flavours {
-    foreach group $groups {
-        set new_name asap7sc7p5t_${group}_${flavour}_SS_eol
-        set out_path [file join $out_dir lib $new_name.lib]
-        set found [glob -nocomplain -directory $kit_dir \
-            asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
-        if {[catch {
-            if {[llength $found] != 1} {
-                error "expected one kit file, found [llength $found]"
+foreach {corner suffix factor} {SS SS_eol 106 FF FF 100} {
+    foreach flavour $flavours {
+        foreach group $groups {
+            set new_name asap7sc7p5t_${group}_${flavour}_$suffix
+            set out_path [file join $out_dir lib $new_name.lib]
+            set found [glob -nocomplain -directory $kit_dir \
+                asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]
+            if {[catch {
+                if {[llength $found] != 1} {
+                    error "expected one kit file, found [llength $found]"
+                }
+                if {![file isfile $out_path]} {
+                    error "missing"
+                }
+                set result [compare_library [lindex $found 0] $out_path $new_name $factor]
+                lassign $result cells tables numbers blanked
+                if {($group eq "SEQ") != ($blanked > 0)} {
+                    error "$blanked clock gate conditions blanked"
+                }
+                set result
+            } result]} {
+                puts "FAIL lib/$new_name.lib: $result"
+                incr failures
+            } else {
+                lassign $result cells tables numbers blanked
+                puts [format "ok   %-40s %4d cells %5d delay tables %7d values at %3d %% %3d gate conditions" \
+                    lib/$new_name.lib $cells $tables $numbers $factor $blanked]
             }
-            if {![file isfile $out_path]} {
-                error "missing"
-            }
-            compare_library [lindex $found 0] $out_path $new_name
-        } result]} {
-            puts "FAIL lib/$new_name.lib: $result"
-            incr failures
-        } else {
-            lassign $result cells tables numbers
-            puts [format "ok   %-40s %4d cells %5d delay tables %7d values x 1.06" lib/$new_name.lib $cells $tables $numbers]
         }
     }
 }

@@ -1,11 +1,12 @@
 # ============================================================================
-# kit.mk : SS_eol kit set-up rule
+# kit.mk : SS_eol and FF kit set-up rule
 # ============================================================================
 
 KIT_DIR      = build/kit
 KIT_FLAVOURS = LVT SLVT
 KIT_GROUPS   = AO INVBUF OA SEQ SIMPLE
-KIT_LIBS     = $(foreach flavour,$(KIT_FLAVOURS),$(foreach group,$(KIT_GROUPS),$(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(flavour)_SS_eol.lib))
+KIT_CORNERS  = SS_eol FF
+KIT_LIBS     = $(foreach corner,$(KIT_CORNERS),$(foreach flavour,$(KIT_FLAVOURS),$(foreach group,$(KIT_GROUPS),$(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(flavour)_$(corner).lib)))
 KIT_FILES    = $(KIT_LIBS) $(KIT_DIR)/derates.tcl $(KIT_DIR)/clock_layers.tcl
 KIT_STAMP    = $(KIT_DIR)/checked
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# setup_kit.tcl : end-of-life slow corner from the ASAP7 kit
+# setup_kit.tcl : SS_eol and FF corners from the ASAP7 kit
 # ============================================================================
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -87,6 +87,26 @@ proc scale_values_line {line} {
     return "$head\"[join $scaled {, }]\"$tail"
 }
 
+# The clock gates' clock-to-output arcs hold only when the enable or the
+# test enable is high. The timer then passes no clock edge through a gate whose enable
+# is tied or held at 1 by case analysis, and leaves its registers untimed,
+# so the condition is blanked on those arcs, keeping the line count.
+proc clock_gate_line {line state_name} {
+    upvar 1 $state_name state
+    if {[regexp {^\s*(timing|internal_power|leakage_power|pin)\s*\(} $line -> group]} {
+        dict set state group $group
+    }
+    if {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+        dict set state group $type
+    }
+    if {[string match combinational* [dict get $state group]]
+            && [regexp {^(\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $line -> indent]} {
+        dict incr state blanked
+        return $indent
+    }
+    return $line
+}
+
 # The kit writes each values block over several lines, closed by ");".
 proc scale_library {text new_name} {
     set lines [split $text \n]
@@ -95,7 +115,9 @@ proc scale_library {text new_name} {
     set in_values 0
     set tables 0
     set renamed 0
+    set gates [dict create group none blanked 0]
     foreach line $lines {
+        set line [clock_gate_line $line gates]
         if {[regexp {^(\s*library\s*\(\s*)([^\s)]+)(.*)$} $line -> head name tail]} {
             set line $head$new_name$tail
             incr renamed
@@ -120,14 +142,33 @@ proc scale_library {text new_name} {
     if {$tables == 0} {
         error "$new_name: no cell delay tables"
     }
-    return [list [join $result \n] $tables]
+    return [list [join $result \n] $tables [dict get $gates blanked]]
 }
 
-proc kit_file {kit_dir group flavour} {
+# The fast corner keeps the kit's delays and is renamed only
+proc copy_library {text new_name} {
+    set result [list]
+    set renamed 0
+    set gates [dict create group none blanked 0]
+    foreach line [split $text \n] {
+        set line [clock_gate_line $line gates]
+        if {[regexp {^(\s*library\s*\(\s*)([^\s)]+)(.*)$} $line -> head name tail]} {
+            set line $head$new_name$tail
+            incr renamed
+        }
+        lappend result $line
+    }
+    if {$renamed != 1} {
+        error "$new_name: $renamed library statements"
+    }
+    return [list [join $result \n] [dict get $gates blanked]]
+}
+
+proc kit_file {kit_dir group flavour corner} {
     set found [glob -nocomplain -directory $kit_dir \
-        asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
+        asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]
     if {[llength $found] != 1} {
-        error "expected one SS Liberty for $group $flavour in $kit_dir, found [llength $found]"
+        error "expected one $corner Liberty for $group $flavour in $kit_dir, found [llength $found]"
     }
     return [lindex $found 0]
 }
@@ -137,11 +178,25 @@ file mkdir $lib_dir
 
 foreach flavour $flavours {
     foreach group $groups {
-        set source [kit_file $kit_dir $group $flavour]
+        set source [kit_file $kit_dir $group $flavour SS]
         set new_name asap7sc7p5t_${group}_${flavour}_SS_eol
-        lassign [scale_library [read_text $source] $new_name] text tables
+        lassign [scale_library [read_text $source] $new_name] text tables blanked
         write_text [file join $lib_dir $new_name.lib] $text
-        puts [format "%-40s %5d delay tables from %s" lib/$new_name.lib $tables [file tail $source]]
+        puts [format "%-40s %5d delay tables, %2d gate conditions from %s" lib/$new_name.lib $tables $blanked [file tail $source]]
+    }
+}
+
+# ============================================================================
+# Fast corner for hold
+# ============================================================================
+
+foreach flavour $flavours {
+    foreach group $groups {
+        set source [kit_file $kit_dir $group $flavour FF]
+        set new_name asap7sc7p5t_${group}_${flavour}_FF
+        lassign [copy_library [read_text $source] $new_name] text blanked
+        write_text [file join $lib_dir $new_name.lib] $text
+        puts [format "%-40s %2d gate conditions from %s" lib/$new_name.lib $blanked [file tail $source]]
     }
 }
 
