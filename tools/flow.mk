@@ -31,7 +31,7 @@ FLOW_OPENROAD = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(shell command -v openroad)
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check flow-picture
-.PHONY: flow-picture-final flow-picture-doc flow-trunk flow-skew flow-outline
+.PHONY: flow-picture-final flow-picture-doc flow-trunk flow-skew flow-outline flow-hold-buffers
 
 # A new netlist or SDC drops the stages built from the old one.
 flow-netlist:
@@ -78,6 +78,14 @@ $(FLOW_RESULTS)/6_final_rcx.spef: $(FLOW_RESULTS)/6_final.def
 
 .PHONY: flow-spef
 flow-spef: $(FLOW_RESULTS)/6_final_rcx.spef
+
+# Hold buffers of the routed block by cause
+flow-hold-buffers: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl \
+	  FLOW_DEF=$< \
+	  HOLD_REPORT=$(FLOW_REPORTS)/hold_buffers.rpt
+	cat $(FLOW_REPORTS)/hold_buffers.rpt
 
 flow-check: $(FLOW_RESULTS)/3_place.def
 	$(FLOW_OPENROAD) run \
