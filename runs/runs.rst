@@ -21,6 +21,7 @@ R03E  cf269cc    detailed route +26.2    0        +7.0   0        0     n/a     
 R04   bd883ed    detailed route +19.4    0        +10.3  0        0     67,369      r04_base_route
 R05   be8ef2f    sign-off       +16.8    0        +9.7   0        0     66,845      r05_first_signoff
 R06   e3268f8    sign-off pass  +9.0     0        +1.6   0        0     66,923      r06_signoff_pass
+R07   35b59b8    sign-off slack +9.0     0        +10.9  0        0     66,995      r07_outline_hold
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
