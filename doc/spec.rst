@@ -571,15 +571,18 @@ Layers Use
 ====== ==============================================
 M1, M2 standard cell rails
 M5, M6 mesh, crossing all macros
-M7     via stacks only
-M8, M9 top mesh, each M8 strap over an M6 strap of its
-       net, block supply pins on M9
+M7     straps joining M8 to M6, 0.16 um wide, one a
+       net every 10.8 um
+M8, M9 top mesh, block supply pins on M9
 ====== ==============================================
 
-M6 and M8 run the same way, so each M8 strap is joined to the M6 strap
-under it by single-cut stacks on a 128 nm pitch along the strap. A stack of
-wide power cuts would leave one M7 shape along the whole strap, across
-M7's direction, which the kit's deck does not allow.
+M6 and M8 run the same way, and the M7 straps cross both, so each M7 strap
+joins the M6 and M8 straps of its net where they cross. Via stacks along the
+M8 straps, as first built, closed every second M7 track in their rows, since
+M7 runs only vertically, and cut vertical routes and clock trunks on M7 into
+short pieces. Each M7 strap with its spacing takes about five of the 64 nm
+tracks, so the 80 straps close about 6% of the M7 tracks over the core, and
+the rest run its full height. Record R08 compares the two grids.
 
 The stated macro powers at full load are listed below.
 
