@@ -40,6 +40,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/equivalence.mk
 include tools/present.mk
+include tools/mutant_proof.mk
 
 $(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
 $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))
