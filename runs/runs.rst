@@ -22,8 +22,12 @@ R04   bd883ed    detailed route +19.4    0        +10.3  0        0     67,369  
 R05   be8ef2f    sign-off       +16.8    0        +9.7   0        0     66,845      r05_first_signoff
 R06   e3268f8    sign-off pass  +9.0     0        +1.6   0        0     66,923      r06_signoff_pass
 R07   35b59b8    sign-off slack +9.0     0        +10.9  0        0     66,995      r07_outline_hold
+R08   dd90555    sign-off slack +17.8    0        +10.3  2        0     67,499      r08_power_grid
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
-found 49,528 more (record R05), and R06's none. R02's TNS was not recorded; R03 ran on a netlist copied at 01:36 from the
-RTL of commit ``05429c1``, and its area was not recorded.
+found 49,528 more (record R05), and R06's none. R02's TNS was not
+recorded; R03 ran on a netlist copied at 01:36 from the RTL of commit
+``05429c1``, and its area was not recorded. R08's overflow is that of its
+global route log after the extra iterations, where R07's layout had 16
+edges (record R08); both routed without violations.
