@@ -156,16 +156,24 @@ flow-outline: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/6_final.def
 # several corners loaded the fast view takes the slow clock-to-output. The
 # views come from a copy of the final stage whose SDC has no driving cells:
 # those name the slow library, and a view would count the driver into every
-# arc.
+# arc. The copy takes the hand-off parasitics, so that the timing views and
+# the shipped SPEF agree.
 FLOW_VIEWS       = $(FLOW_WORK)/views
 FLOW_VIEW_STAGE  = $(FLOW_WORK)/results/asap7/bfer/views
 
+# Constraints by mode come from tools/views.mk, parasitics from sign-off's
+# extractor.
+HANDOFF_DIR  = build/handoff
+HANDOFF_SDC  = $(HANDOFF_DIR)/bfer_func.sdc $(HANDOFF_DIR)/bfer_shift.sdc
+HANDOFF_SPEF = $(FLOW_RESULTS)/6_final_rcx.spef
+
 .PHONY: flow-views
-flow-views: $(FLOW_RESULTS)/6_final.def
+flow-views: $(FLOW_RESULTS)/6_final.def $(HANDOFF_SDC) $(HANDOFF_SPEF)
 	rm -rf $(FLOW_VIEW_STAGE) $(FLOW_VIEWS)
 	mkdir -p $(FLOW_VIEW_STAGE) $(FLOW_VIEWS)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v \
-		$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEW_STAGE)/
+		$(FLOW_RESULTS)/6_final.gds $(FLOW_VIEW_STAGE)/
+	cp $(HANDOFF_SPEF) $(FLOW_VIEW_STAGE)/6_final.spef
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_VIEW_STAGE)/6_final.sdc
 	for corner in slow fast; do \
 		$(FLOW_MAKE) FLOW_VARIANT=views do-generate_abstract CORNERS=$$corner \
@@ -176,6 +184,6 @@ flow-views: $(FLOW_RESULTS)/6_final.def
 	cp $(FLOW_VIEW_STAGE)/bfer.lef $(FLOW_VIEWS)/bfer.lef
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/bfer.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/bfer.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/bfer.spef
-	cp constraints/bfer_func.sdc constraints/bfer_shift.sdc constraints/bfer.sdc $(FLOW_VIEWS)/
+	cp $(HANDOFF_SPEF) $(FLOW_VIEWS)/bfer.spef
+	cp $(HANDOFF_SDC) $(FLOW_VIEWS)/
 	ls $(FLOW_VIEWS)
