@@ -41,6 +41,7 @@ include tools/scan.mk
 include tools/equivalence.mk
 include tools/present.mk
 include tools/mutant_proof.mk
+include tools/views.mk
 
 $(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
 $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))
