@@ -57,7 +57,7 @@ step trunk       make flow-trunk NUM_CORES="$NUM_CORES"
 step skew        make flow-skew NUM_CORES="$NUM_CORES"
 step metrics     make flow-metrics
 step equivalence make equivalence NUM_CORES="$NUM_CORES"
-step handoff     make handoff-check NUM_CORES="$NUM_CORES"
+step handoff     make -j 4 handoff-check NUM_CORES="$NUM_CORES"
 step handoff-bad make handoff-bad NUM_CORES="$NUM_CORES"
 
 if [ $failed -gt 0 ]; then
