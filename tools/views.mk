@@ -135,7 +135,7 @@ $(eval $(call handoff_top_rule,FF,bfer_fast.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBU
 
 .PHONY: handoff-top handoff-check
 handoff-top: $(HANDOFF_TOP)
-handoff-check: handoff-timing handoff-top
+handoff-check: handoff-timing handoff-top handoff-insertion
 
 # ==============================================================================
 # Checks seen to fail on bad views
@@ -164,7 +164,8 @@ handoff-bad-timing: $(HANDOFF_TIMING)
 	  $(filter-out %/timing_func_FF.txt,$(HANDOFF_TIMING)) $(HANDOFF_BAD)/timing_func_FF.txt \
 	  > $(HANDOFF_BAD)/compare.txt || status=$$?; \
 	cat $(HANDOFF_BAD)/compare.txt; \
-	if [ $$status -ne 1 ]; then echo "handoff-bad-timing: the comparison did not fail (exit $$status)"; exit 1; fi; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL (over' $(HANDOFF_BAD)/compare.txt; then \
+	  echo "handoff-bad-timing: the comparison did not fail on the slack (exit $$status)"; exit 1; fi; \
 	echo "handoff-bad-timing: the comparison failed, as it must"
 
 # The M3 obstruction is taken out of the abstract, so the top check must fail.
@@ -187,8 +188,36 @@ handoff-bad-top: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_func_SS_eol.txt
 	  TOP_PIN_PLAN=flow/pins.tcl \
 	  TOP_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
 	  TOP_REPORT=$(CURDIR)/$(HANDOFF_BAD)/top.rpt > /dev/null 2>&1 || status=$$?; \
-	grep '^top_check: FAIL' $(HANDOFF_LOGS)/bad_top.log; \
-	if [ $$status -eq 0 ]; then echo "handoff-bad-top: the top check passed a LEF without an M3 obstruction"; exit 1; fi; \
+	grep '^top_check: FAIL' $(HANDOFF_LOGS)/bad_top.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^top_check: FAIL obstruction/M3 ' $(HANDOFF_LOGS)/bad_top.log; then \
+	  echo "handoff-bad-top: the top check did not fail on the M3 obstruction (exit $$status)"; exit 1; fi; \
 	echo "handoff-bad-top: the top check failed, as it must"
 
 handoff-bad: handoff-bad-timing handoff-bad-top
+
+# ==============================================================================
+# Clock insertion delay of the views
+# ==============================================================================
+
+HANDOFF_INSERTION = $(HANDOFF_DIR)/insertion_SS_eol.txt $(HANDOFF_DIR)/insertion_FF.txt
+
+# $(1) corner, $(2) its libraries
+define insertion_rule
+$(HANDOFF_DIR)/insertion_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/bfer_func.sdc \
+		$(2) scripts/clock_insertion.tcl
+	mkdir -p $$(@D)
+	INSERTION_LIBS="$(strip $(2))" \
+	INSERTION_NETLIST=$(HANDOFF_VIEWS)/bfer.v \
+	INSERTION_SPEF=$(HANDOFF_VIEWS)/bfer.spef \
+	INSERTION_SDC=$(HANDOFF_VIEWS)/bfer_func.sdc \
+	INSERTION_CORNER=$(1) \
+	INSERTION_OUT=$$@ \
+	  sta -no_splash -exit -threads 1 scripts/clock_insertion.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -n 20 $$(basename $$@).log; exit 1; }
+endef
+$(eval $(call insertion_rule,SS_eol,$(HANDOFF_SLOW_LIBS)))
+$(eval $(call insertion_rule,FF,$(HANDOFF_FAST_LIBS)))
+
+.PHONY: handoff-insertion
+handoff-insertion: $(HANDOFF_INSERTION)
+	cat $(HANDOFF_INSERTION)
