@@ -23,6 +23,7 @@ R05   be8ef2f    sign-off       +16.8    0        +9.7   0        0     66,845  
 R06   e3268f8    sign-off pass  +9.0     0        +1.6   0        0     66,923      r06_signoff_pass
 R07   35b59b8    sign-off slack +9.0     0        +10.9  0        0     66,995      r07_outline_hold
 R08   dd90555    sign-off slack +17.8    0        +10.3  2        0     67,499      r08_power_grid
+R09   a161c6c    hand-off views +17.8    0        +10.3  2        0     67,499      r09_handoff_views
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
