@@ -52,6 +52,10 @@ endef
 $(eval $(call arrival_rule,SS_eol,$(HANDOFF_SLOW_LIBS)))
 $(eval $(call arrival_rule,FF,$(HANDOFF_FAST_LIBS)))
 
+# Kept, or make would delete them and write the constraints again each run
+HANDOFF_ARRIVALS = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_DIR)/arrivals_$(mode)_$(corner).txt))
+.SECONDARY: $(HANDOFF_ARRIVALS)
+
 $(HANDOFF_DIR)/bfer_%.sdc: $(HANDOFF_STAGE)/6_final.odb $(HANDOFF_SPEF) constraints/bfer_%.sdc constraints/bfer.sdc \
 		$(KIT_DIR)/derates.tcl scripts/mode_sdc.tcl $(HANDOFF_DIR)/arrivals_%_SS_eol.txt $(HANDOFF_DIR)/arrivals_%_FF.txt
 	mkdir -p $(@D)
