@@ -112,6 +112,28 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2 >> $report_file
 
 # ==============================================================================
+# Clock slew at the sinks
+# ==============================================================================
+
+set clock_slew 0.0
+set clock_slew_pin ""
+foreach pin [all_registers -clock_pins] {
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if {![string is double -strict $slew] || $slew > 1e6} {
+      fail "no slew at [get_full_name $pin]"
+    }
+    if {$slew > $clock_slew} {
+      set clock_slew $slew
+      set clock_slew_pin [get_full_name $pin]
+    }
+  }
+}
+if {$clock_slew_pin eq ""} {
+  fail "no register clock pin has a slew"
+}
+
+# ==============================================================================
 # Reference pins of the port budgets
 # ==============================================================================
 
@@ -186,6 +208,8 @@ puts $out [format "%-28s %.2f" setup_slack_ps $setup]
 puts $out [format "%-28s %.2f" hold_slack_ps $hold]
 puts $out [format "%-28s %s" setup_end $setup_end]
 puts $out [format "%-28s %s" hold_end $hold_end]
+puts $out [format "%-28s %.2f" clock_slew_ps $clock_slew]
+puts $out [format "%-28s %s" clock_slew_pin $clock_slew_pin]
 foreach {clock early late} $arrivals {
   puts $out [format "%-28s %.2f" reference_${clock}_early_ps $early]
   puts $out [format "%-28s %.2f" reference_${clock}_late_ps $late]
