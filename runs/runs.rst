@@ -24,6 +24,7 @@ R06   e3268f8    sign-off pass  +9.0     0        +1.6   0        0     66,923  
 R07   35b59b8    sign-off slack +9.0     0        +10.9  0        0     66,995      r07_outline_hold
 R08   dd90555    sign-off slack +17.8    0        +10.3  2        0     67,499      r08_power_grid
 R09   a161c6c    hand-off views +17.8    0        +10.3  2        0     67,499      r09_handoff_views
+R10   3864a8c    mutant proof   n/a      n/a      n/a    n/a      n/a   n/a         r10_mutant_proof
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -31,4 +32,5 @@ found 49,528 more (record R05), and R06's none. R02's TNS was not
 recorded; R03 ran on a netlist copied at 01:36 from the RTL of commit
 ``05429c1``, and its area was not recorded. R08's overflow is that of its
 global route log after the extra iterations, where R07's layout had 16
-edges (record R08); both routed without violations.
+edges (record R08); both routed without violations. R10 is a proof run on
+the RTL, so its timing and layout columns do not apply.
