@@ -1,0 +1,412 @@
+.. ===========================================================================
+.. integration.rst : chip integration data of bfer
+.. ===========================================================================
+
+=============================
+Hermon-BFER integration guide
+=============================
+
+The edge router ASIC places four instances of the block ``bfer``, one per
+egress pipeline. Each instance is a hard block on ASAP7 with its own power
+grid up to M9, two clocks from the chip's clock generator, two synchronous
+resets and 16 scan chains. Ports, formats and registers are given in the
+Hermon-BFER interface description, called the interface description below,
+and the internals in the Hermon-BFER specification.
+
+Figures come from the release run R11, the signed-off layout of release
+1.0, unless a table says that it gives settings. Run record R11 names the
+commit and the commands.
+
+1. Outline and pins
+===================
+
+1.1 Outline
+-----------
+
+The outline is fixed by coordinates in the layout settings, and the routed
+layout of R11 has exactly the values given below. Coordinates are in um from
+the block's origin, the lower-left corner of the outline, in orientation R0.
+
+======== ===========================================================
+Item     Value
+======== ===========================================================
+Outline  (0, 0) to (434.979, 243.452), 434.979 x 243.452 um
+Core     (2.052, 2.160) to (432.972, 241.380), 430.920 x 239.220 um
+Rows     886 rows of 0.270 um on sites of 0.054 um, from y = 2.160
+Margin   2.052 west, 2.007 east, 2.160 south, 2.072 north
+Abstract ``CLASS BLOCK``, ``FOREIGN bfer 0 0``
+======== ===========================================================
+
+The block needs no halo of its own. Its rows end 2.0 to 2.2 um inside the
+outline, and that margin holds the pins and no cells. The spacing between
+instances is set by the chip's wiring to the pins, because no wire can cross
+the block (section 1.3).
+
+1.2 Pins
+--------
+
+Each interface has an edge of its own, as listed below from the LEF
+abstract of R11. Every signal pin is a rectangle of 0.024 x 0.084 um that
+reaches 0.084 um into the outline, on the block's M4 or M5 tracks (offset
+0.012 um, pitch 0.048 um). Pin centres are at least 0.096 um apart.
+
+===== ===== ==== ===================================== =====================
+Edge  Layer Pins Ports                                 Position (um)
+===== ===== ==== ===================================== =====================
+west  M4    834  ``hdr_data``, ``hdr_meta``,           y = 0.780 to 242.604
+                 ``hdr_valid``, ``hdr_ready``
+east  M4    458  ``rep_data``, ``rep_valid``,          y = 1.356 to 230.028
+                 ``rep_ready``, ``disp_data``,
+                 ``disp_valid``, ``disp_ready``
+north M5    118  ``s_axi_*``                           x = 87.564 to 130.380,
+                                                       8 at the corners
+south M5    37   ``core_clk``, ``axi_clk``, resets,    x = 17.004 to 427.404
+                 ``scan_en``, ``scan_in``,
+                 ``scan_out``
+===== ===== ==== ===================================== =====================
+
+The pins are not in bit order. The pin placer put each pin near the logic it
+serves, so the LEF abstract is the reference for the position of every pin.
+The header pins stand in two groups, below y = 100 um and above y = 160 um,
+and the east pins below y = 60 um and above y = 140 um. The eight AXI pins
+at the corners of the north edge are the unread ones (``s_axi_wstrb`` and
+bits 1 and 0 of both addresses).
+
+On the south edge the clock pins sit side by side at x = 223.980 um
+(``axi_clk``) and x = 224.076 um (``core_clk``). The reset pins are at
+x = 96.300 um (``core_rst_n``) and x = 96.684 um (``axi_rst_n``), and
+``scan_en`` is at x = 161.964 um.
+
+1.3 Routing over the block
+--------------------------
+
+No chip wire can cross the block. The abstract obstructs M1 to M9 over the
+whole outline. Signals inside the block route on M2 to M7, and M8 and M9
+carry the block's power grid, whose M9 straps are the supply pins (section
+2.1). The chip's supply reaches the block from the bumps above M9.
+
+2. Power
+========
+
+2.1 Supply pins
+---------------
+
+The supply pins are the vertical M9 straps of the block grid, taken from the
+LEF abstract of R11 as given below.
+
+==== ====== ====== ============= ============ ===================
+Net  Straps Width  Pitch per net First centre Extent in y
+==== ====== ====== ============= ============ ===================
+VSS  40     1.6 um 10.8 um       x = 3.052    2.017 to 241.389 um
+VDD  40     1.6 um 10.8 um       x = 8.452    2.151 to 241.389 um
+==== ====== ====== ============= ============ ===================
+
+2.2 Bumps
+---------
+
+The IR analysis of R11 assumes the bump pattern that its settings give
+below, in block coordinates at R0. Each rail has bumps on a 50 um pitch, and
+the VSS bumps sit 25 um to the east and 25 um to the north of the VDD bumps,
+so the two rails form a checkerboard. A pad is 16 um wide. Every M9 strap of
+the bump's net that passes under the pad is fed at the pad's centre line and
+6 um above and below it.
+
+==== ======================== ====================== ===== ===== ===========
+Rail Bump centres (um)        Range                  Grid  Bumps Feed points
+==== ======================== ====================== ===== ===== ===========
+VDD  (25 + 50i, 25 + 50j)     i = 0 to 8, j = 0 to 4 9 x 5 45    210
+VSS  (50 + 50i, 50 + 50j)     i = 0 to 7, j = 0 to 3 8 x 4 32    132
+==== ======================== ====================== ===== ===== ===========
+
+For the IR figures of section 2.3 to hold, each instance is placed so that
+the chip's bumps fall at these block coordinates. In another orientation, or
+at another offset to the bump grid, other straps lie under the pads.
+
+2.3 Power and IR drop
+---------------------
+
+Power was measured by the sign-off of R11 at the typical corner in
+functional mode, with the activity of the workload run (the specification,
+section 8) at 714 ps. The activity comes from a simulation without cell
+delays, so glitch power is left out. The parts of the 133.7 mW that one
+instance takes are given below.
+
+==================== ==========
+Part                 Power (mW)
+==================== ==========
+SRAM macros          109.7
+clock network        10.1
+registers            9.7
+combinational logic  4.2
+total                133.7
+==================== ==========
+
+Of the total, 5.2 mW is leakage at the typical corner.
+
+The static drop was measured at 0.70 V with ideal supplies at the feed
+points of section 2.2. Each rail is given below against the specification's
+limit of 3% per rail.
+
+==== ========== ===== =====
+Rail Worst drop Share Limit
+==== ========== ===== =====
+VDD  11.6 mV    1.66% 3%
+VSS  10.9 mV    1.56% 3%
+==== ========== ===== =====
+
+The power and IR drop figures are estimates. They rest on the SRAMs'
+typical-only models and the stated macro powers, and the macros carry 82% of
+the power.
+
+3. Clocks
+=========
+
+3.1 Source and pin skew
+-----------------------
+
+Both clocks come from one generator on the chip. ``core_clk`` has a period
+of 714 ps, and ``axi_clk`` is divided from it with twice that period. Their
+rising edges coincide at every second ``core_clk`` edge (the interface
+description, section 1). The constraints give each clock a 50% duty cycle,
+and every register and macro of the block takes the rising edge.
+
+The paths between the two clocks are timed as synchronous paths, so the
+block's timing counts on both pins seeing the common edge together. The chip
+must keep the rising edges at the two pins of each instance within the
+specification's limit of 10 ps of each other, at every corner. The
+constraints add these 10 ps to the uncertainty of the paths between the
+clocks (30 ps for setup, 18 ps for hold). The block matches its two trees at
+the registers where the clocks meet, so the pins must be aligned with each
+other and not offset to make up the difference between the trees' middles of
+section 3.2 (4.3 ps at ``SS_eol``).
+
+3.2 Insertion delay
+-------------------
+
+The chip's clock tree can treat each clock pin as a sink with the insertion
+delay given below, which was measured on the hand-off netlist and SPEF of
+R11. Times count from the rising edge at the clock pin and carry the derates
+of the constraints (0.95 early, 1.05 late, and 1.08 late on clock-path
+cells). The middle is the mean over the sinks of the midpoint between early
+and late arrival. For registers it is the mean clock arrival from which the
+port budgets of section 4 count.
+
+====== ======== ================ ===================== ===================== ======
+Corner Clock    Sinks            Early min, mean, max  Late min, mean, max   Middle
+====== ======== ================ ===================== ===================== ======
+SS_eol core_clk 13,390 registers 238.1  253.8  269.6   286.6  304.2  322.3   279.0
+SS_eol core_clk 39 macros        234.2  245.0  259.5   275.9  287.9  304.9   266.4
+SS_eol axi_clk  362 registers    251.4  260.2  264.4   299.4  306.4  312.8   283.3
+FF     core_clk 13,390 registers 152.3  163.9  175.7   177.7  193.8  209.0   178.8
+FF     core_clk 39 macros        147.8  155.9  163.8   172.0  181.6  191.9   168.8
+FF     axi_clk  362 registers    161.4  170.7  175.2   190.2  199.7  204.4   185.2
+====== ======== ================ ===================== ===================== ======
+
+All times are in ps. ``make handoff-insertion`` prints them, from one timing
+session per corner that reads only the views of section 6 and the
+functional constraints. Sign-off's mean arrivals at the registers of R11 are
+279.0 ps (``core_clk``) and 283.3 ps (``axi_clk``) at ``SS_eol``, and
+178.8 ps and 185.2 ps at FF. The clock pins load the chip tree with 2.62 fF
+(``core_clk``) and 3.02 fF (``axi_clk``) at ``SS_eol``, and 3.11 fF each at
+FF, as the Liberty views state them.
+
+4. Port budgets
+===============
+
+4.1 Budgets
+-----------
+
+Every port budget counts from the mean clock arrival at the block's
+registers (section 3.2), so the chip clocks the neighbouring registers of
+each interface at that time. An input budget is the latest time after that
+edge at which the neighbour's data reaches the pin, and an output budget is
+the time that the neighbour needs from the pin. The block takes the rest of
+the period less the 20 ps setup uncertainty. The budgets are settings of the
+constraints and are listed below.
+
+=============================== ======== ====== ===== ========
+Ports                           Clock    Max    Min   In block
+=============================== ======== ====== ===== ========
+header port (``hdr_*``)         core_clk 285 ps 0 ps  409 ps
+lanes and disposition port      core_clk 360 ps 0 ps  334 ps
+(``rep_*``, ``disp_*``)
+``core_rst_n``, ``scan_in`` and core_clk 357 ps 0 ps  337 ps
+``scan_out`` of chains 0 to 14
+AXI slave (``s_axi_*``)         axi_clk  785 ps 0 ps  623 ps
+``axi_rst_n``, ``scan_in`` and  axi_clk  714 ps 0 ps  694 ps
+``scan_out`` of chain 15
+=============================== ======== ====== ===== ========
+
+The minimum of 0 ps is what the neighbours must meet for hold. An input, the
+header inputs included, must not change before the mean clock arrival of its
+clock. The block holds each output until that arrival plus the 8 ps hold
+uncertainty, so a receiving register clocked then needs no more hold than
+the wire from the pin gives it. With these budgets R11 meets setup at
+``SS_eol`` with 17.8 ps to spare and hold at FF with 10.3 ps, in both
+modes. The registers at the ports lie within 12.8 ps of their clock's mean
+arrival at ``SS_eol``.
+
+The minimum of 0 ps costs hold buffers inside the block. The late clock
+derate of 8% puts the header registers' own clock after the mean arrival,
+so 3,124 of the block's 8,080 hold buffers sit behind the header inputs
+(``make flow-hold-buffers`` on the layout of R11). A neighbour that holds
+its data longer does not remove them, since they are part of the signed-off
+layout.
+
+4.2 Drivers and loads
+---------------------
+
+The timing of the block assumes the drivers of its inputs and the loads on
+its outputs that the constraints set, as given below. A weaker driver or a
+larger load than these falls outside what was signed off. The constraints
+also limit slew to 150 ps on data and 80 ps on clock paths, the block's pins
+included.
+
+============================= ================= ===============
+Ports                         Input driver      Load on outputs
+============================= ================= ===============
+``hdr_*``                     BUFx2_ASAP7_75t_L 3 fF
+``rep_*``, ``disp_*``         BUFx4_ASAP7_75t_L 10 fF
+``s_axi_*``                   BUFx2_ASAP7_75t_L 5 fF
+resets, ``scan_en``, chains   BUFx4_ASAP7_75t_L 5 fF
+``core_clk``, ``axi_clk``     BUFx4_ASAP7_75t_L no outputs
+============================= ================= ===============
+
+5. Resets and test
+==================
+
+5.1 Resets
+----------
+
+Each reset is synchronous to its clock. It is registered at the pin as a
+timed input, with no synchronizer, so the chip must drive it from a register
+on the same clock within the budgets of section 4.1. The clock of a domain
+must run while its reset is asserted. Let r (a) be the first edge of
+``core_clk`` (``axi_clk``) that samples the pin low, and q (b) the first
+later edge that samples it high. The effects at the ports are then given
+below (the interface description, sections 3.1 and 3.2).
+
+============== ======== =====================================================
+Port           Clock    Effect
+============== ======== =====================================================
+``core_rst_n`` core_clk internal reset at edges r+3 to q+3, at least two
+                        cycles long, no header, record or descriptor
+                        transfer from r+2 to q+3, AXI slave not ready from
+                        r+3 to q+3
+``axi_rst_n``  axi_clk  AXI slave outputs low from AXI edge a+1 to b+1, core
+                        domain unaffected
+============== ======== =====================================================
+
+The two resets are independent. Either can be asserted and released while
+the other domain runs, and the block needs no order between them. At
+power-up both domains are reset, and software then clears the tables before
+it enables the block (the interface description, section 3.3).
+
+5.2 Scan chains
+---------------
+
+The 13,752 flip-flops form 16 chains, each on one clock. The chains were
+counted from the routed netlist of R11 and shifted in simulation on that
+netlist (``make scan-shift``), as given below. Polarity tells whether a bit shifted in at
+``scan_in[i]`` appears at ``scan_out[i]`` as it was (true) or inverted after
+as many shifts as the chain is long.
+
+======== ======== ====== ========= ========
+Chains   Clock    Length Registers Polarity
+======== ======== ====== ========= ========
+0 to 13  core_clk 893    12,502    inverted
+14       core_clk 888    888       true
+15       axi_clk  362    362       true
+======== ======== ====== ========= ========
+
+5.3 Shift
+---------
+
+Shift mode holds ``scan_en`` high, which opens every clock gate through its
+test enable and disables the SRAMs by forcing their chip enables low. Both
+clocks run at the shift period of 10 ns, ``axi_clk`` undivided, and their
+rising edges coincide within the 10 ps pin skew.
+
+All inputs and outputs in shift mode have a budget of 4,000 ps for setup and
+0 ps for hold against the mean clock arrival, with ``BUFx2_ASAP7_75t_L``
+drivers and 5 fF loads. R11 meets setup in shift mode with 5.67 ns to spare
+at ``SS_eol`` and hold with 10.3 ps at FF.
+
+``scan_en`` is held at 0 in functional mode and at 1 in shift mode by the
+constraints, so no change of it is timed, and the views give no arc for
+it. It must change only in shift mode (the specification, section 2.3), at
+least one shift period before the next rising edge of either clock, and it
+drives about 14,000 loads through a buffer tree.
+
+6. Views
+========
+
+6.1 View set
+------------
+
+``make views`` writes the hand-off views of the routed layout to
+``build/flow/views``. They are listed below.
+
+==================== ========================================================
+View                 Contents
+==================== ========================================================
+``bfer.gds``         routed layout, with the 39 SRAM macros as references to
+                     their cells, whose layout the chip merges in
+``bfer.lef``         abstract with outline, signal pins, M9 supply pins and
+                     the obstruction of M1 to M9 over the whole outline
+``bfer_slow.lib``    timing model at ``SS_eol`` (0.63 V, 100 C)
+``bfer_fast.lib``    timing model at FF (0.77 V, 0 C)
+``bfer.v``           routed netlist with scan chains and clock trees
+``bfer.spef``        parasitics of the routed layout, from the extractor and
+                     rules that sign-off uses
+``bfer_func.sdc``    functional mode, ``scan_en`` held at 0
+``bfer_shift.sdc``   shift mode, ``scan_en`` held at 1
+==================== ========================================================
+
+The SRAMs were black boxes in the LVS and DRC of R11, so only the chip's
+checks see them in place.
+
+6.2 How the views are built
+---------------------------
+
+Each corner's timing model is written in a session of its own, because with
+both corners loaded the fast view takes the slow clock-to-output. The models
+are written from a copy of the final stage whose SDC has no
+``set_driving_cell``. A driving cell names the slow library, and a model
+would count it into every arc. The arcs therefore start at the pins, indexed
+by the pin transition, and the chip's timing adds its own drivers.
+
+The per-mode SDCs are stand-alone files written by the timer after the clock
+tree is built, on the routed layout with the hand-off SPEF. They source no
+other file, and they hold as plain values what the project's constraints
+compute with sourced procedures. These are the derates, the slew limits,
+the case analysis of ``scan_en`` and the port budgets. Each budget counts
+from the clock at a named reference pin, the register whose arrival is
+nearest the mean of its clock at both corners, each timed in a session of
+its own (0.01 ps from the mean for ``core_clk`` and 0.77 ps for
+``axi_clk`` in R11). The SDCs keep the drivers and loads of section 4.2,
+with the driving cell named without its library.
+
+6.3 Checks of the views
+-----------------------
+
+``make handoff-check`` times the views in fresh sessions of one corner each,
+which read only the netlist, the SPEF, the kit corner's Liberty, the SRAM
+Liberty and one SDC. Their worst slack must lie within 2 ps of sign-off's.
+The same target reads the LEF abstract and each Liberty model into a small
+top with one instance, and checks pin edges and layers, obstructions,
+supply pins and the port budgets through the models. Record R11 lists the
+results of the release run. The models read output setup up to 6.7 ps more
+optimistically than the flat netlist at ``SS_eol``, because their
+clock-to-output arcs miss the extra 3% derate of the block's clock buffers,
+so a chip that times against the models must keep that margin on the
+block's outputs.
+
+6.4 SRAM models
+---------------
+
+The SRAM Liberty views have one corner only, the typical one. Timing reads
+them at every corner with a derate of 0.90 early and 1.10 late. The SRAM
+timing at ``SS_eol`` and FF, and with it every figure and view arc that
+contains a macro read or setup, is therefore an estimate. So are the power
+and the IR drop of section 2.3.
