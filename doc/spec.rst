@@ -476,7 +476,8 @@ aspect of 1.80:1. With a margin of about 2 um on each side the die is
 435.0 x 243.5 um. The plan assumed 12,000 um2 of standard cells and about
 82,000 cells in all. N = 7 does not reach that estimate, and nothing was
 added to reach it. After scan insertion, the clock tree and timing repair the
-routed block holds 57,157 standard cells, taps and fill aside.
+routed block of the release run R11 holds 59,235 standard cells, taps and
+fill aside, of which 8,080 are hold buffers.
 
 5.2 Zones
 ---------
@@ -542,7 +543,7 @@ above the leaf level route on M5 to M7, where lower resistance keeps the
 slews, and hence the aging of the clock buffers, down. Nets that feed only
 clock gates are given these layers by name, since the router would take them
 for leaves. At least 90% of each clock's trunk length must lie on M5 to M7,
-and the routed block has 98.8% there.
+and the routed block of R11 has 98.7% there.
 
 Each macro clock pin is driven by its own clock gate and leaf buffer, because
 one 25 fF macro pin on a shared leaf gives about 115 ps of slew at
@@ -551,7 +552,8 @@ hold. The ``axi_clk`` tree serves far fewer registers than the ``core_clk``
 tree and would arrive earlier, so delay buffers ahead of its root bring its
 mean arrival at the registers where the two clocks meet to that of
 ``core_clk``, within half a buffer. Clock slew must stay under 80 ps and data
-slew under 150 ps.
+slew under 150 ps. R11 has 55.3 ps at the worst clock pin and 123.3 ps on
+the worst data pin at ``SS_eol``.
 
 Synthesis keeps a load-enable multiplexer, and no clock gate, on two groups
 of registers. The registers loaded by a ready input (the lane registers, the
@@ -607,9 +609,9 @@ The supply is fed from bumps on a 50 um pitch per rail. The VDD bumps sit at
 both directions. A bump pad is 16 um wide, so each M9 strap of the bump's net
 that passes under the pad is fed at the pad's centre line and 6 um above and
 below it. The power analysis takes its activity from the workload run
-(section 8). The sign-off run of record R06 measured 133.5 mW on that
-workload and a static drop of 12.7 mV (1.81%) at the typical corner, so
-the 50 um pitch stands. Both figures rest on the typical-only SRAM models
+(section 8). The release run R11 measured 133.7 mW on that workload and a
+worst static drop of 11.6 mV (1.66%, VDD) at the typical corner, so the
+50 um pitch stands. Both figures rest on the typical-only SRAM models
 and the stated macro powers, and are estimates.
 
 6.3 Test
@@ -655,9 +657,12 @@ The ready inputs of the sending ports drive their output registers' load
 enables directly, so the in-block share is 714 - 360 - 20 = 334 ps on the east
 edge and 1428 - 785 - 20 = 623 ps on the AXI port. A path between the clocks
 has 714 - 30 = 684 ps. Macro input hold is checked at all corners, and the
-constraints hold no multicycle path. The routed block meets setup at
-``SS_eol`` with 19.4 ps to spare and hold at FF with 10.3 ps, and its worst
-setup path runs from ``rep_ready`` to the lane load enables.
+constraints hold no multicycle path. The routed block of the release run
+R11 meets setup at ``SS_eol`` with 17.8 ps to spare and hold at FF with
+10.3 ps, in both modes. Its worst setup path runs from the read data of
+route macro ``u_route_lookup.g_macro[1]`` to the per-way register
+``compare_first[3]``, and its worst hold path ends at that macro's write
+data. Both contain a macro and are estimates.
 
 8. Verification
 ===============
