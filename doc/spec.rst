@@ -78,7 +78,8 @@ the RTL and the floorplan take any value from 3 to 7. The plan estimated
 costs about 2,400 cells and no count from 3 to 7 comes near the estimate of
 82,000 cells. N was set to 7, the count nearest it, and no logic was added
 to reach a size. The RTL as built synthesizes to 36,018 cells, macros
-included, of which 13,752 are registers. The ``ID`` register reports N.
+included, of which 13,752 are registers (synthesis of the release run
+R11). The ``ID`` register reports N.
 
 2. Clocks, resets and modes
 ===========================
@@ -468,9 +469,9 @@ fakeram7_2048x39 20.33 x 166.6 3,387.0    7     23,708.9
 total                                     39    57,416.4
 ================ ============= ========== ===== ===========
 
-The synthesized netlist takes 63,983 um2 with its macros, of which 6,567 um2
-are standard cells. At 62% starting utilization this gives 103,200 um2, and a
-1.8:1 rectangle of that area is 431.0 x 239.4 um. Snapped to rows and sites,
+The synthesized netlist at RTL freeze took 63,983 um2 with its macros, of
+which 6,567 um2 were standard cells. At 62% starting utilization this gives
+103,200 um2, and a 1.8:1 rectangle of that area is 431.0 x 239.4 um. Snapped to rows and sites,
 the core is 430.9 x 239.2 um, which gives 62.1% starting utilization and an
 aspect of 1.80:1. With a margin of about 2 um on each side the die is
 435.0 x 243.5 um. The plan assumed 12,000 um2 of standard cells and about
