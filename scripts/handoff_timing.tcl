@@ -2,26 +2,8 @@
 # handoff_timing.tcl : worst slack of the hand-off views at one corner
 # ==============================================================================
 
-proc fail {message} {
-  puts stderr "handoff_timing: FAIL $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {files} {
-  foreach file $files {
-    if {![file readable $file]} {
-      fail "cannot read $file"
-    }
-  }
-  return $files
-}
+set script_name handoff_timing
+source [file join [file dirname [info script]] script_inputs.tcl]
 
 # ==============================================================================
 # Inputs

@@ -2,26 +2,8 @@
 # mode_sdc.tcl : one mode's constraints written after the clock tree
 # ==============================================================================
 
-proc fail {message} {
-  puts stderr "mode_sdc: FAIL $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {files} {
-  foreach file $files {
-    if {![file readable $file]} {
-      fail "cannot read $file"
-    }
-  }
-  return $files
-}
+set script_name mode_sdc
+source [file join [file dirname [info script]] script_inputs.tcl]
 
 # ==============================================================================
 # Inputs

@@ -2,26 +2,8 @@
 # register_arrivals.tcl : clock arrival at each register, one corner
 # ==============================================================================
 
-proc fail {message} {
-  puts stderr "register_arrivals: FAIL $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {files} {
-  foreach file $files {
-    if {![file readable $file]} {
-      fail "cannot read $file"
-    }
-  }
-  return $files
-}
+set script_name register_arrivals
+source [file join [file dirname [info script]] script_inputs.tcl]
 
 # ==============================================================================
 # Inputs

@@ -2,26 +2,8 @@
 # top_check.tcl : bfer abstract and timing model in a top design
 # ==============================================================================
 
-proc fail {message} {
-  puts stderr "top_check: FAIL $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {files} {
-  foreach file $files {
-    if {![file readable $file]} {
-      fail "cannot read $file"
-    }
-  }
-  return $files
-}
+set script_name top_check
+source [file join [file dirname [info script]] script_inputs.tcl]
 
 set ::failures 0
 proc item {passed name text} {
