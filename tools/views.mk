@@ -39,7 +39,7 @@ HANDOFF_FAST_LIBS = $(call HANDOFF_CELL_LIBS,FF) $(HANDOFF_MACRO_LIBS)
 # $(1) corner, $(2) its libraries
 define arrival_rule
 $(HANDOFF_DIR)/arrivals_%_$(1).txt: $(HANDOFF_STAGE)/6_final.v $(HANDOFF_SPEF) constraints/bfer_%.sdc constraints/bfer.sdc \
-		$(KIT_DIR)/derates.tcl $(2) scripts/register_arrivals.tcl
+		$(KIT_DIR)/derates.tcl $(2) scripts/register_arrivals.tcl scripts/script_inputs.tcl
 	mkdir -p $$(@D)
 	ARRIVAL_LIBS="$(strip $(2))" \
 	ARRIVAL_NETLIST=$(HANDOFF_STAGE)/6_final.v \
@@ -57,7 +57,7 @@ HANDOFF_ARRIVALS = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOF
 .SECONDARY: $(HANDOFF_ARRIVALS)
 
 $(HANDOFF_DIR)/bfer_%.sdc: $(HANDOFF_STAGE)/6_final.odb $(HANDOFF_SPEF) constraints/bfer_%.sdc constraints/bfer.sdc \
-		$(KIT_DIR)/derates.tcl scripts/mode_sdc.tcl $(HANDOFF_DIR)/arrivals_%_SS_eol.txt $(HANDOFF_DIR)/arrivals_%_FF.txt
+		$(KIT_DIR)/derates.tcl scripts/mode_sdc.tcl scripts/script_inputs.tcl $(HANDOFF_DIR)/arrivals_%_SS_eol.txt $(HANDOFF_DIR)/arrivals_%_FF.txt
 	mkdir -p $(@D)
 	$(HANDOFF_RUN) run OPENROAD_EXE=/usr/local/bin/laypnr \
 	  RUN_SCRIPT=$(CURDIR)/scripts/mode_sdc.tcl \
@@ -81,7 +81,7 @@ HANDOFF_TIMING = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_
 # $(1) corner, $(2) its libraries
 define handoff_timing_rule
 $(HANDOFF_DIR)/timing_%_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/bfer_%.sdc \
-		$(2) scripts/handoff_timing.tcl
+		$(2) scripts/handoff_timing.tcl scripts/script_inputs.tcl
 	mkdir -p $$(@D)
 	TIMING_LIBS="$(strip $(2))" \
 	TIMING_NETLIST=$(HANDOFF_VIEWS)/bfer.v \
@@ -115,7 +115,7 @@ HANDOFF_OPTIMISM_PS ?= 10
 # $(1) corner, $(2) block Liberty, $(3) library of the SDC's driving cells
 define handoff_top_rule
 $(HANDOFF_DIR)/top_$(1).rpt: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_VIEWS)/$(2) $(HANDOFF_VIEWS)/bfer_func.sdc \
-		$(HANDOFF_DIR)/timing_func_$(1).txt tests/cases/bfer_top.v flow/pins.tcl scripts/top_check.tcl
+		$(HANDOFF_DIR)/timing_func_$(1).txt tests/cases/bfer_top.v flow/pins.tcl scripts/top_check.tcl scripts/script_inputs.tcl
 	$(HANDOFF_RUN) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/top_check.tcl \
 	  RUN_LOG_NAME_STEM=top_$(1) \
@@ -208,7 +208,7 @@ HANDOFF_INSERTION = $(HANDOFF_DIR)/insertion_SS_eol.txt $(HANDOFF_DIR)/insertion
 # $(1) corner, $(2) its libraries
 define insertion_rule
 $(HANDOFF_DIR)/insertion_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/bfer_func.sdc \
-		$(2) scripts/clock_insertion.tcl
+		$(2) scripts/clock_insertion.tcl scripts/script_inputs.tcl
 	mkdir -p $$(@D)
 	INSERTION_LIBS="$(strip $(2))" \
 	INSERTION_NETLIST=$(HANDOFF_VIEWS)/bfer.v \
