@@ -10,12 +10,18 @@ R11 Release run
 ======
 
 ``make signoff SIGNOFF_ARGS=--release NUM_CORES=8 SIGNOFF_CORES=6`` on a
-clean clone of commit ``44060b5`` with an empty build folder: kit,
+clean clone of commit ``02fc5ec`` with an empty build folder: kit,
 synthesis, the flow to GDS, the picture, the hand-off views, the whole
 sign-off under its release bars, then the project's own checks. The flow
 ran on 8 threads, sign-off with ``-j 6``, and the four hand-off timing
-sessions on one thread each, side by side. It took 1,953 s (32.5 minutes),
-1,286 s of them in sign-off, and ended at 18:24 UTC.
+sessions on one thread each, side by side. It took 1,920 s (32.0 minutes),
+1,319 s of them in sign-off, and ended at 19:23 UTC.
+
+The same command had passed on commit ``44060b5`` an hour before, in
+1,953 s. Only the tools README, the shared procedures of the hand-off
+scripts and the ignore list changed after it, so it was run again to give
+the release one commit. The two runs gave the same layout (DEF digest
+equal) and the same figures, apart from the RTL simulation's own run time.
 
 Sign-off refuses ``--record`` together with ``--release``::
 

@@ -25,7 +25,7 @@ R07   35b59b8    sign-off slack +9.0     0        +10.9  0        0     66,995  
 R08   dd90555    sign-off slack +17.8    0        +10.3  2        0     67,499      r08_power_grid
 R09   a161c6c    hand-off views +17.8    0        +10.3  2        0     67,499      r09_handoff_views
 R10   3864a8c    mutant proof   n/a      n/a      n/a    n/a      n/a   n/a         r10_mutant_proof
-R11   44060b5    release pass   +17.8    0        +10.3  2        0     67,499      r11_release
+R11   02fc5ec    release pass   +17.8    0        +10.3  2        0     67,499      r11_release
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
