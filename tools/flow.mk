@@ -79,13 +79,42 @@ $(FLOW_RESULTS)/6_final_rcx.spef: $(FLOW_RESULTS)/6_final.def
 .PHONY: flow-spef
 flow-spef: $(FLOW_RESULTS)/6_final_rcx.spef
 
-# Hold buffers of the routed block by cause
-flow-hold-buffers: $(FLOW_RESULTS)/6_final.def
+# Cells added for hold after synthesis, by cause. HOLD_DEF and HOLD_NETLIST
+# take another layout and the netlist it was built from.
+HOLD_DEF     ?= $(FLOW_RESULTS)/6_final.def
+HOLD_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+HOLD_REPORT  ?= $(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT)/hold_cells.rpt
+
+flow-hold-buffers: $(HOLD_DEF) $(HOLD_NETLIST)
+	mkdir -p $(dir $(abspath $(HOLD_REPORT)))
 	$(FLOW_OPENROAD) run \
-	  RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl \
-	  FLOW_DEF=$< \
-	  HOLD_REPORT=$(FLOW_REPORTS)/hold_buffers.rpt
-	cat $(FLOW_REPORTS)/hold_buffers.rpt
+	  RUN_SCRIPT=$(CURDIR)/scripts/hold_cells.tcl \
+	  RUN_LOG_NAME_STEM=hold_cells \
+	  HOLD_DEF=$(abspath $(HOLD_DEF)) \
+	  HOLD_NETLIST=$(abspath $(HOLD_NETLIST)) \
+	  HOLD_REPORT=$(abspath $(HOLD_REPORT)) \
+	  HOLD_CELLS=$(abspath $(HOLD_REPORT:.rpt=.tsv)) > /dev/null \
+	  || { tail -n 20 $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)/hold_cells.log; exit 1; }
+	cat $(HOLD_REPORT)
+
+# The routed netlist stands in for the synthesized one. Only fillers and taps
+# are then added, and the census must fail.
+HOLD_BAD = $(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT)/hold_bad
+
+.PHONY: flow-hold-buffers-bad
+flow-hold-buffers-bad: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(HOLD_BAD)
+	status=0; $(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/hold_cells.tcl \
+	  RUN_LOG_NAME_STEM=hold_cells_bad \
+	  HOLD_DEF=$(FLOW_RESULTS)/6_final.def \
+	  HOLD_NETLIST=$(FLOW_RESULTS)/6_final.v \
+	  HOLD_REPORT=$(HOLD_BAD)/hold_cells.rpt \
+	  HOLD_CELLS=$(HOLD_BAD)/hold_cells.tsv > $(HOLD_BAD)/census.log 2>&1 || status=$$?; \
+	grep 'hold_cells: FAIL' $(HOLD_BAD)/census.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q 'hold_cells: FAIL no cell added for hold was found' $(HOLD_BAD)/census.log; then \
+	  echo "flow-hold-buffers-bad: the census did not fail on the routed netlist (exit $$status)"; exit 1; fi; \
+	echo "flow-hold-buffers-bad: the census failed, as it must"
 
 flow-check: $(FLOW_RESULTS)/3_place.def
 	$(FLOW_OPENROAD) run \
