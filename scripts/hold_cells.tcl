@@ -291,7 +291,7 @@ proc kind_of {inst} {
   } elseif {[string match HB* [$master getName]]} {
     return {delay_cell 1}
   } elseif {[dict exists $::clock_cells [$inst getId]]} {
-    if {[regexp $::tree_names $name]} {
+    if {[regexp $::tree_names $name] && ![regexp -nocase {hold|delay} $name]} {
       return {clock_tree 0}
     }
     return {clock_delay 1}
