@@ -4,6 +4,7 @@
 
 set script_name handoff_timing
 source [file join [file dirname [info script]] script_inputs.tcl]
+source [file join [file dirname [info script]] port_timing.tcl]
 
 # ==============================================================================
 # Inputs
@@ -145,35 +146,7 @@ dict for {clock pin} $references {
 # Port slack
 # ==============================================================================
 
-# A port without a timed path, such as an unused header bit, still gets a
-# slack property, from an arrival against no required time; a negative one
-# is therefore confirmed by a path search.
-proc port_slack {port side} {
-  set slack [get_property $port slack_$side]
-  if {[string is double -strict $slack] && $slack >= 0 && $slack < 1e6} {
-    return [format %.2f $slack]
-  }
-  set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-  set paths [find_timing_paths $way $port -path_delay $side -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return "-"
-  }
-  return [format %.2f [get_property [lindex $paths 0] slack]]
-}
-
-set clock_ports {}
-foreach clock [all_clocks] {
-  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-}
-set rows {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[get_property $port direction] ni {input output} || $name in $clock_ports} {
-    continue
-  }
-  lappend rows [format "%-24s %-6s %10s %10s" $name [get_property $port direction] \
-    [port_slack $port max] [port_slack $port min]]
-}
+set rows [lmap row [port_rows] { format_row $row }]
 set out [open [file rootname $result_file].ports w]
 puts $out [join [lsort $rows] \n]
 close $out

@@ -4,6 +4,7 @@
 
 set script_name top_check
 source [file join [file dirname [info script]] script_inputs.tcl]
+source [file join [file dirname [info script]] port_timing.tcl]
 
 set ::failures 0
 proc item {passed name text} {
@@ -226,97 +227,13 @@ foreach {name type} {VDD POWER VSS GROUND} {
 # Port budgets against the timing model
 # ==============================================================================
 
-set channel [open $figures_file]
-set figures [dict create]
-foreach line [split [read $channel] \n] {
-  if {[llength $line] == 2} {
-    dict set figures {*}$line
-  }
-}
-close $channel
-if {![dict exists $figures corner] || [dict get $figures corner] ne $corner} {
-  fail "$figures_file holds no figures of $corner"
-}
-
-# The block budgets count from the clock at its reference pin inside the
-# block: the late arrival for setup, the early one for hold. The model's
-# arcs count from its clock pin, so each port delay takes that arrival on.
-proc arrival {clock side} {
-  set key reference_${clock}_[expr {$side eq "max" ? "late" : "early"}]_ps
-  if {![dict exists $::figures $key]} {
-    fail "$::figures_file has no $key"
-  }
-  return [dict get $::figures $key]
-}
-
-# The block's derates stay on at the top: the model's clock-to-output arcs
-# are written without them, while its port checks already hold them. The
-# macro derates name cells that the top does not have.
-set channel [open $sdc_file]
-set lines [split [read $channel] \n]
-close $channel
-set moved 0
-foreach line $lines {
-  if {$line eq "" || [string match "#*" $line]} {
-    continue
-  }
-  regexp {^(\S+)} $line -> command
-  if {$command eq "current_design" || ($command eq "set_timing_derate" && [string match *get_lib_cells* $line])} {
-    continue
-  }
-  if {$command in {set_input_delay set_output_delay}} {
-    if {![regexp {^(set_\w+_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{[^\}]+\}\] (.+)$} \
-          $line -> command delay clock side objects]} {
-      fail "cannot read the port delay '$line'"
-    }
-    set shift [arrival $clock $side]
-    set delay [expr {$command eq "set_input_delay" ? $delay + $shift : $delay - $shift}]
-    set line "$command $delay -clock \[get_clocks {$clock}\] -$side -add_delay $objects"
-    incr moved
-  } elseif {$command ni {set_units create_clock set_clock_uncertainty set_propagated_clock set_case_analysis
-                         set_timing_derate set_max_transition set_driving_cell set_load}} {
-    fail "no rule for '$command' of $sdc_file"
-  }
-  if {[catch {uplevel #0 $line} message]} {
-    fail "cannot apply '$line': $message"
-  }
-}
-if {$moved == 0} {
-  fail "$sdc_file has no port delays"
-}
+apply_block_constraints $sdc_file [read_figures $figures_file $corner]
 
 # ==============================================================================
 # Port slack of the model against the flat netlist
 # ==============================================================================
 
-# A port without a timed path still gets a slack property; a negative one is
-# confirmed by a path search.
-proc port_slack {port side} {
-  set slack [get_property $port slack_$side]
-  if {[string is double -strict $slack] && $slack >= 0 && $slack < 1e6} {
-    return $slack
-  }
-  set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-  set paths [find_timing_paths $way $port -path_delay $side -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return "-"
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-set flat [dict create]
-set channel [open $flat_file]
-foreach line [split [read $channel] \n] {
-  if {$line eq ""} {
-    continue
-  }
-  if {[llength $line] != 4} {
-    fail "cannot read '$line' of $flat_file"
-  }
-  lassign $line name direction setup hold
-  dict set flat $name [list $setup $hold]
-}
-close $channel
+set flat [read_rows $flat_file]
 
 set interfaces {
   header {hdr_*}
@@ -324,19 +241,14 @@ set interfaces {
   axi    {s_axi_*}
   test   {core_rst_n axi_rst_n scan_*}
 }
-set clock_ports {}
-foreach clock [all_clocks] {
-  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-}
 
+# Each arc is a port, a check and the transition at the port.
+set arcs {setup rise setup fall hold rise hold fall}
 set results [dict create]
 set missing {}
 set extra {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports} {
-    continue
-  }
+foreach row [port_rows] {
+  set name [lindex $row 0]
   set group ""
   dict for {interface patterns} $interfaces {
     foreach pattern $patterns {
@@ -351,31 +263,34 @@ foreach port [get_ports *] {
   if {![dict exists $flat $name]} {
     fail "$flat_file has no slack of $name"
   }
-  set direction [get_property $port direction]
-  foreach side {max min} check {setup hold} reference [dict get $flat $name] {
-    set slack [port_slack $port $side]
+  set direction [lindex $row 1]
+  foreach {check transition} $arcs slack [lrange $row 2 end] reference [lrange [dict get $flat $name] 1 end] {
     if {$slack eq "-" && $reference eq "-"} {
       continue
     }
     if {$slack eq "-"} {
-      lappend missing "$name $check"
+      lappend missing "$name $check $transition"
       continue
     }
     if {$reference eq "-"} {
-      lappend extra "$name $check"
+      lappend extra "$name $check $transition"
       continue
     }
-    dict lappend results "$group $direction $check" [list $name $slack [expr {$slack - $reference}]]
+    dict lappend results "$group $direction $check" [list "$name $transition" $slack [expr {$slack - $reference}]]
   }
+}
+if {[dict size $results] == 0} {
+  fail "no port of the model is timed"
 }
 
 set out [open $report_file w]
-puts $out [format "%-24s %-6s %-5s %10s %10s %8s" port dir check model flat diff]
+puts $out [format "%-24s %-6s %-5s %-4s %10s %10s %8s" port dir check edge model flat diff]
 foreach key [lsort [dict keys $results]] {
   lassign $key group direction check
   foreach row [dict get $results $key] {
-    lassign $row name slack difference
-    puts $out [format "%-24s %-6s %-5s %10.2f %10.2f %+8.2f" $name $direction $check $slack [expr {$slack - $difference}] $difference]
+    lassign $row arc slack difference
+    puts $out [format "%-24s %-6s %-5s %-4s %10.2f %10.2f %+8.2f" [lindex $arc 0] $direction $check [lindex $arc 1] \
+      $slack [expr {$slack - $difference}] $difference]
   }
 }
 close $out
@@ -384,16 +299,20 @@ foreach key [lsort [dict keys $results]] {
   lassign $key group direction check
   set rows [dict get $results $key]
   set worst [lindex [lsort -real -index 1 $rows] 0]
-  set differences [lmap row $rows { lindex $row 2 }]
   item [expr {[lindex $worst 1] >= 0}] "budget/$corner/$group/$direction/$check" \
-    [format "%d ports, worst %.1f ps at %s" [llength $rows] [lindex $worst 1] [lindex $worst 0]]
-  set lowest  [tcl::mathfunc::min {*}$differences]
-  set highest [tcl::mathfunc::max {*}$differences]
-  item [expr {$highest <= $optimism_limit}] "model/$corner/$group/$direction/$check" \
-    [format "model less flat %+.1f to %+.1f ps (at most %+.1f)" $lowest $highest $optimism_limit]
-}
-if {[dict size $results] == 0} {
-  fail "no port of the model is timed"
+    [format "%d arcs, worst %.1f ps at %s" [llength $rows] [lindex $worst 1] [lindex $worst 0]]
+
+  set rows [lsort -real -index 2 $rows]
+  set most [lindex $rows end]
+  set over 0
+  foreach row $rows {
+    if {[lindex $row 2] > $optimism_limit} {
+      incr over
+    }
+  }
+  item [expr {$over == 0}] "model/$corner/$group/$direction/$check" \
+    [format "model less flat %+.1f to %+.1f ps, most at %s, %d arcs over %+.1f" \
+      [lindex $rows 0 2] [lindex $most 2] [lindex $most 0] $over $optimism_limit]
 }
 item [expr {[llength $missing] == 0}] "model/$corner/arcs" \
   "[llength $missing] port checks of the flat netlist without an arc in the model [join [lrange $missing 0 4] {, }]"
