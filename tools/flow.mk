@@ -157,7 +157,8 @@ flow-outline: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/6_final.def
 # views come from a copy of the final stage whose SDC has no driving cells:
 # those name the slow library, and a view would count the driver into every
 # arc. The copy takes the hand-off parasitics, so that the timing views and
-# the shipped SPEF agree.
+# the shipped SPEF agree. The models reach the views only once their port
+# arcs are shifted to flat timing (views.mk), both corners side by side.
 FLOW_VIEWS       = $(FLOW_WORK)/views
 FLOW_VIEW_STAGE  = $(FLOW_WORK)/results/asap7/bfer/views
 
@@ -179,11 +180,11 @@ flow-views: $(FLOW_RESULTS)/6_final.def $(HANDOFF_SDC) $(HANDOFF_SPEF)
 		$(FLOW_MAKE) FLOW_VARIANT=views do-generate_abstract CORNERS=$$corner \
 			> $(FLOW_VIEWS)/abstract_$$corner.log 2>&1 \
 			|| { tail -n 20 $(FLOW_VIEWS)/abstract_$$corner.log; exit 1; }; \
-		cp $(FLOW_VIEW_STAGE)/bfer_$$corner.lib $(FLOW_VIEWS)/bfer_$$corner.lib; \
 	done
 	cp $(FLOW_VIEW_STAGE)/bfer.lef $(FLOW_VIEWS)/bfer.lef
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/bfer.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/bfer.v
 	cp $(HANDOFF_SPEF) $(FLOW_VIEWS)/bfer.spef
 	cp $(HANDOFF_SDC) $(FLOW_VIEWS)/
+	$(MAKE) -j 2 handoff-models
 	ls $(FLOW_VIEWS)

@@ -81,7 +81,7 @@ HANDOFF_TIMING = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_
 # $(1) corner, $(2) its libraries
 define handoff_timing_rule
 $(HANDOFF_DIR)/timing_%_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/bfer_%.sdc \
-		$(2) scripts/handoff_timing.tcl scripts/script_inputs.tcl
+		$(2) scripts/handoff_timing.tcl scripts/port_timing.tcl scripts/script_inputs.tcl
 	mkdir -p $$(@D)
 	TIMING_LIBS="$(strip $(2))" \
 	TIMING_NETLIST=$(HANDOFF_VIEWS)/bfer.v \
@@ -101,16 +101,61 @@ handoff-timing: $(HANDOFF_TIMING)
 	python3 scripts/handoff_compare.py --report $(HANDOFF_SIGNOFF) --def $(HANDOFF_STAGE)/6_final.def $(HANDOFF_TIMING)
 
 # ==============================================================================
+# Timing models shifted to flat timing
+# ==============================================================================
+
+# The writer's clock-to-output arcs miss the extra 3% late derate of the
+# block's clock cells, about 6 ps of output setup at SS_eol, and its port
+# checks see a lumped pin load where the flat netlist sees the port net, up
+# to 7 ps on a few inputs. Every arc whose slack in a top is not at least
+# the margin below the flat netlist's, at the same corner and constraints,
+# is shifted to lie exactly the margin below it.
+HANDOFF_RAW_MODELS      ?= $(FLOW_VIEW_STAGE)
+HANDOFF_MODEL_MARGIN_PS ?= 0.2
+HANDOFF_MODELS           = $(HANDOFF_VIEWS)/bfer_slow.lib $(HANDOFF_VIEWS)/bfer_fast.lib
+
+# $(1) corner, $(2) block Liberty, $(3) library of the SDC's driving cells
+define handoff_model_rule
+$(HANDOFF_DIR)/model_$(1).ports: $(HANDOFF_RAW_MODELS)/$(2) $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_VIEWS)/bfer_func.sdc \
+		$(HANDOFF_DIR)/timing_func_$(1).txt tests/cases/bfer_top.v scripts/model_slack.tcl scripts/port_timing.tcl scripts/script_inputs.tcl
+	$(HANDOFF_RUN) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/model_slack.tcl \
+	  RUN_LOG_NAME_STEM=model_$(1) \
+	  MODEL_CORNER=$(1) \
+	  MODEL_LEF=$(abspath $(HANDOFF_VIEWS)/bfer.lef) \
+	  MODEL_LIB=$(abspath $(HANDOFF_RAW_MODELS)/$(2)) \
+	  MODEL_DRIVER_LIBS=$(3) \
+	  MODEL_NETLIST=tests/cases/bfer_top.v \
+	  MODEL_SDC=$(abspath $(HANDOFF_VIEWS)/bfer_func.sdc) \
+	  MODEL_FIGURES=$(HANDOFF_DIR)/timing_func_$(1).txt \
+	  MODEL_PORTS=$(CURDIR)/$$@ > /dev/null \
+	  || { tail -n 20 $(HANDOFF_LOGS)/model_$(1).log; exit 1; }
+
+$(HANDOFF_VIEWS)/$(2): $(HANDOFF_RAW_MODELS)/$(2) $(HANDOFF_DIR)/model_$(1).ports $(HANDOFF_DIR)/timing_func_$(1).txt \
+		$(HANDOFF_VIEWS)/bfer_func.sdc scripts/model_offsets.py
+	python3 scripts/model_offsets.py \
+	  --flat $(HANDOFF_DIR)/timing_func_$(1).ports \
+	  --model $(HANDOFF_DIR)/model_$(1).ports \
+	  --sdc $(HANDOFF_VIEWS)/bfer_func.sdc \
+	  --margin $(HANDOFF_MODEL_MARGIN_PS) \
+	  --offsets $(HANDOFF_DIR)/model_offsets_$(1).txt \
+	  --out $$@ $$<
+endef
+$(eval $(call handoff_model_rule,SS_eol,bfer_slow.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib))
+$(eval $(call handoff_model_rule,FF,bfer_fast.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_FF.lib))
+
+.PHONY: handoff-models
+handoff-models: $(HANDOFF_MODELS)
+
+# ==============================================================================
 # Abstract and timing models in a top design
 # ==============================================================================
 
 HANDOFF_TOP = $(HANDOFF_DIR)/top_SS_eol.rpt $(HANDOFF_DIR)/top_FF.rpt
 
-# The model's clock-to-output arcs take the top's data derate alone, so they
-# miss the extra 3% that clock buffers get inside the block, about 7 ps at
-# SS_eol. A port group that reads more than 10 ps more optimistic than the
+# An arc of the model that reads more than 1 ps more optimistic than the
 # flat netlist fails.
-HANDOFF_OPTIMISM_PS ?= 10
+HANDOFF_OPTIMISM_PS ?= 1
 
 # $(1) corner, $(2) block Liberty, $(3) library of the SDC's driving cells
 define handoff_top_rule
@@ -136,6 +181,7 @@ $(HANDOFF_DIR)/top_$(1).rpt: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_VIEWS)/$(2) $(H
 endef
 $(eval $(call handoff_top_rule,SS_eol,bfer_slow.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib))
 $(eval $(call handoff_top_rule,FF,bfer_fast.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_FF.lib))
+$(HANDOFF_TOP): scripts/port_timing.tcl
 
 .PHONY: handoff-top handoff-check
 handoff-top: $(HANDOFF_TOP)
@@ -147,7 +193,7 @@ handoff-check: handoff-timing handoff-top handoff-insertion
 
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 
-.PHONY: handoff-bad-timing handoff-bad-top handoff-bad
+.PHONY: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad
 
 # The core clock's hold uncertainty is left out of the func constraints, so
 # the FF hold reads 8 ps better than sign-off's and the comparison must fail.
@@ -197,7 +243,31 @@ handoff-bad-top: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_func_SS_eol.txt
 	  echo "handoff-bad-top: the top check did not fail on the M3 obstruction (exit $$status)"; exit 1; fi; \
 	echo "handoff-bad-top: the top check failed, as it must"
 
-handoff-bad: handoff-bad-timing handoff-bad-top
+# The slow model as the writer leaves it, as release 1.0 shipped it, reads
+# output setup about 6 ps more optimistic than the flat netlist, so the top
+# check must fail on its arcs.
+handoff-bad-model: $(HANDOFF_RAW_MODELS)/bfer_slow.lib $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_func_SS_eol.txt
+	mkdir -p $(HANDOFF_BAD)
+	status=0; $(HANDOFF_RUN) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/top_check.tcl \
+	  RUN_LOG_NAME_STEM=bad_model \
+	  TOP_CORNER=SS_eol \
+	  TOP_LEF=$(abspath $(HANDOFF_VIEWS)/bfer.lef) \
+	  TOP_LIB=$(abspath $(HANDOFF_RAW_MODELS)/bfer_slow.lib) \
+	  TOP_DRIVER_LIBS=$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib \
+	  TOP_NETLIST=tests/cases/bfer_top.v \
+	  TOP_SDC=$(abspath $(HANDOFF_VIEWS)/bfer_func.sdc) \
+	  TOP_FIGURES=$(HANDOFF_DIR)/timing_func_SS_eol.txt \
+	  TOP_FLAT_PORTS=$(HANDOFF_DIR)/timing_func_SS_eol.ports \
+	  TOP_PIN_PLAN=flow/pins.tcl \
+	  TOP_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
+	  TOP_REPORT=$(CURDIR)/$(HANDOFF_BAD)/top_model.rpt > /dev/null 2>&1 || status=$$?; \
+	grep '^top_check: FAIL' $(HANDOFF_LOGS)/bad_model.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^top_check: FAIL model/SS_eol/.*/output/setup ' $(HANDOFF_LOGS)/bad_model.log; then \
+	  echo "handoff-bad-model: the top check did not fail on the output setup arcs (exit $$status)"; exit 1; fi; \
+	echo "handoff-bad-model: the top check failed, as it must"
+
+handoff-bad: handoff-bad-timing handoff-bad-top handoff-bad-model
 
 # ==============================================================================
 # Clock insertion delay of the views
