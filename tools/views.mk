@@ -78,6 +78,10 @@ handoff-sdc: $(HANDOFF_SDC)
 
 HANDOFF_TIMING = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_DIR)/timing_$(mode)_$(corner).txt))
 
+# The specification's limit on clock nets, held at every pin of both clock
+# networks, from the port through the tree and clock gates to the sinks
+HANDOFF_CLOCK_SLEW_PS ?= 80
+
 # $(1) corner, $(2) its libraries
 define handoff_timing_rule
 $(HANDOFF_DIR)/timing_%_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/bfer_%.sdc \
@@ -89,6 +93,7 @@ $(HANDOFF_DIR)/timing_%_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.
 	TIMING_SDC=$(HANDOFF_VIEWS)/bfer_$$*.sdc \
 	TIMING_CORNER=$(1) \
 	TIMING_MODE=$$* \
+	TIMING_CLOCK_SLEW_PS=$(HANDOFF_CLOCK_SLEW_PS) \
 	TIMING_OUT=$$@ \
 	  sta -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $$(basename $$@).log 2>&1 \
 	  || { tail -n 20 $$(basename $$@).log; exit 1; }
@@ -207,6 +212,7 @@ handoff-bad-timing: $(HANDOFF_TIMING)
 	TIMING_SDC=$(HANDOFF_BAD)/bfer_func.sdc \
 	TIMING_CORNER=FF \
 	TIMING_MODE=func \
+	TIMING_CLOCK_SLEW_PS=$(HANDOFF_CLOCK_SLEW_PS) \
 	TIMING_OUT=$(HANDOFF_BAD)/timing_func_FF.txt \
 	  sta -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $(HANDOFF_BAD)/timing_func_FF.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_BAD)/timing_func_FF.log; exit 1; }
