@@ -198,7 +198,7 @@ handoff-check: handoff-timing handoff-top handoff-insertion
 
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 
-.PHONY: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad
+.PHONY: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad-clock handoff-bad
 
 # The core clock's hold uncertainty is left out of the func constraints, so
 # the FF hold reads 8 ps better than sign-off's and the comparison must fail.
@@ -273,7 +273,30 @@ handoff-bad-model: $(HANDOFF_RAW_MODELS)/bfer_slow.lib $(HANDOFF_VIEWS)/bfer.lef
 	  echo "handoff-bad-model: the top check did not fail on the output setup arcs (exit $$status)"; exit 1; fi; \
 	echo "handoff-bad-model: the top check failed, as it must"
 
-handoff-bad: handoff-bad-timing handoff-bad-top handoff-bad-model
+# The core clock's root buffer is swapped for a BUFx2 in a copy of the
+# netlist, so the root net slews far over the limit and the hand-off timing
+# must fail on the clock slew.
+handoff-bad-clock: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/bfer_func.sdc \
+		scripts/handoff_timing.tcl scripts/port_timing.tcl scripts/script_inputs.tcl
+	mkdir -p $(HANDOFF_BAD)
+	sed 's/^\( *\)BUF[A-Za-z0-9_]* clkbuf_0_core_clk /\1BUFx2_ASAP7_75t_SL clkbuf_0_core_clk /' \
+	  $(HANDOFF_VIEWS)/bfer.v > $(HANDOFF_BAD)/bfer.v
+	if cmp -s $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_BAD)/bfer.v; then echo "no clock buffer was swapped"; exit 1; fi
+	status=0; TIMING_LIBS="$(strip $(HANDOFF_SLOW_LIBS))" \
+	TIMING_NETLIST=$(HANDOFF_BAD)/bfer.v \
+	TIMING_SPEF=$(HANDOFF_VIEWS)/bfer.spef \
+	TIMING_SDC=$(HANDOFF_VIEWS)/bfer_func.sdc \
+	TIMING_CORNER=SS_eol \
+	TIMING_MODE=func \
+	TIMING_CLOCK_SLEW_PS=$(HANDOFF_CLOCK_SLEW_PS) \
+	TIMING_OUT=$(HANDOFF_BAD)/timing_clock.txt \
+	  sta -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $(HANDOFF_BAD)/timing_clock.log 2>&1 || status=$$?; \
+	grep '^handoff_timing: \(FAIL\|clock slew\)' $(HANDOFF_BAD)/timing_clock.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q '^handoff_timing: FAIL [0-9]* clock pins over ' $(HANDOFF_BAD)/timing_clock.log; then \
+	  echo "handoff-bad-clock: the hand-off timing did not fail on the clock slew (exit $$status)"; exit 1; fi; \
+	echo "handoff-bad-clock: the hand-off timing failed, as it must"
+
+handoff-bad: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad-clock
 
 # ==============================================================================
 # Clock insertion delay of the views
