@@ -49,7 +49,7 @@ step trunk       make flow-trunk NUM_CORES="$NUM_CORES"
 step outline     make flow-outline NUM_CORES="$NUM_CORES"
 step equivalence make equivalence NUM_CORES="$NUM_CORES"
 step views       make views NUM_CORES="$NUM_CORES"
-step handoff-top make -j 2 handoff-top handoff-bad-top NUM_CORES="$NUM_CORES"
+step handoff-top make -j 2 handoff-top handoff-bad-top handoff-bad-model handoff-bad-clock NUM_CORES="$NUM_CORES"
 
 # ============================================================================
 # Summary
