@@ -78,10 +78,14 @@ handoff-sdc: $(HANDOFF_SDC)
 
 HANDOFF_TIMING = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_DIR)/timing_$(mode)_$(corner).txt))
 
+# The specification's limit on clock nets, held at every pin of both clock
+# networks, from the port through the tree and clock gates to the sinks
+HANDOFF_CLOCK_SLEW_PS ?= 80
+
 # $(1) corner, $(2) its libraries
 define handoff_timing_rule
 $(HANDOFF_DIR)/timing_%_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/bfer_%.sdc \
-		$(2) scripts/handoff_timing.tcl scripts/script_inputs.tcl
+		$(2) scripts/handoff_timing.tcl scripts/port_timing.tcl scripts/script_inputs.tcl
 	mkdir -p $$(@D)
 	TIMING_LIBS="$(strip $(2))" \
 	TIMING_NETLIST=$(HANDOFF_VIEWS)/bfer.v \
@@ -89,6 +93,7 @@ $(HANDOFF_DIR)/timing_%_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.
 	TIMING_SDC=$(HANDOFF_VIEWS)/bfer_$$*.sdc \
 	TIMING_CORNER=$(1) \
 	TIMING_MODE=$$* \
+	TIMING_CLOCK_SLEW_PS=$(HANDOFF_CLOCK_SLEW_PS) \
 	TIMING_OUT=$$@ \
 	  sta -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $$(basename $$@).log 2>&1 \
 	  || { tail -n 20 $$(basename $$@).log; exit 1; }
@@ -101,16 +106,61 @@ handoff-timing: $(HANDOFF_TIMING)
 	python3 scripts/handoff_compare.py --report $(HANDOFF_SIGNOFF) --def $(HANDOFF_STAGE)/6_final.def $(HANDOFF_TIMING)
 
 # ==============================================================================
+# Timing models shifted to flat timing
+# ==============================================================================
+
+# The writer's clock-to-output arcs miss the extra 3% late derate of the
+# block's clock cells, about 6 ps of output setup at SS_eol, and its port
+# checks see a lumped pin load where the flat netlist sees the port net, up
+# to 7 ps on a few inputs. Every arc whose slack in a top is not at least
+# the margin below the flat netlist's, at the same corner and constraints,
+# is shifted to lie exactly the margin below it.
+HANDOFF_RAW_MODELS      ?= $(FLOW_VIEW_STAGE)
+HANDOFF_MODEL_MARGIN_PS ?= 0.2
+HANDOFF_MODELS           = $(HANDOFF_VIEWS)/bfer_slow.lib $(HANDOFF_VIEWS)/bfer_fast.lib
+
+# $(1) corner, $(2) block Liberty, $(3) library of the SDC's driving cells
+define handoff_model_rule
+$(HANDOFF_DIR)/model_$(1).ports: $(HANDOFF_RAW_MODELS)/$(2) $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_VIEWS)/bfer_func.sdc \
+		$(HANDOFF_DIR)/timing_func_$(1).txt tests/cases/bfer_top.v scripts/model_slack.tcl scripts/port_timing.tcl scripts/script_inputs.tcl
+	$(HANDOFF_RUN) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/model_slack.tcl \
+	  RUN_LOG_NAME_STEM=model_$(1) \
+	  MODEL_CORNER=$(1) \
+	  MODEL_LEF=$(abspath $(HANDOFF_VIEWS)/bfer.lef) \
+	  MODEL_LIB=$(abspath $(HANDOFF_RAW_MODELS)/$(2)) \
+	  MODEL_DRIVER_LIBS=$(3) \
+	  MODEL_NETLIST=tests/cases/bfer_top.v \
+	  MODEL_SDC=$(abspath $(HANDOFF_VIEWS)/bfer_func.sdc) \
+	  MODEL_FIGURES=$(HANDOFF_DIR)/timing_func_$(1).txt \
+	  MODEL_PORTS=$(CURDIR)/$$@ > /dev/null \
+	  || { tail -n 20 $(HANDOFF_LOGS)/model_$(1).log; exit 1; }
+
+$(HANDOFF_VIEWS)/$(2): $(HANDOFF_RAW_MODELS)/$(2) $(HANDOFF_DIR)/model_$(1).ports $(HANDOFF_DIR)/timing_func_$(1).txt \
+		$(HANDOFF_VIEWS)/bfer_func.sdc scripts/model_offsets.py
+	python3 scripts/model_offsets.py \
+	  --flat $(HANDOFF_DIR)/timing_func_$(1).ports \
+	  --model $(HANDOFF_DIR)/model_$(1).ports \
+	  --sdc $(HANDOFF_VIEWS)/bfer_func.sdc \
+	  --margin $(HANDOFF_MODEL_MARGIN_PS) \
+	  --offsets $(HANDOFF_DIR)/model_offsets_$(1).txt \
+	  --out $$@ $$<
+endef
+$(eval $(call handoff_model_rule,SS_eol,bfer_slow.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib))
+$(eval $(call handoff_model_rule,FF,bfer_fast.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_FF.lib))
+
+.PHONY: handoff-models
+handoff-models: $(HANDOFF_MODELS)
+
+# ==============================================================================
 # Abstract and timing models in a top design
 # ==============================================================================
 
 HANDOFF_TOP = $(HANDOFF_DIR)/top_SS_eol.rpt $(HANDOFF_DIR)/top_FF.rpt
 
-# The model's clock-to-output arcs take the top's data derate alone, so they
-# miss the extra 3% that clock buffers get inside the block, about 7 ps at
-# SS_eol. A port group that reads more than 10 ps more optimistic than the
+# An arc of the model that reads more than 1 ps more optimistic than the
 # flat netlist fails.
-HANDOFF_OPTIMISM_PS ?= 10
+HANDOFF_OPTIMISM_PS ?= 1
 
 # $(1) corner, $(2) block Liberty, $(3) library of the SDC's driving cells
 define handoff_top_rule
@@ -136,6 +186,7 @@ $(HANDOFF_DIR)/top_$(1).rpt: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_VIEWS)/$(2) $(H
 endef
 $(eval $(call handoff_top_rule,SS_eol,bfer_slow.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib))
 $(eval $(call handoff_top_rule,FF,bfer_fast.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_FF.lib))
+$(HANDOFF_TOP): scripts/port_timing.tcl
 
 .PHONY: handoff-top handoff-check
 handoff-top: $(HANDOFF_TOP)
@@ -147,7 +198,7 @@ handoff-check: handoff-timing handoff-top handoff-insertion
 
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 
-.PHONY: handoff-bad-timing handoff-bad-top handoff-bad
+.PHONY: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad-clock handoff-bad
 
 # The core clock's hold uncertainty is left out of the func constraints, so
 # the FF hold reads 8 ps better than sign-off's and the comparison must fail.
@@ -161,6 +212,7 @@ handoff-bad-timing: $(HANDOFF_TIMING)
 	TIMING_SDC=$(HANDOFF_BAD)/bfer_func.sdc \
 	TIMING_CORNER=FF \
 	TIMING_MODE=func \
+	TIMING_CLOCK_SLEW_PS=$(HANDOFF_CLOCK_SLEW_PS) \
 	TIMING_OUT=$(HANDOFF_BAD)/timing_func_FF.txt \
 	  sta -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $(HANDOFF_BAD)/timing_func_FF.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_BAD)/timing_func_FF.log; exit 1; }
@@ -197,7 +249,54 @@ handoff-bad-top: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_func_SS_eol.txt
 	  echo "handoff-bad-top: the top check did not fail on the M3 obstruction (exit $$status)"; exit 1; fi; \
 	echo "handoff-bad-top: the top check failed, as it must"
 
-handoff-bad: handoff-bad-timing handoff-bad-top
+# The slow model as the writer leaves it, as release 1.0 shipped it, reads
+# output setup about 6 ps more optimistic than the flat netlist, so the top
+# check must fail on its arcs.
+handoff-bad-model: $(HANDOFF_RAW_MODELS)/bfer_slow.lib $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_func_SS_eol.txt
+	mkdir -p $(HANDOFF_BAD)
+	status=0; $(HANDOFF_RUN) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/top_check.tcl \
+	  RUN_LOG_NAME_STEM=bad_model \
+	  TOP_CORNER=SS_eol \
+	  TOP_LEF=$(abspath $(HANDOFF_VIEWS)/bfer.lef) \
+	  TOP_LIB=$(abspath $(HANDOFF_RAW_MODELS)/bfer_slow.lib) \
+	  TOP_DRIVER_LIBS=$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib \
+	  TOP_NETLIST=tests/cases/bfer_top.v \
+	  TOP_SDC=$(abspath $(HANDOFF_VIEWS)/bfer_func.sdc) \
+	  TOP_FIGURES=$(HANDOFF_DIR)/timing_func_SS_eol.txt \
+	  TOP_FLAT_PORTS=$(HANDOFF_DIR)/timing_func_SS_eol.ports \
+	  TOP_PIN_PLAN=flow/pins.tcl \
+	  TOP_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
+	  TOP_REPORT=$(CURDIR)/$(HANDOFF_BAD)/top_model.rpt > /dev/null 2>&1 || status=$$?; \
+	grep '^top_check: FAIL' $(HANDOFF_LOGS)/bad_model.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^top_check: FAIL model/SS_eol/.*/output/setup ' $(HANDOFF_LOGS)/bad_model.log; then \
+	  echo "handoff-bad-model: the top check did not fail on the output setup arcs (exit $$status)"; exit 1; fi; \
+	echo "handoff-bad-model: the top check failed, as it must"
+
+# The core clock's root buffer is swapped for a BUFx2 in a copy of the
+# netlist, so the root net slews far over the limit and the hand-off timing
+# must fail on the clock slew.
+handoff-bad-clock: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/bfer_func.sdc \
+		scripts/handoff_timing.tcl scripts/port_timing.tcl scripts/script_inputs.tcl
+	mkdir -p $(HANDOFF_BAD)
+	sed 's/^\( *\)BUF[A-Za-z0-9_]* clkbuf_0_core_clk /\1BUFx2_ASAP7_75t_SL clkbuf_0_core_clk /' \
+	  $(HANDOFF_VIEWS)/bfer.v > $(HANDOFF_BAD)/bfer.v
+	if cmp -s $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_BAD)/bfer.v; then echo "no clock buffer was swapped"; exit 1; fi
+	status=0; TIMING_LIBS="$(strip $(HANDOFF_SLOW_LIBS))" \
+	TIMING_NETLIST=$(HANDOFF_BAD)/bfer.v \
+	TIMING_SPEF=$(HANDOFF_VIEWS)/bfer.spef \
+	TIMING_SDC=$(HANDOFF_VIEWS)/bfer_func.sdc \
+	TIMING_CORNER=SS_eol \
+	TIMING_MODE=func \
+	TIMING_CLOCK_SLEW_PS=$(HANDOFF_CLOCK_SLEW_PS) \
+	TIMING_OUT=$(HANDOFF_BAD)/timing_clock.txt \
+	  sta -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $(HANDOFF_BAD)/timing_clock.log 2>&1 || status=$$?; \
+	grep '^handoff_timing: \(FAIL\|clock slew\)' $(HANDOFF_BAD)/timing_clock.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q '^handoff_timing: FAIL [0-9]* clock pins over ' $(HANDOFF_BAD)/timing_clock.log; then \
+	  echo "handoff-bad-clock: the hand-off timing did not fail on the clock slew (exit $$status)"; exit 1; fi; \
+	echo "handoff-bad-clock: the hand-off timing failed, as it must"
+
+handoff-bad: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad-clock
 
 # ==============================================================================
 # Clock insertion delay of the views
