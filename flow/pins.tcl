@@ -1,64 +1,40 @@
 # ==============================================================================
-# pins.tcl : pin edges of bfer
+# pins.tcl : signal pins of bfer from the pin plan
 # ==============================================================================
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set die   [$block getDieArea]
+# Every signal pin is fixed where release 1.0 placed it, clocks included,
+# so that the chip needs nothing new. The supply pins come from the grid.
+set plan_file [file join [file dirname [info script]] pin_plan.txt]
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
 
-# Interfaces
-set_io_pin_constraint -region left:*   -pin_names [get_ports hdr_*]
-set_io_pin_constraint -region right:*  -pin_names [get_ports {disp_* rep_*}]
-set_io_pin_constraint -region top:*    -pin_names [get_ports s_axi_*]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_* core_rst_n axi_rst_n}]
+set channel [open $plan_file]
+set lines   [split [read $channel] \n]
+close $channel
 
-# Clocks enter at the macro channel nearest the middle of the south edge, so
-# the tree root sits in rows rather than under a macro column.
-set spans [list [list [$core xMin] [$core xMax]]]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+# Coordinates are taken to database units first, so that the centre and
+# size passed on are exact.
+set placed [dict create]
+foreach line $lines {
+  if {![regexp {^signal\s+(\S+)\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name layer x0 y0 x1 y1]} {
     continue
   }
-  set box [$inst getBBox]
-  if {[$box yMin] > [$core yMin]} {
-    continue
+  if {[dict exists $placed $name]} {
+    utl::error FLW 912 "pins: $name has more than one shape in $plan_file"
   }
-  set cut {}
-  foreach span $spans {
-    lassign $span left right
-    if {[$box xMax] <= $left || [$box xMin] >= $right} {
-      lappend cut $span
-      continue
-    }
-    if {[$box xMin] > $left} {
-      lappend cut [list $left [$box xMin]]
-    }
-    if {[$box xMax] < $right} {
-      lappend cut [list [$box xMax] $right]
-    }
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 913 "pins: $name of $plan_file is no port of the netlist"
   }
-  set spans $cut
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] left bottom right top
+  set centre [list [expr {($left + $right) / 2.0 / $dbu}] [expr {($bottom + $top) / 2.0 / $dbu}]]
+  set size   [list [expr {($right - $left) / double($dbu)}] [expr {($top - $bottom) / double($dbu)}]]
+  place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+  dict set placed $name 1
 }
 
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set best {}
-foreach span $spans {
-  lassign $span left right
-  if {$right - $left < 4 * $dbu} {
-    continue
-  }
-  set distance [expr {abs(($left + $right) / 2 - $middle)}]
-  if {$best eq {} || $distance < [lindex $best 0]} {
-    set best [list $distance $left $right]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+    utl::error FLW 914 "pins: port [$bterm getName] has no place in $plan_file"
   }
 }
-if {$best eq {}} {
-  utl::error FLW 911 "pins: no open span on the south edge for the clock pins"
-}
-
-lassign $best distance left right
-set clock_from [expr {(($left + $right) / 2 - $dbu) / double($dbu)}]
-set clock_to   [expr {(($left + $right) / 2 + $dbu) / double($dbu)}]
-set_io_pin_constraint -region bottom:$clock_from-$clock_to -pin_names [get_ports {core_clk axi_clk}]
-puts "pins: clocks on the south edge from $clock_from to $clock_to um"
+puts "pins: [dict size $placed] signal pins placed from $plan_file"
