@@ -82,6 +82,39 @@ early: $(FLOW_RESULTS)/3_place.def
 # slow and fast corners, netlist, SPEF and the constraints by mode.
 views: flow-views
 
+# ============================================================================
+# Pin plan
+# ============================================================================
+
+.PHONY: handoff-pins handoff-bad-pins
+
+PIN_PLAN    = flow/pin_plan.txt
+PIN_SCRIPTS = scripts/pin_check.py scripts/pin_shapes.py
+
+handoff-pins: $(FLOW_VIEWS)/bfer.lef $(PIN_PLAN) $(PIN_SCRIPTS)
+	python3 scripts/pin_check.py --plan $(PIN_PLAN) --lef $<
+
+# A copy of the abstract with core_clk moved by 1 um, the first VSS strap
+# removed and the outline 1 um wider, on which the pin check must fail.
+handoff-bad-pins: $(FLOW_VIEWS)/bfer.lef $(PIN_PLAN) $(PIN_SCRIPTS)
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^  SIZE / { $$0 = sprintf("  SIZE %.3f BY %s ;", $$2 + 1, $$4) } \
+	  /^  PIN / { pin = $$2 } \
+	  /^  END / { pin = "" } \
+	  pin == "core_clk" && $$1 == "RECT" { $$0 = sprintf("        RECT  %.3f %s %.3f %s ;", $$2 + 1, $$3, $$4 + 1, $$5) } \
+	  pin == "VSS" && $$1 == "RECT" && !dropped { dropped = 1; next } \
+	  { print }' $< > $(HANDOFF_BAD)/pins.lef
+	status=0; python3 scripts/pin_check.py --plan $(PIN_PLAN) --lef $(HANDOFF_BAD)/pins.lef \
+	  > $(HANDOFF_BAD)/pins.txt || status=$$?; \
+	cat $(HANDOFF_BAD)/pins.txt; \
+	if [ $$status -ne 1 ] \
+	  || ! grep -q '^pin_check: FAIL outline bfer ' $(HANDOFF_BAD)/pins.txt \
+	  || ! grep -q '^pin_check: FAIL signal  core_clk  *moved to M5 ' $(HANDOFF_BAD)/pins.txt \
+	  || ! grep -q '^pin_check: FAIL supply  VSS  *lost M9 ' $(HANDOFF_BAD)/pins.txt \
+	  || ! grep -q '^pin_check: 3 differences;' $(HANDOFF_BAD)/pins.txt; then \
+	  echo "handoff-bad-pins: the pin check did not fail on the moved pin, the lost strap and the outline (exit $$status)"; exit 1; fi; \
+	echo "handoff-bad-pins: the pin check failed, as it must"
+
 flow-metrics:
 	scripts/flow_metrics.py $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)
 

@@ -49,6 +49,8 @@ step trunk       make flow-trunk NUM_CORES="$NUM_CORES"
 step outline     make flow-outline NUM_CORES="$NUM_CORES"
 step equivalence make equivalence NUM_CORES="$NUM_CORES"
 step views       make views NUM_CORES="$NUM_CORES"
+step pins        make handoff-pins
+step pins-bad    make handoff-bad-pins
 step handoff-top make -j 2 handoff-top handoff-bad-top handoff-bad-model handoff-bad-clock NUM_CORES="$NUM_CORES"
 
 # ============================================================================

@@ -59,6 +59,8 @@ step metrics     make flow-metrics
 step equivalence make equivalence NUM_CORES="$NUM_CORES"
 step handoff     make -j 4 handoff-check NUM_CORES="$NUM_CORES"
 step handoff-bad make handoff-bad NUM_CORES="$NUM_CORES"
+step pins        make handoff-pins
+step pins-bad    make handoff-bad-pins
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
