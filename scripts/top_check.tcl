@@ -34,8 +34,6 @@ set pin_plan       [lindex [readable [setting TOP_PIN_PLAN]] 0]
 set corner         [setting TOP_CORNER]
 set report_file    [setting TOP_REPORT]
 set optimism_limit [setting TOP_OPTIMISM_PS]
-set side_layer     [setting IO_PLACER_H]
-set end_layer      [setting IO_PLACER_V]
 
 if {[catch {
   read_lef $tech_lef
@@ -86,35 +84,57 @@ foreach term [$master getMTerms] {
   }
 }
 
+# Edge and layer of each signal pin in the plan, from its rectangle
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set channel [open $pin_plan]
-set plan {}
+set planned [dict create]
+set outline {}
 foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*set_io_pin_constraint\s+-region\s+(left|right|top|bottom):\S+\s+-pin_names\s+\[get_ports\s+(\{[^\}]*\}|\S+)\]} $line -> edge patterns]} {
-    lappend plan $edge [string trim $patterns "{}"]
+  if {[regexp {^\s*(#|$)} $line] || [regexp {^supply\s} $line]} {
+    continue
   }
+  if {[regexp {^outline\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> x y across up]} {
+    set outline [lmap value [list $x $y [expr {$x + $across}] [expr {$y + $up}]] { expr {round($value * $dbu)} }]
+    continue
+  }
+  if {![regexp {^signal\s+(\S+)\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name layer x0 y0 x1 y1] || $outline eq {}} {
+    fail "cannot read '$line' of $pin_plan"
+  }
+  lassign $outline left bottom right top
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  if {$x0 == $left} {
+    set edge left
+  } elseif {$x1 == $right} {
+    set edge right
+  } elseif {$y0 == $bottom} {
+    set edge bottom
+  } elseif {$y1 == $top} {
+    set edge top
+  } else {
+    fail "$name of $pin_plan touches no edge"
+  }
+  dict set planned $name [list $edge $layer]
 }
 close $channel
-if {[llength $plan] == 0} {
-  fail "no set_io_pin_constraint read from $pin_plan"
+if {[dict size $planned] == 0} {
+  fail "no signal pin read from $pin_plan"
 }
 
-set planned [dict create]
-foreach {edge patterns} $plan {
-  set layer [expr {$edge in {left right} ? $side_layer : $end_layer}]
+set groups [dict create]
+dict for {name place} $planned {
+  dict lappend groups $place $name
+}
+foreach group [lsort [dict keys $groups]] {
+  lassign $group edge layer
   set count 0
   set wrong {}
-  dict for {name boxes} $shapes {
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set matched 1
-      }
-    }
-    if {!$matched} {
+  foreach name [dict get $groups $group] {
+    if {![dict exists $shapes $name]} {
+      lappend wrong "$name (no pin)"
       continue
     }
-    dict set planned $name 1
     incr count
+    set boxes [dict get $shapes $name]
     if {[llength $boxes] == 0} {
       lappend wrong "$name (no shape)"
     }
@@ -127,12 +147,10 @@ foreach {edge patterns} $plan {
     }
   }
   set text "$count pins, $edge edge, $layer"
-  if {$count == 0} {
-    set text "no pin matches"
-  } elseif {[llength $wrong] > 0} {
+  if {[llength $wrong] > 0} {
     append text "; [llength $wrong] off: [join [lrange $wrong 0 4] {, }]"
   }
-  item [expr {$count > 0 && [llength $wrong] == 0}] "pins/$edge/[join $patterns ,]" $text
+  item [expr {[llength $wrong] == 0}] "pins/$edge/$layer" $text
 }
 
 set unplanned {}
