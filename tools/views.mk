@@ -165,7 +165,7 @@ HANDOFF_OPTIMISM_PS ?= 1
 # $(1) corner, $(2) block Liberty, $(3) library of the SDC's driving cells
 define handoff_top_rule
 $(HANDOFF_DIR)/top_$(1).rpt: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_VIEWS)/$(2) $(HANDOFF_VIEWS)/bfer_func.sdc \
-		$(HANDOFF_DIR)/timing_func_$(1).txt tests/cases/bfer_top.v flow/pins.tcl scripts/top_check.tcl scripts/script_inputs.tcl
+		$(HANDOFF_DIR)/timing_func_$(1).txt tests/cases/bfer_top.v flow/pin_plan.txt scripts/top_check.tcl scripts/script_inputs.tcl
 	$(HANDOFF_RUN) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/top_check.tcl \
 	  RUN_LOG_NAME_STEM=top_$(1) \
@@ -177,7 +177,7 @@ $(HANDOFF_DIR)/top_$(1).rpt: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_VIEWS)/$(2) $(H
 	  TOP_SDC=$(abspath $(HANDOFF_VIEWS)/bfer_func.sdc) \
 	  TOP_FIGURES=$(HANDOFF_DIR)/timing_func_$(1).txt \
 	  TOP_FLAT_PORTS=$(HANDOFF_DIR)/timing_func_$(1).ports \
-	  TOP_PIN_PLAN=flow/pins.tcl \
+	  TOP_PIN_PLAN=flow/pin_plan.txt \
 	  TOP_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
 	  TOP_REPORT=$(CURDIR)/$$@.new > /dev/null \
 	  || { grep '^top_check:' $(HANDOFF_LOGS)/top_$(1).log; exit 1; }
@@ -241,7 +241,7 @@ handoff-bad-top: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_func_SS_eol.txt
 	  TOP_SDC=$(abspath $(HANDOFF_VIEWS)/bfer_func.sdc) \
 	  TOP_FIGURES=$(HANDOFF_DIR)/timing_func_SS_eol.txt \
 	  TOP_FLAT_PORTS=$(HANDOFF_DIR)/timing_func_SS_eol.ports \
-	  TOP_PIN_PLAN=flow/pins.tcl \
+	  TOP_PIN_PLAN=flow/pin_plan.txt \
 	  TOP_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
 	  TOP_REPORT=$(CURDIR)/$(HANDOFF_BAD)/top.rpt > /dev/null 2>&1 || status=$$?; \
 	grep '^top_check: FAIL' $(HANDOFF_LOGS)/bad_top.log || true; \
