@@ -265,7 +265,7 @@ handoff-bad-model: $(HANDOFF_RAW_MODELS)/bfer_slow.lib $(HANDOFF_VIEWS)/bfer.lef
 	  TOP_SDC=$(abspath $(HANDOFF_VIEWS)/bfer_func.sdc) \
 	  TOP_FIGURES=$(HANDOFF_DIR)/timing_func_SS_eol.txt \
 	  TOP_FLAT_PORTS=$(HANDOFF_DIR)/timing_func_SS_eol.ports \
-	  TOP_PIN_PLAN=flow/pins.tcl \
+	  TOP_PIN_PLAN=flow/pin_plan.txt \
 	  TOP_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
 	  TOP_REPORT=$(CURDIR)/$(HANDOFF_BAD)/top_model.rpt > /dev/null 2>&1 || status=$$?; \
 	grep '^top_check: FAIL' $(HANDOFF_LOGS)/bad_model.log || true; \
