@@ -47,7 +47,7 @@ $(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
 $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))
 # The floorplan check and the picture only read the layout.
 FLOW_INPUTS = flow/config.mk flow/pin_plan.txt $(filter-out flow/check_floorplan.tcl flow/picture.tcl flow/extract_spef.tcl,$(wildcard flow/*.tcl)) \
-              tools/clock_layers.tcl tools/route_repair.tcl $(wildcard constraints/*.sdc)
+              tools/clock_layers.tcl tools/route_repair.tcl tools/hold_repair.tcl $(wildcard constraints/*.sdc)
 $(eval $(call digest_rule,flow,$(FLOW_INPUTS)))
 
 # A changed layout script starts the layout afresh.

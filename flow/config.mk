@@ -62,7 +62,6 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 0 0
 
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
 export PRE_TAPCELL_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 
@@ -74,6 +73,13 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 # on average. This density lets them gather near their macro pins and ports
 # while leaving the channels room to route.
 export PLACE_DENSITY = 0.55
+
+# The pins are fixed just before the stock pin placement, so that the first
+# global placement runs without them exactly as it did in release 1.0. The
+# floorplan keeps the edge constraints of release 1.0, which the placer
+# reads, and the fixed pins lie within them.
+export IO_CONSTRAINTS       = $(FLOW_DIR)/pin_edges.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
@@ -103,10 +109,16 @@ export CTS_ARGS = -max_skew 40 -buf_list {$(CLOCK_BUFFERS)}
 # Timing repair and routing
 # ==============================================================================
 
-# Hold repair on estimates pads ends to 4 ps only. Extraction after routing
-# reads hold up to 6 ps worse than the estimates, and the repair after
-# routing mends the ends that it finds short.
-export HOLD_SLACK_MARGIN  = 4
+# Hold is repaired three times, and each repair pads only the ends that
+# miss its margin. After the tree the kit's delay cells pad ends to 8 ps.
+# The repair on global routes pads only ends that fail, since that stage
+# allows buffers alone. After routing, on exact extraction, ends are padded
+# to 12 ps, which leaves 10 ps at sign-off. Padding every end to the margin
+# at each stage took 8,080 cells in release 1.0 (record R12).
+export HOLD_SLACK_MARGIN  = -1
+export CTS_HOLD_MARGIN    = 8
+export ROUTE_HOLD_MARGIN  = 12
+export ROUTE_SETUP_MARGIN = 20
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 

@@ -138,6 +138,7 @@ estimate_parasitics -placement
 # Repair
 # ==============================================================================
 
-repair_timing_helper
+repair_timing_helper -setup
+source [file join [file dirname [info script]] .. tools hold_repair.tcl]
 detailed_placement
 check_placement -verbose

@@ -44,26 +44,6 @@ proc clock_root {iterm} {
 }
 
 # ==============================================================================
-# Placement for the stitch
-# ==============================================================================
-
-# The stock flow skips its first global placement once every pin is fixed,
-# as the pin plan fixes them, and would leave the flops without a place to
-# stitch by. The cells are placed here instead, pins included.
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "NONE"} {
-    incr unplaced
-  }
-}
-if {$unplaced > 0} {
-  puts "scan stitch: $unplaced cells unplaced, global placement first"
-  global_placement -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
-
-# ==============================================================================
 # Chains
 # ==============================================================================
 
