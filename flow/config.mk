@@ -109,15 +109,16 @@ export CTS_ARGS = -max_skew 40 -buf_list {$(CLOCK_BUFFERS)}
 # Timing repair and routing
 # ==============================================================================
 
-# Hold is repaired three times, and each repair pads only the ends that
-# miss its margin. After the tree the kit's delay cells pad ends to 8 ps.
-# The repair on global routes pads only ends that fail, since that stage
-# allows buffers alone. After routing, on exact extraction, ends are padded
-# to 12 ps, which leaves 10 ps at sign-off. Padding every end to the margin
-# at each stage took 8,080 cells in release 1.0 (record R12).
-export HOLD_SLACK_MARGIN  = -1
+# Hold is repaired twice, and each repair pads only the ends that miss its
+# margin. After the tree the kit's delay cells pad ends to 8 ps. The repair
+# on global routes, which may use buffers alone, pads nothing: a margin of
+# -1000 ps leaves every end to the repair after routing. That one pads ends
+# short of 12.5 ps on exact extraction, which leaves 10 ps at sign-off.
+# Padding every end to the margin at each stage took 8,080 cells in
+# release 1.0 (record R12).
+export HOLD_SLACK_MARGIN  = -1000
 export CTS_HOLD_MARGIN    = 8
-export ROUTE_HOLD_MARGIN  = 12
+export ROUTE_HOLD_MARGIN  = 12.5
 export ROUTE_SETUP_MARGIN = 20
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
