@@ -187,3 +187,68 @@ held for the plan and is fixed in the specification.
      - Four BIFT entries map a BIFT-id to a BSL and an own-bit index, and
        any other BIFT-id reads as own bit clear (section 4.2).
      - outcomes
+
+3. Review of the release 1.1 work
+=================================
+
+The work for release 1.1 (hold-cell and clock-tree recovery in the frozen
+outline, hand-off models and deck coverage) was reviewed against the
+released block in the same way, and corrected before it began. The findings
+are listed below. The records named are those of the project's runs folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A shallower tree moves each clock's middle (279.0 and 283.3 ps at
+       SS_eol, 178.8 and 185.2 ps at FF) by about 30 ps a buffer level. The
+       chip's tree and every port budget count from these middles, so east
+       input setup (28.2 ps through the models) or AXI input hold (16.8 ps)
+       would fail at the chip.
+     - serious
+     - Each middle is held within 5 ps of release 1.0, and a larger move is
+       declared first as an interface change.
+     - insertion delay report of the release run against release 1.0
+       (records R13 and R16)
+   * - P2
+     - A pin check of the signal pins alone leaves the M9 supply straps and
+       the outline unchecked, and the top check reads its plan from the
+       edge constraints, so fixed pin coordinates would make it fail for
+       the wrong reason.
+     - serious
+     - The check compares the outline, signal pins and supply shapes with
+       a committed pin plan, and the top check reads that plan. The freeze
+       is a hard requirement, outside the rule of three attempts.
+     - pin check, seen failing once (handoff-bad-pins)
+   * - P3
+     - Each deck draw lists about 89,530 markers in rules that stock blocks
+       break, so fixing every marker found cannot be done, and draws run
+       after the record run would void it.
+     - minor
+     - Only markers in judged rules are fixed. The draws run on the release
+       candidate before the record run, and windows are counted from the
+       clips.
+     - deck coverage record (R15)
+   * - P4
+     - The hold census counts instances named ``hold<N>`` only, so
+       clock-side delay buffers or renamed padding go uncounted, and a tree
+       that trades hold cells for clock buffers could raise power.
+     - minor
+     - The census counts every cell added for hold on either side of the
+       clock. Standard-cell area and workload power may not rise.
+     - census on the 1.0 and 1.1 layouts (records R12 and R16)
+   * - P5
+     - The 80 ps clock-net limit is measured only at the sinks. Sign-off
+       judges slew against 150 ps, and clock slew at TT on flip-flop pins
+       only, so roots, trunks and gate pins are unchecked.
+     - minor
+     - Every pin of both clock networks is measured at SS_eol and FF and
+       fails over 80 ps.
+     - hand-off timing clock slew check, seen failing once
+       (handoff-bad-clock, record R14)
