@@ -78,6 +78,22 @@ design:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/bfer.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
+# More draws of the deck's windows on the layout, side by side, and the
+# share of the die that they judged together, counted from their clips
+DECK_SEEDS ?= 11 12 13 14 15 16 17 18
+DECK_RUNS   = $(foreach seed,$(DECK_SEEDS),build/signoff/drc_seed$(seed))
+
+.PHONY: deck-draws deck-coverage
+deck-draws:
+	for seed in $(DECK_SEEDS); do \
+	  signoff run signoff/bfer.toml --only drc --seed $$seed --out build/signoff/drc_seed$$seed -j 2 \
+	    > build/signoff/drc_seed$$seed.log 2>&1 & \
+	done; wait
+	tail -n 4 $(addsuffix .log,$(DECK_RUNS))
+
+deck-coverage:
+	$(PYTHON_EXE) scripts/deck_windows.py --windows 1100 --least 80 --jobs 4 $(DECK_RUNS)
+
 # Hand-off views in build/flow/views: GDS, LEF abstract, Liberty of the
 # slow and fast corners, netlist, SPEF and the constraints by mode.
 views: flow-views
