@@ -61,6 +61,8 @@ step handoff     make -j 4 handoff-check NUM_CORES="$NUM_CORES"
 step handoff-bad make handoff-bad NUM_CORES="$NUM_CORES"
 step pins        make handoff-pins
 step pins-bad    make handoff-bad-pins
+step census      make flow-hold-buffers
+step census-bad  make flow-hold-buffers-bad
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
