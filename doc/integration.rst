@@ -13,9 +13,11 @@ resets and 16 scan chains. Ports, formats and registers are given in the
 Hermon-BFER interface description, called the interface description below,
 and the internals in the Hermon-BFER specification.
 
-Figures come from the release run R11, the signed-off layout of release
-1.0, unless a table says that it gives settings. Run record R11 names the
-commit and the commands.
+Figures come from the release run R16, the signed-off layout of release
+1.1, unless a table says that it gives settings. Run record R16 names the
+commit and the commands. Section 7 lists what moved since release 1.0.
+The outline, every signal pin and every supply pin are those of release
+1.0, so a chip placed against release 1.0 needs nothing new.
 
 1. Outline and pins
 ===================
@@ -24,7 +26,7 @@ commit and the commands.
 -----------
 
 The outline is fixed by coordinates in the layout settings, and the routed
-layout of R11 has exactly the values given below. Coordinates are in um from
+layout of R16 has exactly the values given below. Coordinates are in um from
 the block's origin, the lower-left corner of the outline, in orientation R0.
 
 ======== ===========================================================
@@ -46,7 +48,7 @@ the block (section 1.3).
 --------
 
 Each interface has an edge of its own, as listed below from the LEF
-abstract of R11. Every signal pin is a rectangle of 0.024 x 0.084 um that
+abstract of R16. Every signal pin is a rectangle of 0.024 x 0.084 um that
 reaches 0.084 um into the outline, on the block's M4 or M5 tracks (offset
 0.012 um, pitch 0.048 um). Pin centres are at least 0.096 um apart.
 
@@ -65,8 +67,11 @@ south M5    37   ``core_clk``, ``axi_clk``, resets,    x = 17.004 to 427.404
                  ``scan_out``
 ===== ===== ==== ===================================== =====================
 
-The pins are not in bit order. The pin placer put each pin near the logic it
-serves, so the LEF abstract is the reference for the position of every pin.
+The pins are not in bit order. The pin placer of release 1.0 put each pin
+near the logic it serves, and since release 1.1 the flow fixes every pin at
+the coordinates of the pin plan that was written from the 1.0 abstract. The
+LEF abstract is the reference for the position of every pin, and the pin
+check fails on any pin or supply shape that differs from the plan.
 The header pins stand in two groups, below y = 100 um and above y = 160 um,
 and the east pins below y = 60 um and above y = 140 um. The eight AXI pins
 at the corners of the north edge are the unread ones (``s_axi_wstrb`` and
@@ -92,7 +97,7 @@ carry the block's power grid, whose M9 straps are the supply pins (section
 ---------------
 
 The supply pins are the vertical M9 straps of the block grid, taken from the
-LEF abstract of R11 as given below.
+LEF abstract of R16 as given below.
 
 ==== ====== ====== ============= ============ ===================
 Net  Straps Width  Pitch per net First centre Extent in y
@@ -104,7 +109,7 @@ VDD  40     1.6 um 10.8 um       x = 8.452    2.151 to 241.389 um
 2.2 Bumps
 ---------
 
-The IR analysis of R11 assumes the bump pattern that its settings give
+The IR analysis of R16 assumes the bump pattern that its settings give
 below, in block coordinates at R0. Each rail has bumps on a 50 um pitch, and
 the VSS bumps sit 25 um to the east and 25 um to the north of the VDD bumps,
 so the two rails form a checkerboard. A pad is 16 um wide. Every M9 strap of
@@ -125,20 +130,20 @@ at another offset to the bump grid, other straps lie under the pads.
 2.3 Power and IR drop
 ---------------------
 
-Power was measured by the sign-off of R11 at the typical corner in
+Power was measured by the sign-off of R16 at the typical corner in
 functional mode, with the activity of the workload run (the specification,
 section 8) at 714 ps. The activity comes from a simulation without cell
-delays, so glitch power is left out. The parts of the 133.7 mW that one
+delays, so glitch power is left out. The parts of the 133.2 mW that one
 instance takes are given below.
 
 ==================== ==========
 Part                 Power (mW)
 ==================== ==========
 SRAM macros          109.7
-clock network        10.1
+clock network        10.0
 registers            9.7
-combinational logic  4.2
-total                133.7
+combinational logic  3.7
+total                133.2
 ==================== ==========
 
 Of the total, 5.2 mW is leakage at the typical corner.
@@ -150,7 +155,7 @@ limit of 3% per rail.
 ==== ========== ===== =====
 Rail Worst drop Share Limit
 ==== ========== ===== =====
-VDD  11.6 mV    1.66% 3%
+VDD  11.9 mV    1.70% 3%
 VSS  10.9 mV    1.56% 3%
 ==== ========== ===== =====
 
@@ -185,7 +190,7 @@ section 3.2 (4.3 ps at ``SS_eol``).
 
 The chip's clock tree can treat each clock pin as a sink with the insertion
 delay given below, which was measured on the hand-off netlist and SPEF of
-R11. Times count from the rising edge at the clock pin and carry the derates
+R16. Times count from the rising edge at the clock pin and carry the derates
 of the constraints (0.95 early, 1.05 late, and 1.08 late on clock-path
 cells). The middle is the mean over the sinks of the midpoint between early
 and late arrival. For registers it is the mean clock arrival from which the
@@ -194,21 +199,20 @@ port budgets of section 4 count.
 ====== ======== ================ ===================== ===================== ======
 Corner Clock    Sinks            Early min, mean, max  Late min, mean, max   Middle
 ====== ======== ================ ===================== ===================== ======
-SS_eol core_clk 13,390 registers 238.1  253.8  269.6   286.6  304.2  322.3   279.0
-SS_eol core_clk 39 macros        234.2  245.0  259.5   275.9  287.9  304.9   266.4
-SS_eol axi_clk  362 registers    251.4  260.2  264.4   299.4  306.4  312.8   283.3
-FF     core_clk 13,390 registers 152.3  163.9  175.7   177.7  193.8  209.0   178.8
-FF     core_clk 39 macros        147.8  155.9  163.8   172.0  181.6  191.9   168.8
-FF     axi_clk  362 registers    161.4  170.7  175.2   190.2  199.7  204.4   185.2
+SS_eol core_clk 13,390 registers 236.3  252.8  267.3   284.4  303.1  321.1   278.0
+SS_eol core_clk 39 macros        233.2  243.9  258.5   274.3  286.6  304.0   265.3
+SS_eol axi_clk  362 registers    250.7  259.3  262.9   298.8  305.5  312.4   282.4
+FF     core_clk 13,390 registers 151.2  163.3  175.5   177.6  193.2  208.8   178.3
+FF     core_clk 39 macros        147.2  155.4  163.3   171.3  181.0  191.3   168.2
+FF     axi_clk  362 registers    161.0  170.1  175.0   189.7  199.1  204.3   184.6
 ====== ======== ================ ===================== ===================== ======
 
 All times are in ps. ``make handoff-insertion`` prints them, from one timing
 session per corner that reads only the views of section 6 and the
-functional constraints. Sign-off's mean arrivals at the registers of R11 are
-279.0 ps (``core_clk``) and 283.3 ps (``axi_clk``) at ``SS_eol``, and
-178.8 ps and 185.2 ps at FF. The clock pins load the chip tree with 2.62 fF
-(``core_clk``) and 3.02 fF (``axi_clk``) at ``SS_eol``, and 3.11 fF each at
-FF, as the Liberty views state them.
+functional constraints. Each middle lies within 1.0 ps of release 1.0's
+(section 7). The clock pins load the chip tree with 2.61 fF (``core_clk``)
+and 3.05 fF (``axi_clk``) at ``SS_eol``, and 3.10 fF and 3.14 fF at FF, as
+the Liberty views state them.
 
 4. Port budgets
 ===============
@@ -241,17 +245,17 @@ The minimum of 0 ps is what the neighbours must meet for hold. An input, the
 header inputs included, must not change before the mean clock arrival of its
 clock. The block holds each output until that arrival plus the 8 ps hold
 uncertainty, so a receiving register clocked then needs no more hold than
-the wire from the pin gives it. With these budgets R11 meets setup at
-``SS_eol`` with 17.8 ps to spare and hold at FF with 10.3 ps, in both
-modes. The registers at the ports lie within 12.8 ps of their clock's mean
+the wire from the pin gives it. With these budgets R16 meets setup at
+``SS_eol`` with 19.2 ps to spare and hold at FF with 10.6 ps in functional
+mode and 10.1 ps in shift mode. The registers at the ports lie within 12.8 ps of their clock's mean
 arrival at ``SS_eol``.
 
-The minimum of 0 ps costs hold buffers inside the block. The late clock
-derate of 8% puts the header registers' own clock after the mean arrival,
-so 3,124 of the block's 8,080 hold buffers sit behind the header inputs
-(``make flow-hold-buffers`` on the layout of R11). A neighbour that holds
-its data longer does not remove them, since they are part of the signed-off
-layout.
+The minimum of 0 ps costs hold cells inside the block. It counts from the
+early edge of the reference register, and the derates of the whole tree on
+both sides count in full, so 1,083 of the block's 4,256 hold cells sit
+behind the header inputs (``make flow-hold-buffers`` on the layout of R16).
+A neighbour that holds its data longer does not remove them, since they are
+part of the signed-off layout.
 
 4.2 Drivers and loads
 ---------------------
@@ -306,7 +310,7 @@ it enables the block (the interface description, section 3.3).
 ---------------
 
 The 13,752 flip-flops form 16 chains, each on one clock. The chains were
-counted from the routed netlist of R11 and shifted in simulation on that
+counted from the routed netlist of R16 and shifted in simulation on that
 netlist (``make scan-shift``), as given below. Polarity tells whether a bit shifted in at
 ``scan_in[i]`` appears at ``scan_out[i]`` as it was (true) or inverted after
 as many shifts as the chain is long.
@@ -329,8 +333,8 @@ rising edges coincide within the 10 ps pin skew.
 
 All inputs and outputs in shift mode have a budget of 4,000 ps for setup and
 0 ps for hold against the mean clock arrival, with ``BUFx2_ASAP7_75t_L``
-drivers and 5 fF loads. R11 meets setup in shift mode with 5.67 ns to spare
-at ``SS_eol`` and hold with 10.3 ps at FF.
+drivers and 5 fF loads. R16 meets setup in shift mode with 5.67 ns to spare
+at ``SS_eol`` and hold with 10.1 ps at FF.
 
 ``scan_en`` is held at 0 in functional mode and at 1 in shift mode by the
 constraints, so no change of it is timed, and the views give no arc for
@@ -363,7 +367,7 @@ View                 Contents
 ``bfer_shift.sdc``   shift mode, ``scan_en`` held at 1
 ==================== ========================================================
 
-The SRAMs were black boxes in the LVS and DRC of R11, so only the chip's
+The SRAMs were black boxes in the LVS and DRC of R16, so only the chip's
 checks see them in place.
 
 6.2 How the views are built
@@ -376,6 +380,14 @@ are written from a copy of the final stage whose SDC has no
 would count it into every arc. The arcs therefore start at the pins, indexed
 by the pin transition, and the chip's timing adds its own drivers.
 
+The model writer leaves the derates out of its delay arcs, so a chip timing
+the model would give a clock-to-output arc the data derate alone and lose
+the extra 3% of the block's clock cells. A top with one instance of the
+block therefore times each written model under the hand-off constraints, and
+every arc that is not at least 0.2 ps pessimistic against the flat netlist
+has its table shifted until it is. Arcs that were pessimistic already stay
+as written.
+
 The per-mode SDCs are stand-alone files written by the timer after the clock
 tree is built, on the routed layout with the hand-off SPEF. They source no
 other file, and they hold as plain values what the project's constraints
@@ -383,8 +395,8 @@ compute with sourced procedures. These are the derates, the slew limits,
 the case analysis of ``scan_en`` and the port budgets. Each budget counts
 from the clock at a named reference pin, the register whose arrival is
 nearest the mean of its clock at both corners, each timed in a session of
-its own (0.01 ps from the mean for ``core_clk`` and 0.77 ps for
-``axi_clk`` in R11). The SDCs keep the drivers and loads of section 4.2,
+its own (0.03 ps from the mean for ``core_clk`` and 0.85 ps for
+``axi_clk`` in R16). The SDCs keep the drivers and loads of section 4.2,
 with the driving cell named without its library.
 
 6.3 Checks of the views
@@ -395,12 +407,15 @@ which read only the netlist, the SPEF, the kit corner's Liberty, the SRAM
 Liberty and one SDC. Their worst slack must lie within 2 ps of sign-off's.
 The same target reads the LEF abstract and each Liberty model into a small
 top with one instance, and checks pin edges and layers, obstructions,
-supply pins and the port budgets through the models. Record R11 lists the
-results of the release run. The models read output setup up to 6.7 ps more
-optimistically than the flat netlist at ``SS_eol``, because their
-clock-to-output arcs miss the extra 3% derate of the block's clock buffers,
-so a chip that times against the models must keep that margin on the
-block's outputs.
+supply pins and the port budgets through the models. It fails on any arc
+of a model that reads more than 1 ps more optimistically than the flat
+netlist. In R16 every arc reads between 0.19 ps and 13.8 ps pessimistic at
+both corners. The hand-off timing also measures the transition at every pin
+of both clock networks, port, buffers, clock gates and sinks, and fails over
+the specification's 80 ps. The worst is 61.7 ps at ``SS_eol`` and 57.3 ps
+at FF, at the input of the second buffer of the ``core_clk`` tree. The pin
+check compares the abstract with the pin plan (section 1.2). Record R16
+lists the results of the release run.
 
 6.4 SRAM models
 ---------------
@@ -410,3 +425,43 @@ them at every corner with a derate of 0.90 early and 1.10 late. The SRAM
 timing at ``SS_eol`` and FF, and with it every figure and view arc that
 contains a macro read or setup, is therefore an estimate. So are the power
 and the IR drop of section 2.3.
+
+7. Changes from release 1.0
+===========================
+
+Release 1.1 recovers most of the hold cells of release 1.0 in the same
+outline, and ships models that read no arc more optimistically than flat
+timing. The RTL, the constraints and every port budget are unchanged. The
+outline, the 1,447 signal pins and the 80 supply shapes on M9 are those of
+release 1.0, which the pin check confirmed on the abstract of R16 with 0
+differences.
+
+The figures that moved are listed below, release 1.0 from R11 and release
+1.1 from R16.
+
+=================================== ============== ==============
+Figure                              Release 1.0    Release 1.1
+=================================== ============== ==============
+Middle, ``core_clk``, ``SS_eol``    279.0 ps       278.0 ps
+Middle, ``axi_clk``, ``SS_eol``     283.3 ps       282.4 ps
+Middle, ``core_clk``, FF            178.8 ps       178.3 ps
+Middle, ``axi_clk``, FF             185.2 ps       184.6 ps
+Latest register, ``core_clk``, FF   209.0 ps       208.8 ps
+Clock pin load, ``SS_eol``          2.62, 3.02 fF  2.61, 3.05 fF
+Clock pin load, FF                  3.11, 3.11 fF  3.10, 3.14 fF
+Setup at ``SS_eol``                 +17.8 ps       +19.2 ps
+Hold at FF, func and shift          +10.3, +10.3   +10.6, +10.1 ps
+Cells added for hold                8,142          4,256
+Standard cells                      59,235         55,125
+Standard-cell area                  9,558.6 um2    9,186.6 um2
+Power, workload                     133.7 mW       133.2 mW
+Worst static drop (VDD)             1.66%          1.70%
+Model optimism, worst arc           6.9 ps         none
+=================================== ============== ==============
+
+Every middle moved by 1.0 ps or less, within the 5 ps that the chip's tree
+can absorb, so the insertion delays of section 3.2 need no new balancing at
+the chip. The clock pins load the chip's tree within 0.03 fF of release 1.0.
+A chip that kept margin on the block's outputs for the models of release 1.0
+(section 6.3) no longer needs it.
+

@@ -6,7 +6,55 @@
 Hermon-BFER release notes
 =========================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is the layout of the release run R16. It keeps the RTL, the
+constraints, the outline, every signal pin and every supply pin of release
+1.0, so a chip placed against release 1.0 needs nothing new. The figures of
+the release stand in the README and in record R16, and the Hermon-BFER
+integration guide (section 7) lists each figure that moved.
+
+1.1 Changes since release 1.0
+-----------------------------
+
+The changes are listed below, each with the record that gives its figures.
+
+===== =============================================================
+Run   Change
+===== =============================================================
+R12   The hold census counts every cell added for hold, on either
+      side of the clock, with its area, and reads release 1.0 at
+      8,142 cells and 632.6 um2. The worst hold paths of each class
+      were read, and the repair's overshoot found the largest cause.
+R13   Hold is padded with the kit's delay cells, only at ends that
+      miss their margin: 8 ps after the tree, 13.5 ps after routing,
+      none on global routes. 4,256 hold cells of 297.8 um2 remain,
+      with the placement and clock trees of release 1.0. The target
+      of 4,000 cells is missed and stays open.
+R14   The Liberty models are shifted arc by arc to flat timing and
+      the top check fails any arc over 1 ps optimistic. The hand-off
+      timing measures clock slew at every clock pin against 80 ps.
+      The signal pins are fixed by the coordinates of a pin plan
+      written from the 1.0 abstract, and the pin check compares
+      every abstract with it.
+R15   The deck ran on eight more draws of windows of the first
+      release candidate, 52.8% of the die in all, with no marker in
+      a judged rule. The target of 80% stays open.
+R16   Release run.
+===== =============================================================
+
+1.2 Known limits
+----------------
+
+Power, IR drop and every slack through an SRAM rest on the SRAMs'
+typical-only models and are estimates. Hold at FF has 10.1 ps of margin in
+shift mode. 1,083 hold cells still sit behind the header inputs, whose
+minimum delay counts from the reference register's early clock edge. The
+two surviving control mutants are explained by reasoning in the testbench
+report, and no proof at the block's ports has decided them.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is the layout of the release run R11, signed off at the
@@ -14,7 +62,7 @@ end-of-life slow corner with the whole sign-off under its release bars.
 The RTL and the outline are those of run R06, the first sign-off pass. The
 figures of the release stand in the README and in record R11.
 
-1.1 Views
+2.1 Views
 ---------
 
 ``make views`` builds the hand-off views of the routed block in
@@ -38,7 +86,7 @@ View                 Contents
 ``make handoff-check`` times the views on their own against sign-off's
 slack and reads the abstract and models into a small top.
 
-1.2 Changes since R06
+2.2 Changes since R06
 ---------------------
 
 The changes since the first sign-off pass are listed below, each with the
@@ -62,7 +110,7 @@ R10   The proof harness for surviving mutants refutes a control.
 R11   Release run and the integration guide.
 ===== =============================================================
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'

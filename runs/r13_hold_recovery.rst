@@ -15,8 +15,9 @@ the flow takes the layout from the tree to detailed routing in under two
 minutes. Each layout was timed in one-corner sessions at FF and SS_eol with
 sign-off's extraction, as the hand-off timing does (these reproduce
 sign-off's slack of release 1.0 to 0.01 ps), and counted with the census of
-record R12. The release candidate was then rebuilt from the committed
-scripts on commit ``24e4a7a``.
+record R12. The first release candidate was rebuilt from the committed
+scripts on commit ``24e4a7a`` and judged by a whole sign-off, and the
+release layout on commit ``fbd850d`` by sign-off's slack check.
 
 The targets were at most 4,000 hold cells and at most 316.3 um2 of them,
 half of release 1.0's 632.61 um2, a standard-cell area that falls by at
@@ -55,6 +56,8 @@ g1       delay cells free on global       4,256 300.35 +21.6  +9.5  179.4 183.8 
          routes
 g2       no hold repair on global routes  3,776 268.90 +19.2  +9.6  178.3 184.6 278.0 282.4
 g4       and route margin 12.5 ps         3,964 280.24 +19.2  +10.5 178.3 184.6 278.0 282.4
+g5       route margin 13 ps               4,122 289.85 +19.2  +10.5 178.3 184.6 278.0 282.4
+m135     route margin 13.5 ps             4,256 297.80 +19.2  +11.4 178.3 184.6 278.0 282.4
 ======== ================================ ===== ====== ====== ===== ===== ===== ===== ======
 
 * Early header registers (hdr, hdr2, hdr3). The header class fell from
@@ -82,10 +85,25 @@ g4       and route margin 12.5 ps         3,964 280.24 +19.2  +10.5 178.3 184.6 
   padding took setup slack on ``rep_ready`` paths (a2, +2.8 ps) until the
   repair after routing was given a setup margin of 20 ps (a4).
 
-The hold margin after routing costs about 300 cells a picosecond here:
-12 ps (g2) missed hold by 0.4 ps, 12.5 ps (g4) held +10.46 ps in the
-functional mode and +10.19 ps in shift mode, and 13 ps (g5) took 4,122
-cells. g4 is the release candidate.
+The hold margin after routing costs about 300 cells a picosecond here.
+12 ps (g2) missed hold by 0.4 ps in these sessions, and 12.5 ps (g4) held
++10.46 ps in the functional mode and +10.19 ps in shift mode. g4 became the
+first release candidate, and a whole sign-off passed on it, but sign-off
+read its hold at FF as +9.60 ps (func) and +9.11 ps (shift) at
+``hdr_data[738]``. Sign-off's session of one corner chooses another
+reference register for the port budgets than these sessions did, and reads
+the header inputs about 1 ps worse. The route margin was raised to 13.5 ps
+(m135), for which sign-off's slack check reads +10.57 ps and +10.08 ps at
+``hdr_data[294]``. The hold target of release 1.0 is met, and the release
+layout has 4,256 cells added for hold.
+
+The target of at most 4,000 hold cells is therefore missed by 256 cells,
+after the three fixes above, and stays open. What limits it is the hold of
+the header inputs at sign-off: their 0 ps minimum delay counts from the
+early edge of a reference register that the flow cannot see as sign-off
+does, so the margin after routing that covers them pads every other end as
+well. Padding only the few ends that sign-off reads under 10 ps, by an ECO
+on the routed layout, would keep the count of g4; it was not built.
 
 3. Pins and placement
 =====================
@@ -101,29 +119,31 @@ constraints of release 1.0. The floorplan and first placement databases
 then equal those of release 1.0 (same digests in the stage logs), and the
 trees come out as in release 1.0. The pin check passes on the new abstract.
 
-4. Release candidate
-====================
+4. Release layout
+=================
 
-The release candidate against release 1.0 is listed below. Timing comes
-from the one-corner sessions, the counts from the census.
+The release layout against release 1.0 is listed below. Slack comes from
+sign-off's slack check, the middles from the one-corner sessions, and the
+counts from the census.
 
-=============================== ============ ============
-Figure                          R11          Candidate
-=============================== ============ ============
-Hold cells                      8,142        3,964
-Hold-cell area                  632.61 um2   280.24 um2
-Standard cells                  59,235       54,855
-Standard-cell area              9,558.62 um2 9,170.6 um2
-Setup, func, SS_eol             +17.79 ps    +19.22 ps
-Hold, func, FF                  +10.33 ps    +10.46 ps
-Hold, shift, FF                 +10.3 ps     +10.19 ps
-Middle core_clk, FF and SS_eol  178.8, 279.0 178.3, 278.0
-Middle axi_clk, FF and SS_eol   185.2, 283.3 184.6, 282.4
-=============================== ============ ============
+=============================== ============ ============ ============
+Figure                          R11          g4           Release
+=============================== ============ ============ ============
+Hold cells                      8,142        3,964        4,256
+Hold-cell area                  632.61 um2   280.24 um2   297.80 um2
+Standard cells                  59,235       54,855       55,125
+Standard-cell area              9,558.62 um2 9,170.6 um2  9,186.6 um2
+Setup, func, SS_eol             +17.79 ps    +19.22 ps    +19.22 ps
+Hold, func, FF                  +10.33 ps    +9.60 ps     +10.57 ps
+Hold, shift, FF                 +10.33 ps    +9.11 ps     +10.08 ps
+Power, workload                 133.7 mW     133.2 mW     see R16
+Middle core_clk, FF and SS_eol  178.8, 279.0 178.3, 278.0 178.3, 278.0
+Middle axi_clk, FF and SS_eol   185.2, 283.3 184.6, 282.4 184.6, 282.4
+=============================== ============ ============ ============
 
-The standard-cell area fell by 388.0 um2, more than the 352.4 um2 of hold
-cells saved. Power, the census by class and the sign-off figures of the
-candidate are in the release record, R16.
+The release layout's standard-cell area fell by 372.0 um2, more than the
+334.8 um2 of hold cells saved. Its census by class and the sign-off figures
+are in the release record, R16.
 
 5. What was not checked
 =======================

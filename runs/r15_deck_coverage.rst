@@ -61,5 +61,11 @@ did not fit the release schedule, so the target of 80% stays open.
 =======================
 
 Windows that no draw judged were not checked by the deck, and the SRAMs are
-black boxes in every draw. The windows of the record and release runs' own
-draws are counted in record R16.
+black boxes in every draw. The draws ran on the first release candidate.
+Its whole sign-off then read hold at FF under the 10 ps target, and the
+release layout (commit ``fbd850d``) pads hold after routing to a higher
+margin, so it differs from the candidate in the hold cells that the repair
+after routing placed and in the wires it routed again. The eight draws were
+not repeated on it. Four more draws started on the candidate were stopped
+when the layout changed. The release layout's own draws, in its record and
+release runs, are counted in record R16.
