@@ -405,6 +405,10 @@ with the driving cell named without its library.
 ``make handoff-check`` times the views in fresh sessions of one corner each,
 which read only the netlist, the SPEF, the kit corner's Liberty, the SRAM
 Liberty and one SDC. Their worst slack must lie within 2 ps of sign-off's.
+In R16 the shift-mode setup at ``SS_eol`` read 2.53 ps more pessimistic
+than sign-off on a port path with 5.67 ns of slack, because the views'
+constraints count the port budgets from one reference register for both
+corners, where sign-off chooses one in each corner.
 The same target reads the LEF abstract and each Liberty model into a small
 top with one instance, and checks pin edges and layers, obstructions,
 supply pins and the port budgets through the models. It fails on any arc

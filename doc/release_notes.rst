@@ -52,7 +52,10 @@ typical-only models and are estimates. Hold at FF has 10.1 ps of margin in
 shift mode. 1,083 hold cells still sit behind the header inputs, whose
 minimum delay counts from the reference register's early clock edge. The
 two surviving control mutants are explained by reasoning in the testbench
-report, and no proof at the block's ports has decided them.
+report, and no proof at the block's ports has decided them. In the release
+run the views' stand-alone timing read one shift-mode port setup path
+2.53 ps more pessimistic than sign-off, over the comparison's 2 ps, since
+the views' constraints hold one reference register for both corners.
 
 2. Release 1.0
 ==============

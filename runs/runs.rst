@@ -26,6 +26,12 @@ R08   dd90555    sign-off slack +17.8    0        +10.3  2        0     67,499  
 R09   a161c6c    hand-off views +17.8    0        +10.3  2        0     67,499      r09_handoff_views
 R10   3864a8c    mutant proof   n/a      n/a      n/a    n/a      n/a   n/a         r10_mutant_proof
 R11   02fc5ec    release pass   +17.8    0        +10.3  2        0     67,499      r11_release
+R12   25941db    census, paths  +17.8    0        +10.3  2        0     67,499      r12_hold_causes
+R13   24e4a7a    sign-off pass  +19.2    0        +9.1   2        0     67,111      r13_hold_recovery
+R13   fbd850d    sign-off slack +19.2    0        +10.1  2        0     67,127      r13_hold_recovery
+R14   24e4a7a    hand-off views +19.2    0        +9.1   2        0     67,111      r14_views_pins
+R15   24e4a7a    deck draws     n/a      n/a      n/a    n/a      0     n/a         r15_deck_coverage
+R16   02bcd56    release pass   +19.2    0        +10.1  2        0     67,127      r16_release
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -34,4 +40,8 @@ recorded; R03 ran on a netlist copied at 01:36 from the RTL of commit
 ``05429c1``, and its area was not recorded. R08's overflow is that of its
 global route log after the extra iterations, where R07's layout had 16
 edges (record R08); both routed without violations. R10 is a proof run on
-the RTL, so its timing and layout columns do not apply.
+the RTL, so its timing and layout columns do not apply. R12 reads the
+layout of R11 again. R13's first row is the first release candidate, whose
+whole sign-off passed with hold under the 10 ps target, and its second the
+release layout. R15's DRC column counts markers in judged rules over eight
+draws of the deck.
