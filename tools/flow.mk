@@ -58,22 +58,59 @@ flow-route: flow-netlist
 	$(FLOW_MAKE) route
 
 # The final stage writes 6_final.def, which sign-off and OpenROAD read, and
-# KLayout merges the GDS from it.
+# KLayout merges the GDS from it. The hold ECO stands between routing and
+# the final stage: it writes the database that the stock flow would copy
+# from the routed one, and the final stage starts from it.
 flow-final: flow-netlist
+	$(FLOW_MAKE) route
+	$(MAKE) flow-eco
 	$(FLOW_MAKE) finish
+
+# Hold ECO on the routed layout, one sign-off mode a session at the fast
+# corner alone, shift mode first (tools/hold_eco.tcl). Each session reads
+# the parasitics that sign-off's extractor gives its input layout. The ECO
+# runs again when the content of its scripts or constraints changes.
+FLOW_ECO_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(vt)_FF.lib)) \
+                $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_2048x39,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+FLOW_ECO_LOGS = $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)
+
+# $(1) input stage, $(2) output database, $(3) mode, $(4) log name
+define flow_eco_rule
+$(2): $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1)_rcx.spef $(call digest,eco) $(FLOW_ECO_LIBS)
+	rm -f $$@ $$@.new
+	$(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/tools/hold_eco.tcl \
+	  RUN_LOG_NAME_STEM=$(4) \
+	  ECO_LIBS="$(strip $(FLOW_ECO_LIBS))" \
+	  ECO_DB_IN=$(FLOW_RESULTS)/$(1).odb \
+	  ECO_SPEF=$(FLOW_RESULTS)/$(1)_rcx.spef \
+	  ECO_SDC=constraints/bfer_$(3).sdc \
+	  ECO_DRC=$(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT)/$(4)_drc.rpt \
+	  ECO_DB_OUT=$$@.new > /dev/null \
+	  || { tail -n 20 $(FLOW_ECO_LOGS)/$(4).log; exit 1; }
+	grep -h -A1 '^hold_eco:' $(FLOW_ECO_LOGS)/$(4).log
+	mv $$@.new $$@
+endef
+$(eval $(call flow_eco_rule,5_route,$(FLOW_RESULTS)/5_4_eco_shift.odb,shift,5_4_eco_shift))
+$(eval $(call flow_eco_rule,5_4_eco_shift,$(FLOW_RESULTS)/6_1_fill.odb,func,5_5_eco_func))
+.SECONDARY: $(foreach stage,5_route 5_4_eco_shift,$(FLOW_RESULTS)/$(stage).def $(FLOW_RESULTS)/$(stage)_rcx.spef)
+
+.PHONY: flow-eco
+flow-eco: $(FLOW_RESULTS)/6_1_fill.odb
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ /usr/local/bin/laypnr -exit -no_splash -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
-# Parasitics by the extractor that sign-off uses, for the hand-off views and
-# the final timing, since the router's own extraction reads about 7% more
-# wire capacitance and up to 4 ps more hold slack on long nets.
-$(FLOW_RESULTS)/6_final_rcx.spef: $(FLOW_RESULTS)/6_final.def
+# Parasitics by the extractor that sign-off uses, for the hold ECO, the
+# hand-off views and the final timing, since the router's own extraction
+# reads about 7% more wire capacitance and up to 4 ps more hold slack on
+# long nets.
+$(FLOW_RESULTS)/%_rcx.spef: $(FLOW_RESULTS)/%.def
 	$(FLOW_OPENROAD) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/extract_spef.tcl \
 	  FLOW_DEF=$< \
-	  FLOW_SPEF=$@.new > $(FLOW_RESULTS)/extract_spef.log 2>&1 \
-	  || { tail -n 20 $(FLOW_RESULTS)/extract_spef.log; exit 1; }
+	  FLOW_SPEF=$@.new > $(FLOW_RESULTS)/extract_spef_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_RESULTS)/extract_spef_$*.log; exit 1; }
 	mv $@.new $@
 
 .PHONY: flow-spef
