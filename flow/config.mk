@@ -109,20 +109,24 @@ export CTS_ARGS = -max_skew 40 -buf_list {$(CLOCK_BUFFERS)}
 # Timing repair and routing
 # ==============================================================================
 
-# Hold is repaired twice, and each repair pads only the ends that miss its
-# margin. After the tree the kit's delay cells pad ends to 8 ps. The repair
-# on global routes, which may use buffers alone, pads nothing: a margin of
-# -1000 ps leaves every end to the repair after routing. That one pads ends
-# short of 13.5 ps on exact extraction. Sign-off reads the header inputs up
-# to 3.4 ps worse than this session, whose port budgets count from a
-# reference register chosen for both corners at once, and 12.5 ps left
-# them at +9.1 ps (record R13).
+# Hold is repaired three times, and each repair pads only the ends that
+# miss its margin. After the tree the kit's delay cells pad ends to 8 ps. The
+# repair on global routes, which may use buffers alone, pads nothing: a
+# margin of -1000 ps leaves every end to the repair after routing. That one
+# pads ends short of 11.5 ps on exact extraction, in a session of both
+# corners. Its port budgets count from a reference register chosen for both
+# corners at once, and it reads the header inputs up to 3.4 ps better than
+# sign-off (record R13). The hold ECO after routing (tools/hold_eco.tcl)
+# then times each sign-off mode at the fast corner alone, on the parasitics
+# of sign-off's extractor, and pads the ends short of 10.8 ps there, which
+# sign-off reads about 0.4 ps lower (record R17).
 # Padding every end to the margin at each stage took 8,080 cells in
 # release 1.0 (record R12).
 export HOLD_SLACK_MARGIN  = -1000
 export CTS_HOLD_MARGIN    = 8
-export ROUTE_HOLD_MARGIN  = 13.5
+export ROUTE_HOLD_MARGIN  = 11.5
 export ROUTE_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN    = 10.8
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
