@@ -95,8 +95,29 @@ $(eval $(call flow_eco_rule,5_route,$(FLOW_RESULTS)/5_4_eco_shift.odb,shift,5_4_
 $(eval $(call flow_eco_rule,5_4_eco_shift,$(FLOW_RESULTS)/6_1_fill.odb,func,5_5_eco_func))
 .SECONDARY: $(foreach stage,5_route 5_4_eco_shift,$(FLOW_RESULTS)/$(stage).def $(FLOW_RESULTS)/$(stage)_rcx.spef)
 
-.PHONY: flow-eco
+.PHONY: flow-eco flow-eco-bad
 flow-eco: $(FLOW_RESULTS)/6_1_fill.odb
+
+# The shift-mode ECO with the changed nets left unrouted, on which the stage
+# must fail.
+FLOW_ECO_BAD = $(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT)/eco_bad
+
+flow-eco-bad: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_rcx.spef
+	mkdir -p $(FLOW_ECO_BAD)
+	status=0; $(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/tools/hold_eco.tcl \
+	  RUN_LOG_NAME_STEM=eco_bad \
+	  ECO_LIBS="$(strip $(FLOW_ECO_LIBS))" \
+	  ECO_DB_IN=$(FLOW_RESULTS)/5_route.odb \
+	  ECO_SPEF=$(FLOW_RESULTS)/5_route_rcx.spef \
+	  ECO_SDC=constraints/bfer_shift.sdc \
+	  ECO_DRC=$(FLOW_ECO_BAD)/drc.rpt \
+	  ECO_SKIP_ROUTE=1 \
+	  ECO_DB_OUT=$(FLOW_ECO_BAD)/eco.odb > $(FLOW_ECO_BAD)/eco.log 2>&1 || status=$$?; \
+	grep 'hold_eco: FAIL' $(FLOW_ECO_LOGS)/eco_bad.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q 'hold_eco: FAIL net .* has no wire after routing' $(FLOW_ECO_LOGS)/eco_bad.log; then \
+	  echo "flow-eco-bad: the ECO did not fail on the unrouted nets (exit $$status)"; exit 1; fi; \
+	echo "flow-eco-bad: the ECO failed, as it must"
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ /usr/local/bin/laypnr -exit -no_splash -no_init $(FLOW_HOME)/scripts/write_def.tcl

@@ -114,8 +114,14 @@ dict for {name net} $touched {
 puts [format "hold_eco: %s, %d cells added, %d resized, %d moved, %d nets routed again" \
   [file tail $constraints] $added $resized $moved [dict size $touched]]
 
-global_route -end_incremental
-detailed_route -output_drc $drc_report
+# ECO_SKIP_ROUTE leaves the changed nets unrouted, for the bad-input case
+# on which the checks below must fail.
+if {[info exists ::env(ECO_SKIP_ROUTE)] && $::env(ECO_SKIP_ROUTE) eq "1"} {
+  puts "hold_eco: the changed nets are left unrouted"
+} else {
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report
+}
 
 # ==============================================================================
 # Checks

@@ -296,7 +296,25 @@ handoff-bad-clock: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_
 	  echo "handoff-bad-clock: the hand-off timing did not fail on the clock slew (exit $$status)"; exit 1; fi; \
 	echo "handoff-bad-clock: the hand-off timing failed, as it must"
 
-handoff-bad: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad-clock
+# The shift constraints with the budgets' procedure taken out, so that no
+# reference register is chosen, on which the arrival script must fail.
+.PHONY: handoff-bad-reference
+handoff-bad-reference: $(HANDOFF_STAGE)/6_final.v $(HANDOFF_SPEF)
+	mkdir -p $(HANDOFF_BAD)
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' constraints/bfer_shift.sdc > $(HANDOFF_BAD)/bfer_shift.sdc
+	if cmp -s constraints/bfer_shift.sdc $(HANDOFF_BAD)/bfer_shift.sdc; then echo "no procedure was taken out"; exit 1; fi
+	status=0; ARRIVAL_LIBS="$(strip $(HANDOFF_FAST_LIBS))" \
+	ARRIVAL_NETLIST=$(HANDOFF_STAGE)/6_final.v \
+	ARRIVAL_SPEF=$(HANDOFF_SPEF) \
+	ARRIVAL_SDC=$(HANDOFF_BAD)/bfer_shift.sdc \
+	ARRIVAL_OUT=$(HANDOFF_BAD)/arrivals_shift_FF.txt \
+	  sta -no_splash -exit -threads 1 scripts/register_arrivals.tcl > $(HANDOFF_BAD)/arrivals.log 2>&1 || status=$$?; \
+	grep 'register_arrivals: FAIL' $(HANDOFF_BAD)/arrivals.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q 'register_arrivals: FAIL .* chose no reference register' $(HANDOFF_BAD)/arrivals.log; then \
+	  echo "handoff-bad-reference: the arrival script did not fail without a reference register (exit $$status)"; exit 1; fi; \
+	echo "handoff-bad-reference: the arrival script failed, as it must"
+
+handoff-bad: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad-clock handoff-bad-reference
 
 # ==============================================================================
 # Clock insertion delay of the views
