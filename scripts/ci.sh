@@ -42,6 +42,7 @@ step function signoff run signoff/bfer.toml --only lock,design,bench,coverage,mu
 
 step synth       make synth
 step flow        make flow-final NUM_CORES="$NUM_CORES"
+step eco-bad     make flow-eco-bad NUM_CORES="$NUM_CORES"
 step floorplan   make flow-check NUM_CORES="$NUM_CORES"
 step early       make early
 step metrics     make flow-metrics
@@ -51,7 +52,7 @@ step equivalence make equivalence NUM_CORES="$NUM_CORES"
 step views       make views NUM_CORES="$NUM_CORES"
 step pins        make handoff-pins
 step pins-bad    make handoff-bad-pins
-step handoff-top make -j 2 handoff-top handoff-bad-top handoff-bad-model handoff-bad-clock NUM_CORES="$NUM_CORES"
+step handoff-top make -j 2 handoff-top handoff-bad-top handoff-bad-model handoff-bad-clock handoff-bad-reference NUM_CORES="$NUM_CORES"
 
 # ============================================================================
 # Summary

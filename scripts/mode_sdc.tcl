@@ -98,28 +98,57 @@ while {[llength $kept] > 0 && [string match "####*" [lindex $kept 0]]} {
 # ==============================================================================
 
 # A session of both corners mixes their clock latencies, so the reference pin
-# is chosen from arrivals timed one corner a session: the register whose
-# largest distance from its clock's mean, over the corners, is least.
-set distances [dict create]
+# is chosen from arrivals timed one corner a session. Each such session also
+# names the register from which the constraints' budget procedure counts
+# when it sees that corner alone, as sign-off's sessions do. One pin must
+# serve both corners here, so the one chosen is the register whose early and
+# late edges lie nearest those of each corner's own reference: its largest
+# distance from them, over both edges and the corners, is least. Choosing
+# the register nearest the mean instead left the views' shift-mode setup
+# 2.5 ps off sign-off's (record R16).
+set arrivals [dict create]
+set signoff_references [dict create]
 foreach arrival_file $arrival_files {
   set channel [open $arrival_file]
   set times [dict create]
+  set chosen [dict create]
   foreach line [split [read -nonewline $channel] \n] {
-    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+    if {[llength $line] == 3 && [lindex $line 0] eq "reference"} {
+      dict set chosen [lindex $line 1] [lindex $line 2]
+      continue
+    }
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]} {
       fail "cannot read '$line' of $arrival_file"
     }
-    dict set times {*}$line
+    dict set times [lindex $line 0] [lindex $line 1] [lrange $line 2 3]
   }
   close $channel
   if {[dict size $times] == 0} {
     fail "$arrival_file holds no arrivals"
   }
   dict for {clock pins} $times {
-    set values [dict values $pins]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict for {pin time} $pins {
+    if {![dict exists $chosen $clock]} {
+      fail "$arrival_file names no reference register of $clock"
+    }
+    set reference [dict get $chosen $clock]
+    if {![dict exists $pins $reference]} {
+      fail "$arrival_file has no arrival at the reference $reference"
+    }
+    dict lappend signoff_references $clock $reference
+  }
+  dict set arrivals $arrival_file [list $times $chosen]
+}
+
+set distances [dict create]
+dict for {arrival_file timed} $arrivals {
+  lassign $timed times chosen
+  dict for {clock pins} $times {
+    lassign [dict get $pins [dict get $chosen $clock]] reference_early reference_late
+    dict for {pin edges} $pins {
+      lassign $edges early late
+      set gap [expr {max(abs($early - $reference_early), abs($late - $reference_late))}]
       set gaps [expr {[dict exists $distances $clock $pin] ? [dict get $distances $clock $pin] : {}}]
-      dict set distances $clock $pin [linsert $gaps end [expr {abs($time - $mean)}]]
+      dict set distances $clock $pin [linsert $gaps end $gap]
     }
   }
 }
@@ -140,7 +169,8 @@ dict for {clock pins} $distances {
     fail "no register of $clock is timed at every corner"
   }
   dict set references $clock [lindex $best 0]
-  puts [format "mode_sdc: %s reference %s, at most %.2f ps from the mean" $clock {*}$best]
+  puts [format "mode_sdc: %s reference %s, at most %.2f ps from the edges of the corners' own references %s" \
+    $clock {*}$best [join [dict get $signoff_references $clock] {, }]]
 }
 
 set moved {}

@@ -37,8 +37,8 @@ set_propagated_clock [all_clocks]
 # Arrivals
 # ==============================================================================
 
-# Midway between the early and late rising edge, as the port budgets count.
-# Macros and clock gates are not sinks of the register tree.
+# The early and late rising edge. Macros and clock gates are not sinks of
+# the register tree.
 set rows {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -53,13 +53,31 @@ foreach clock [all_clocks] {
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
       fail "no rising $name edge arrives at [get_full_name $pin]"
     }
-    lappend rows [format "%s %s %.4f" $name [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    lappend rows [format "%s %s %.4f %.4f" $name [get_full_name $pin] $early $late]
     incr count
   }
   if {$count == 0} {
     fail "no register is clocked by $name"
   }
   puts "register_arrivals: $count registers on $name"
+}
+
+# The reference register from which the constraints' port budgets count in
+# this session of one corner, chosen as in sign-off's sessions of one corner.
+set references 0
+if {![array exists ::clock_arrival::chosen]} {
+  fail "$constraints chose no reference register"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  if {![regexp {^([^,]+),(.+)$} $key -> name label]} {
+    fail "cannot read the chosen reference '$key'"
+  }
+  lappend rows [format "reference %s %s" $name $label]
+  puts "register_arrivals: $name budgets count from $label"
+  incr references
+}
+if {$references != [llength [all_clocks]]} {
+  fail "$constraints chose $references reference registers for [llength [all_clocks]] clocks"
 }
 
 set channel [open $out_file.new w]

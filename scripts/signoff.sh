@@ -63,6 +63,7 @@ step pins        make handoff-pins
 step pins-bad    make handoff-bad-pins
 step census      make flow-hold-buffers
 step census-bad  make flow-hold-buffers-bad
+step eco-bad     make flow-eco-bad NUM_CORES="$NUM_CORES"
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
