@@ -32,6 +32,7 @@ R13   fbd850d    sign-off slack +19.2    0        +10.1  2        0     67,127  
 R14   24e4a7a    hand-off views +19.2    0        +9.1   2        0     67,111      r14_views_pins
 R15   24e4a7a    deck draws     n/a      n/a      n/a    n/a      0     n/a         r15_deck_coverage
 R16   02bcd56    release pass   +19.2    0        +10.1  2        0     67,127      r16_release
+R17   24abb72    sign-off slack +19.2    0        +10.6  2        0     67,092      r17_hold_eco
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -44,4 +45,5 @@ the RTL, so its timing and layout columns do not apply. R12 reads the
 layout of R11 again. R13's first row is the first release candidate, whose
 whole sign-off passed with hold under the 10 ps target, and its second the
 release layout. R15's DRC column counts markers in judged rules over eight
-draws of the deck.
+draws of the deck. R17's row is the release candidate of the hold ECO,
+whose slack comes from sign-off's slack check.
