@@ -127,8 +127,18 @@ those of each corner's own choice, at both corners. On the layout of
 record R16 the new choice lay within 0.81 ps (core_clk) and 1.22 ps
 (axi_clk) of the corners' own references. The arrival script fails when
 the constraints choose no reference (``make handoff-bad-reference``, seen
-failing). The comparison with sign-off on the release layout is given in
-the release record.
+failing). On the release candidate the choice lay within 0.05 ps
+(core_clk) and 1.22 ps (axi_clk) of the corners' own references, and the
+views' stand-alone timing against sign-off's slack check read::
+
+    mode   check  corner    hand-off   sign-off     diff  result
+    func   setup  SS_eol       19.22      19.22    +0.00  pass
+    func   hold   FF           10.55      10.65    -0.10  pass
+    shift  setup  SS_eol     5666.08    5666.23    -0.15  pass
+    shift  hold   FF           10.90      10.87    +0.03  pass
+    handoff_compare: 4 of 4 within 2 ps
+
+The release record gives the same comparison against the release run.
 
 6. What was not checked
 =======================
