@@ -80,8 +80,11 @@ early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/bfer.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
 # More draws of the deck's windows on the layout, side by side, and the
-# share of the die that they judged together, counted from their clips
-DECK_SEEDS ?= 11 12 13 14 15 16 17 18
+# share of the die that they judged together, counted from their clips.
+# The seeds are those of record R18: 11 to 17 as drawn, the rest chosen by
+# the windows that their clips add. Fourteen draws side by side take 28
+# threads; give DECK_SEEDS in groups where fewer cores are free.
+DECK_SEEDS ?= 11 12 13 14 15 16 17 116 123 122 104 102 121 119
 DECK_RUNS   = $(foreach seed,$(DECK_SEEDS),build/signoff/drc_seed$(seed))
 
 .PHONY: deck-draws deck-coverage

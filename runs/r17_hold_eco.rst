@@ -106,6 +106,14 @@ margin of 10.8 ps leaves about 10.4 ps at sign-off. The clock trees are
 untouched by the ECO, so the middles stay those of the release layout of
 record R13 (178.3 and 184.6 ps at FF, 278.0 and 282.4 ps at SS_eol).
 
+Of the 44 cells that the ECO resized, 21 were buffers that the setup
+repair had placed (``rebuffer<N>``), which it turned into delay cells; the
+census counts them as hold cells. One of them, ``rebuffer17095``, now an
+HB1 cell driving 7.6 fF, gives the worst data slew of the block at
+``SS_eol``, 146 ps against the limit of 150 ps (sign-off's electrical
+check, which passed; 124.7 ps in record R16). Setup at ``SS_eol`` did not
+move (+19.22 ps).
+
 The candidate is the release candidate of release 1.1 (DEF digest
 ``450877e1``): 3,657 cells added for hold, 261.93 um2, and 54,542 standard
 cells of 9,151.95 um2 (census, fillers, taps and macros left out).
@@ -147,5 +155,8 @@ The ECO session and sign-off still choose their reference registers in
 sessions whose libraries and parasitics differ slightly, so the 0.4 ps
 between them is a reading on these layouts and not a bound; the margin of
 the ECO allows for it. The ECO does not time the slow corner: setup after
-it was read by sign-off's slack check only. The route margin of 11.5 ps
-was tried once; margins between 10 and 11.5 ps were not tried.
+it was read by sign-off's slack check only. The ECO may also resize cells
+for hold, and was not barred from turning setup buffers into delay cells;
+the slew and setup that this left were read by sign-off's electrical and
+slack checks only. The route margin of 11.5 ps was tried once; margins
+between 10 and 11.5 ps were not tried.
