@@ -200,11 +200,14 @@ HANDOFF_BAD = $(HANDOFF_DIR)/bad
 
 .PHONY: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad-clock handoff-bad
 
-# The core clock's hold uncertainty is left out of the func constraints, so
-# the FF hold reads 8 ps better than sign-off's and the comparison must fail.
+# Every hold uncertainty is left out of the func constraints, within and
+# between the clocks, so every hold path at FF reads at least 8 ps better
+# than sign-off's and the comparison must fail. Leaving out the core clock's
+# alone stopped moving the worst slack once an AXI path came within 1 ps of
+# it (record R19).
 handoff-bad-timing: $(HANDOFF_TIMING)
 	mkdir -p $(HANDOFF_BAD)
-	grep -v '^set_clock_uncertainty -hold 8.0000 core_clk$$' $(HANDOFF_VIEWS)/bfer_func.sdc > $(HANDOFF_BAD)/bfer_func.sdc || true
+	grep -v '^set_clock_uncertainty .*-hold ' $(HANDOFF_VIEWS)/bfer_func.sdc > $(HANDOFF_BAD)/bfer_func.sdc || true
 	if cmp -s $(HANDOFF_VIEWS)/bfer_func.sdc $(HANDOFF_BAD)/bfer_func.sdc; then echo "no uncertainty was removed"; exit 1; fi
 	TIMING_LIBS="$(strip $(HANDOFF_FAST_LIBS))" \
 	TIMING_NETLIST=$(HANDOFF_VIEWS)/bfer.v \
