@@ -215,7 +215,7 @@ are listed below. The records named are those of the project's runs folder.
      - Each middle is held within 5 ps of release 1.0, and a larger move is
        declared first as an interface change.
      - insertion delay report of the release run against release 1.0
-       (records R13 and R16)
+       (records R13, R17 and R19)
    * - P2
      - A pin check of the signal pins alone leaves the M9 supply straps and
        the outline unchecked, and the top check reads its plan from the
@@ -234,7 +234,7 @@ are listed below. The records named are those of the project's runs folder.
      - Only markers in judged rules are fixed. The draws run on the release
        candidate before the record run, and windows are counted from the
        clips.
-     - deck coverage record (R15)
+     - deck coverage records (R15 and R18)
    * - P4
      - The hold census counts instances named ``hold<N>`` only, so
        clock-side delay buffers or renamed padding go uncounted, and a tree
@@ -242,7 +242,7 @@ are listed below. The records named are those of the project's runs folder.
      - minor
      - The census counts every cell added for hold on either side of the
        clock. Standard-cell area and workload power may not rise.
-     - census on the 1.0 and 1.1 layouts (records R12 and R16)
+     - census on the 1.0 and 1.1 layouts (records R12, R17 and R19)
    * - P5
      - The 80 ps clock-net limit is measured only at the sinks. Sign-off
        judges slew against 150 ps, and clock slew at TT on flip-flop pins

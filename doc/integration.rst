@@ -13,8 +13,8 @@ resets and 16 scan chains. Ports, formats and registers are given in the
 Hermon-BFER interface description, called the interface description below,
 and the internals in the Hermon-BFER specification.
 
-Figures come from the release run R16, the signed-off layout of release
-1.1, unless a table says that it gives settings. Run record R16 names the
+Figures come from the release run R19, the signed-off layout of release
+1.1, unless a table says that it gives settings. Run record R19 names the
 commit and the commands. Section 7 lists what moved since release 1.0.
 The outline, every signal pin and every supply pin are those of release
 1.0, so a chip placed against release 1.0 needs nothing new.
@@ -26,7 +26,7 @@ The outline, every signal pin and every supply pin are those of release
 -----------
 
 The outline is fixed by coordinates in the layout settings, and the routed
-layout of R16 has exactly the values given below. Coordinates are in um from
+layout of R19 has exactly the values given below. Coordinates are in um from
 the block's origin, the lower-left corner of the outline, in orientation R0.
 
 ======== ===========================================================
@@ -48,7 +48,7 @@ the block (section 1.3).
 --------
 
 Each interface has an edge of its own, as listed below from the LEF
-abstract of R16. Every signal pin is a rectangle of 0.024 x 0.084 um that
+abstract of R19. Every signal pin is a rectangle of 0.024 x 0.084 um that
 reaches 0.084 um into the outline, on the block's M4 or M5 tracks (offset
 0.012 um, pitch 0.048 um). Pin centres are at least 0.096 um apart.
 
@@ -97,7 +97,7 @@ carry the block's power grid, whose M9 straps are the supply pins (section
 ---------------
 
 The supply pins are the vertical M9 straps of the block grid, taken from the
-LEF abstract of R16 as given below.
+LEF abstract of R19 as given below.
 
 ==== ====== ====== ============= ============ ===================
 Net  Straps Width  Pitch per net First centre Extent in y
@@ -109,7 +109,7 @@ VDD  40     1.6 um 10.8 um       x = 8.452    2.151 to 241.389 um
 2.2 Bumps
 ---------
 
-The IR analysis of R16 assumes the bump pattern that its settings give
+The IR analysis of R19 assumes the bump pattern that its settings give
 below, in block coordinates at R0. Each rail has bumps on a 50 um pitch, and
 the VSS bumps sit 25 um to the east and 25 um to the north of the VDD bumps,
 so the two rails form a checkerboard. A pad is 16 um wide. Every M9 strap of
@@ -130,7 +130,7 @@ at another offset to the bump grid, other straps lie under the pads.
 2.3 Power and IR drop
 ---------------------
 
-Power was measured by the sign-off of R16 at the typical corner in
+Power was measured by the sign-off of R19 at the typical corner in
 functional mode, with the activity of the workload run (the specification,
 section 8) at 714 ps. The activity comes from a simulation without cell
 delays, so glitch power is left out. The parts of the 133.2 mW that one
@@ -190,7 +190,7 @@ section 3.2 (4.3 ps at ``SS_eol``).
 
 The chip's clock tree can treat each clock pin as a sink with the insertion
 delay given below, which was measured on the hand-off netlist and SPEF of
-R16. Times count from the rising edge at the clock pin and carry the derates
+R19. Times count from the rising edge at the clock pin and carry the derates
 of the constraints (0.95 early, 1.05 late, and 1.08 late on clock-path
 cells). The middle is the mean over the sinks of the midpoint between early
 and late arrival. For registers it is the mean clock arrival from which the
@@ -245,15 +245,15 @@ The minimum of 0 ps is what the neighbours must meet for hold. An input, the
 header inputs included, must not change before the mean clock arrival of its
 clock. The block holds each output until that arrival plus the 8 ps hold
 uncertainty, so a receiving register clocked then needs no more hold than
-the wire from the pin gives it. With these budgets R16 meets setup at
+the wire from the pin gives it. With these budgets R19 meets setup at
 ``SS_eol`` with 19.2 ps to spare and hold at FF with 10.6 ps in functional
-mode and 10.1 ps in shift mode. The registers at the ports lie within 12.8 ps of their clock's mean
+mode and 10.9 ps in shift mode. The registers at the ports lie within 12.8 ps of their clock's mean
 arrival at ``SS_eol``.
 
 The minimum of 0 ps costs hold cells inside the block. It counts from the
 early edge of the reference register, and the derates of the whole tree on
-both sides count in full, so 1,083 of the block's 4,256 hold cells sit
-behind the header inputs (``make flow-hold-buffers`` on the layout of R16).
+both sides count in full, so 1,084 of the block's 3,657 hold cells sit
+behind the header inputs (``make flow-hold-buffers`` on the layout of R19).
 A neighbour that holds its data longer does not remove them, since they are
 part of the signed-off layout.
 
@@ -310,7 +310,7 @@ it enables the block (the interface description, section 3.3).
 ---------------
 
 The 13,752 flip-flops form 16 chains, each on one clock. The chains were
-counted from the routed netlist of R16 and shifted in simulation on that
+counted from the routed netlist of R19 and shifted in simulation on that
 netlist (``make scan-shift``), as given below. Polarity tells whether a bit shifted in at
 ``scan_in[i]`` appears at ``scan_out[i]`` as it was (true) or inverted after
 as many shifts as the chain is long.
@@ -333,8 +333,8 @@ rising edges coincide within the 10 ps pin skew.
 
 All inputs and outputs in shift mode have a budget of 4,000 ps for setup and
 0 ps for hold against the mean clock arrival, with ``BUFx2_ASAP7_75t_L``
-drivers and 5 fF loads. R16 meets setup in shift mode with 5.67 ns to spare
-at ``SS_eol`` and hold with 10.1 ps at FF.
+drivers and 5 fF loads. R19 meets setup in shift mode with 5.67 ns to spare
+at ``SS_eol`` and hold with 10.9 ps at FF.
 
 ``scan_en`` is held at 0 in functional mode and at 1 in shift mode by the
 constraints, so no change of it is timed, and the views give no arc for
@@ -367,7 +367,7 @@ View                 Contents
 ``bfer_shift.sdc``   shift mode, ``scan_en`` held at 1
 ==================== ========================================================
 
-The SRAMs were black boxes in the LVS and DRC of R16, so only the chip's
+The SRAMs were black boxes in the LVS and DRC of R19, so only the chip's
 checks see them in place.
 
 6.2 How the views are built
@@ -393,10 +393,11 @@ tree is built, on the routed layout with the hand-off SPEF. They source no
 other file, and they hold as plain values what the project's constraints
 compute with sourced procedures. These are the derates, the slew limits,
 the case analysis of ``scan_en`` and the port budgets. Each budget counts
-from the clock at a named reference pin, the register whose arrival is
-nearest the mean of its clock at both corners, each timed in a session of
-its own (0.03 ps from the mean for ``core_clk`` and 0.85 ps for
-``axi_clk`` in R16). The SDCs keep the drivers and loads of section 4.2,
+from the clock at a named reference pin. Sign-off's procedure chooses the
+register nearest the mean of its clock in a session of each corner alone,
+and the views name the register whose early and late clock edges lie
+nearest those of each corner's own choice, at both corners (within 0.05 ps
+for ``core_clk`` and 1.22 ps for ``axi_clk`` in R19). The SDCs keep the drivers and loads of section 4.2,
 with the driving cell named without its library.
 
 6.3 Checks of the views
@@ -405,20 +406,20 @@ with the driving cell named without its library.
 ``make handoff-check`` times the views in fresh sessions of one corner each,
 which read only the netlist, the SPEF, the kit corner's Liberty, the SRAM
 Liberty and one SDC. Their worst slack must lie within 2 ps of sign-off's.
-In R16 the shift-mode setup at ``SS_eol`` read 2.53 ps more pessimistic
-than sign-off on a port path with 5.67 ns of slack, because the views'
-constraints count the port budgets from one reference register for both
-corners, where sign-off chooses one in each corner.
+In R19 every worst slack of the views lies within 0.15 ps of sign-off's.
+In the first release run of 1.1 (R16) the shift-mode setup read 2.53 ps
+more pessimistic, because the views then took the register nearest the mean
+at both corners, whose late edge differed from that of sign-off's choice.
 The same target reads the LEF abstract and each Liberty model into a small
 top with one instance, and checks pin edges and layers, obstructions,
 supply pins and the port budgets through the models. It fails on any arc
 of a model that reads more than 1 ps more optimistically than the flat
-netlist. In R16 every arc reads between 0.19 ps and 13.8 ps pessimistic at
+netlist. In R19 every arc reads between 0.2 ps and 15.0 ps pessimistic at
 both corners. The hand-off timing also measures the transition at every pin
 of both clock networks, port, buffers, clock gates and sinks, and fails over
-the specification's 80 ps. The worst is 61.7 ps at ``SS_eol`` and 57.3 ps
+the specification's 80 ps. The worst is 61.8 ps at ``SS_eol`` and 57.3 ps
 at FF, at the input of the second buffer of the ``core_clk`` tree. The pin
-check compares the abstract with the pin plan (section 1.2). Record R16
+check compares the abstract with the pin plan (section 1.2). Record R19
 lists the results of the release run.
 
 6.4 SRAM models
@@ -433,15 +434,16 @@ and the IR drop of section 2.3.
 7. Changes from release 1.0
 ===========================
 
-Release 1.1 recovers most of the hold cells of release 1.0 in the same
-outline, and ships models that read no arc more optimistically than flat
-timing. The RTL, the constraints and every port budget are unchanged. The
+Release 1.1 recovers over half of the hold cells of release 1.0 in the
+same outline, and ships models that read no arc more optimistically than
+flat timing and constraints whose timing agrees with sign-off's. The RTL,
+the constraints and every port budget are unchanged. The
 outline, the 1,447 signal pins and the 80 supply shapes on M9 are those of
-release 1.0, which the pin check confirmed on the abstract of R16 with 0
+release 1.0, which the pin check confirmed on the abstract of R19 with 0
 differences.
 
 The figures that moved are listed below, release 1.0 from R11 and release
-1.1 from R16.
+1.1 from R19.
 
 =================================== ============== ==============
 Figure                              Release 1.0    Release 1.1
@@ -454,13 +456,14 @@ Latest register, ``core_clk``, FF   209.0 ps       208.8 ps
 Clock pin load, ``SS_eol``          2.62, 3.02 fF  2.61, 3.05 fF
 Clock pin load, FF                  3.11, 3.11 fF  3.10, 3.14 fF
 Setup at ``SS_eol``                 +17.8 ps       +19.2 ps
-Hold at FF, func and shift          +10.3, +10.3   +10.6, +10.1 ps
-Cells added for hold                8,142          4,256
-Standard cells                      59,235         55,125
-Standard-cell area                  9,558.6 um2    9,186.6 um2
+Hold at FF, func and shift          +10.3, +10.3   +10.6, +10.9 ps
+Cells added for hold                8,142          3,657
+Standard cells                      59,235         54,542
+Standard-cell area                  9,558.6 um2    9,152.0 um2
 Power, workload                     133.7 mW       133.2 mW
 Worst static drop (VDD)             1.66%          1.70%
 Model optimism, worst arc           6.9 ps         none
+Worst data slew, ``SS_eol``         123.3 ps       146.0 ps
 =================================== ============== ==============
 
 Every middle moved by 1.0 ps or less, within the 5 ps that the chip's tree

@@ -9,11 +9,14 @@ Hermon-BFER release notes
 1. Release 1.1
 ==============
 
-Release 1.1 is the layout of the release run R16. It keeps the RTL, the
+Release 1.1 is the layout of the release run R19. It keeps the RTL, the
 constraints, the outline, every signal pin and every supply pin of release
 1.0, so a chip placed against release 1.0 needs nothing new. The figures of
-the release stand in the README and in record R16, and the Hermon-BFER
-integration guide (section 7) lists each figure that moved.
+the release stand in the README and in record R19, and the Hermon-BFER
+integration guide (section 7) lists each figure that moved. The first
+release run of 1.1, R16, left the hold-cell target and one hand-off
+comparison missed; the layout of R19 replaces it, and the tag ``v1.1`` now
+marks the commit that records R19.
 
 1.1 Changes since release 1.0
 -----------------------------
@@ -41,21 +44,32 @@ R14   The Liberty models are shifted arc by arc to flat timing and
 R15   The deck ran on eight more draws of windows of the first
       release candidate, 52.8% of the die in all, with no marker in
       a judged rule. The target of 80% stays open.
-R16   Release run.
+R16   First release run of 1.1, replaced by R19.
+R17   A hold ECO after routing times each sign-off mode at FF alone,
+      on the parasitics of sign-off's extractor, and pads the ends
+      short of 10.8 ps; the repair after routing pads to 11.5 ps.
+      3,657 hold cells of 261.9 um2 remain, and the target of 4,000
+      cells is met. The views' constraints take the reference
+      register nearest each corner's own, and their timing agrees
+      with sign-off's within 0.15 ps.
+R18   The deck ran on fourteen draws of the release layout, seven of
+      them chosen by the windows that their clips add, with no marker
+      in a judged rule. The target of 80% stays open.
+R19   Release run.
 ===== =============================================================
 
 1.2 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'
-typical-only models and are estimates. Hold at FF has 10.1 ps of margin in
-shift mode. 1,083 hold cells still sit behind the header inputs, whose
+typical-only models and are estimates. Hold at FF has 10.6 ps of margin in
+functional mode. 1,084 hold cells still sit behind the header inputs, whose
 minimum delay counts from the reference register's early clock edge. The
-two surviving control mutants are explained by reasoning in the testbench
-report, and no proof at the block's ports has decided them. In the release
-run the views' stand-alone timing read one shift-mode port setup path
-2.53 ps more pessimistic than sign-off, over the comparison's 2 ps, since
-the views' constraints hold one reference register for both corners.
+hold ECO turned 21 setup buffers into delay cells, and one of them gives
+the worst data slew, 146 ps at ``SS_eol`` against the limit of 150 ps. The
+deck judged 67.0% of the die's windows over all draws of the release
+layout. The two surviving control mutants are explained by reasoning in the
+testbench report, and no proof at the block's ports has decided them.
 
 2. Release 1.0
 ==============

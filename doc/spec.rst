@@ -79,7 +79,7 @@ costs about 2,400 cells and no count from 3 to 7 comes near the estimate of
 82,000 cells. N was set to 7, the count nearest it, and no logic was added
 to reach a size. The RTL as built synthesizes to 36,018 cells, macros
 included, of which 13,752 are registers (synthesis of the release run
-R16). The ``ID`` register reports N.
+R19). The ``ID`` register reports N.
 
 2. Clocks, resets and modes
 ===========================
@@ -477,8 +477,8 @@ aspect of 1.80:1. With a margin of about 2 um on each side the die is
 435.0 x 243.5 um. The plan assumed 12,000 um2 of standard cells and about
 82,000 cells in all. N = 7 does not reach that estimate, and nothing was
 added to reach it. After scan insertion, the clock tree and timing repair the
-routed block of the release run R16 holds 55,125 standard cells, taps and
-fill aside, of which 4,256 were added for hold.
+routed block of the release run R19 holds 54,542 standard cells, taps and
+fill aside, of which 3,657 were added for hold.
 
 5.2 Zones
 ---------
@@ -544,7 +544,7 @@ above the leaf level route on M5 to M7, where lower resistance keeps the
 slews, and hence the aging of the clock buffers, down. Nets that feed only
 clock gates are given these layers by name, since the router would take them
 for leaves. At least 90% of each clock's trunk length must lie on M5 to M7,
-and the routed block of R16 has 98.7% there.
+and the routed block of R19 has 98.7% there.
 
 Each macro clock pin is driven by its own clock gate and leaf buffer, because
 one 25 fF macro pin on a shared leaf gives about 115 ps of slew at
@@ -553,17 +553,22 @@ hold. The ``axi_clk`` tree serves far fewer registers than the ``core_clk``
 tree and would arrive earlier, so delay buffers ahead of its root bring its
 mean arrival at the registers where the two clocks meet to that of
 ``core_clk``, within half a buffer. Clock slew must stay under 80 ps and data
-slew under 150 ps. R16 has 61.7 ps at the worst pin of the clock networks
-and 124.7 ps on the worst data pin at ``SS_eol``.
+slew under 150 ps. R19 has 61.8 ps at the worst pin of the clock networks
+and 146.0 ps on the worst data pin at ``SS_eol``, the output of a setup
+buffer that the hold ECO turned into a delay cell (run record R17).
 
-Hold is repaired after the tree and after routing, and each repair pads
-only the ends that miss its margin, up to that margin, with the kit's delay
-cells (HB1xp67 to HB4xp67), which give up to twice a buffer's delay for
-their area at FF. After the tree the margin is 8 ps. After routing it is
-13.5 ps on exact extraction, because the flow's session of both corners
-reads the header input paths up to 3.4 ps better than sign-off's session
-of one corner, and 10 ps must remain at sign-off. The repair on global routes pads nothing,
-and the delay cells are barred from every other repair (run record R13).
+Hold is repaired after the tree, after routing and by an ECO on the routed
+layout, and each repair pads only the ends that miss its margin, up to that
+margin, with the kit's delay cells (HB1xp67 to HB4xp67), which give up to
+twice a buffer's delay for their area at FF. After the tree the margin is
+8 ps, and after routing 11.5 ps on exact extraction, in the flow's session
+of both corners. That session reads the header input paths up to 3.4 ps
+better than sign-off's sessions of one corner, since it chooses the port
+budgets' reference register for both corners at once. The ECO then times
+each mode at FF alone, on the parasitics of sign-off's extractor read
+before the constraints, and pads the ends short of 10.8 ps there, so that
+10 ps remain at sign-off. The repair on global routes pads nothing, and the
+delay cells are barred from every other repair (run records R13 and R17).
 
 Synthesis keeps a load-enable multiplexer, and no clock gate, on two groups
 of registers. The registers loaded by a ready input (the lane registers, the
@@ -619,7 +624,7 @@ The supply is fed from bumps on a 50 um pitch per rail. The VDD bumps sit at
 both directions. A bump pad is 16 um wide, so each M9 strap of the bump's net
 that passes under the pad is fed at the pad's centre line and 6 um above and
 below it. The power analysis takes its activity from the workload run
-(section 8). The release run R16 measured 133.2 mW on that workload and a
+(section 8). The release run R19 measured 133.2 mW on that workload and a
 worst static drop of 11.9 mV (1.70%, VDD) at the typical corner, so the
 50 um pitch stands. Both figures rest on the typical-only SRAM models
 and the stated macro powers, and are estimates.
@@ -668,12 +673,13 @@ enables directly, so the in-block share is 714 - 360 - 20 = 334 ps on the east
 edge and 1428 - 785 - 20 = 623 ps on the AXI port. A path between the clocks
 has 714 - 30 = 684 ps. Macro input hold is checked at all corners, and the
 constraints hold no multicycle path. The routed block of the release run
-R16 meets setup at ``SS_eol`` with 19.2 ps to spare and hold at FF with
-10.6 ps in functional mode and 10.1 ps in shift mode. Its worst setup path
+R19 meets setup at ``SS_eol`` with 19.2 ps to spare and hold at FF with
+10.6 ps in functional mode and 10.9 ps in shift mode. Its worst setup path
 runs from the read data of context macro ``u_ctx_lookup.g_macro[7]`` to the
 candidate register ``candidate_route_address[3][3][1]``, and contains a
-macro, so it is an estimate. Its worst hold path in both modes is the
-header input ``hdr_data[294]``.
+macro, so it is an estimate. Its worst hold path is the scan input
+``scan_in[7]`` in functional mode and the AXI input ``s_axi_wdata[25]`` in
+shift mode.
 
 8. Verification
 ===============

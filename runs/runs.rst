@@ -33,6 +33,8 @@ R14   24e4a7a    hand-off views +19.2    0        +9.1   2        0     67,111  
 R15   24e4a7a    deck draws     n/a      n/a      n/a    n/a      0     n/a         r15_deck_coverage
 R16   02bcd56    release pass   +19.2    0        +10.1  2        0     67,127      r16_release
 R17   24abb72    sign-off slack +19.2    0        +10.6  2        0     67,092      r17_hold_eco
+R18   24abb72    deck draws     n/a      n/a      n/a    n/a      0     n/a         r18_deck_draws
+R19   60f4720    release pass   +19.2    0        +10.6  2        0     67,092      r19_release
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -46,4 +48,5 @@ layout of R11 again. R13's first row is the first release candidate, whose
 whole sign-off passed with hold under the 10 ps target, and its second the
 release layout. R15's DRC column counts markers in judged rules over eight
 draws of the deck. R17's row is the release candidate of the hold ECO,
-whose slack comes from sign-off's slack check.
+whose slack comes from sign-off's slack check. R18's DRC column counts
+markers in judged rules over fourteen draws. R19's layout is R17's.
