@@ -163,4 +163,6 @@ The SRAMs are black boxes in DRC and LVS. Power, IR drop and every slack
 through a macro rest on the SRAMs' typical-only models. Windows that no
 draw judged were not checked by the deck. Sign-off's RTL check rests 52 of
 45,579 compare points on random cycles, and the control mutants 94 and 103
-still survive.
+still survive. CI was run on commit ``4dc2dd4``, which records this run, in
+a clean clone with an empty home folder (``15 passed, 0 failed``, 13
+minutes).
