@@ -6,7 +6,14 @@
 # Clocks
 # ============================================================================
 
-set core_period 714
+# The core period in ps comes from CORE_PERIOD_PS where a run sets it, and
+# is otherwise that of the 1.5 GHz grade. Synthesis and layout build for
+# 666 ps, and the 1.4 GHz sign-off sets 714.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 666
+}
 set core_half   [expr {$core_period / 2}]
 set axi_period  [expr {2 * $core_period}]
 set axi_half    [expr {$axi_period / 2}]
