@@ -74,6 +74,29 @@ FLOW_ECO_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(
                 $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_2048x39,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 FLOW_ECO_LOGS = $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)
 
+# Delay cells on paths that are late at SS_eol come off first, in a session
+# of that corner alone (tools/hold_trim.tcl), which lists the nets of those
+# paths for the ECO to leave alone.
+FLOW_TRIM_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(vt)_SS_eol.lib)) \
+                 $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_2048x39,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+FLOW_TRIM_NETS = $(FLOW_RESULTS)/late_nets.txt
+
+$(FLOW_RESULTS)/5_4_eco_trim.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_rcx.spef $(call digest,eco) $(FLOW_TRIM_LIBS)
+	rm -f $@ $@.new
+	$(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/tools/hold_trim.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_trim \
+	  TRIM_LIBS="$(strip $(FLOW_TRIM_LIBS))" \
+	  TRIM_DB_IN=$(FLOW_RESULTS)/5_route.odb \
+	  TRIM_SPEF=$(FLOW_RESULTS)/5_route_rcx.spef \
+	  TRIM_SDC=constraints/bfer_func.sdc \
+	  TRIM_NETS=$(FLOW_TRIM_NETS) \
+	  TRIM_DRC=$(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT)/5_4_eco_trim_drc.rpt \
+	  TRIM_DB_OUT=$@.new > /dev/null \
+	  || { tail -n 20 $(FLOW_ECO_LOGS)/5_4_eco_trim.log; exit 1; }
+	grep -h -A1 '^hold_trim:' $(FLOW_ECO_LOGS)/5_4_eco_trim.log
+	mv $@.new $@
+
 # $(1) input stage, $(2) output database, $(3) mode, $(4) log name
 define flow_eco_rule
 $(2): $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1)_rcx.spef $(call digest,eco) $(FLOW_ECO_LIBS)
@@ -85,15 +108,16 @@ $(2): $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1)_rcx.spef $(call digest,eco) 
 	  ECO_DB_IN=$(FLOW_RESULTS)/$(1).odb \
 	  ECO_SPEF=$(FLOW_RESULTS)/$(1)_rcx.spef \
 	  ECO_SDC=constraints/bfer_$(3).sdc \
+	  ECO_KEEP_NETS=$(FLOW_TRIM_NETS) \
 	  ECO_DRC=$(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT)/$(4)_drc.rpt \
 	  ECO_DB_OUT=$$@.new > /dev/null \
 	  || { tail -n 20 $(FLOW_ECO_LOGS)/$(4).log; exit 1; }
 	grep -h -A1 '^hold_eco:' $(FLOW_ECO_LOGS)/$(4).log
 	mv $$@.new $$@
 endef
-$(eval $(call flow_eco_rule,5_route,$(FLOW_RESULTS)/5_4_eco_shift.odb,shift,5_4_eco_shift))
-$(eval $(call flow_eco_rule,5_4_eco_shift,$(FLOW_RESULTS)/6_1_fill.odb,func,5_5_eco_func))
-.SECONDARY: $(foreach stage,5_route 5_4_eco_shift,$(FLOW_RESULTS)/$(stage).def $(FLOW_RESULTS)/$(stage)_rcx.spef)
+$(eval $(call flow_eco_rule,5_4_eco_trim,$(FLOW_RESULTS)/5_5_eco_shift.odb,shift,5_5_eco_shift))
+$(eval $(call flow_eco_rule,5_5_eco_shift,$(FLOW_RESULTS)/6_1_fill.odb,func,5_6_eco_func))
+.SECONDARY: $(foreach stage,5_route 5_4_eco_trim 5_5_eco_shift,$(FLOW_RESULTS)/$(stage).def $(FLOW_RESULTS)/$(stage)_rcx.spef)
 
 .PHONY: flow-eco flow-eco-bad
 flow-eco: $(FLOW_RESULTS)/6_1_fill.odb
@@ -252,7 +276,7 @@ FLOW_VIEW_STAGE  = $(FLOW_WORK)/results/asap7/bfer/views
 # Constraints by mode come from tools/views.mk, parasitics from sign-off's
 # extractor.
 HANDOFF_DIR  = build/handoff
-HANDOFF_SDC  = $(HANDOFF_DIR)/bfer_func.sdc $(HANDOFF_DIR)/bfer_shift.sdc
+HANDOFF_SDC  = $(foreach grade,bfer_ bfer_1g5_,$(HANDOFF_DIR)/$(grade)func.sdc $(HANDOFF_DIR)/$(grade)shift.sdc)
 HANDOFF_SPEF = $(FLOW_RESULTS)/6_final_rcx.spef
 
 .PHONY: flow-views

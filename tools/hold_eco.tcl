@@ -73,16 +73,47 @@ foreach inst [$block getInsts] {
 puts "hold_eco: [file tail $constraints] before the repair"
 report_worst_slack -min -digits 2
 
+# Every cell already placed is held, so the repair only adds delay cells.
+# Left free, it turned setup-repair buffers into delay cells, one of which
+# then gave the block's worst data slew (record R19).
+set held [$block getInsts]
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
+# The nets of paths late at SS_eol, which the trim before this stage lists,
+# get no delay cell: this session times FF alone and would not see what a
+# cell there costs at the slow corner.
+set kept {}
+if {[info exists ::env(ECO_KEEP_NETS)] && $::env(ECO_KEEP_NETS) ne ""} {
+  set channel [open [lindex [readable $::env(ECO_KEEP_NETS)] 0]]
+  foreach name [split [read -nonewline $channel] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  close $channel
+  puts "hold_eco: [llength $kept] nets of late paths left alone"
+}
+
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
+
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $kept {
+  $net setDoNotTouch 0
+}
 detailed_placement
 
-# Nets of new cells, of resized cells and of cells that legalization moved
+# Nets of new cells and of cells that legalization moved
 # lose their wires, so that the router lays them afresh from their new
 # global routes.
 set added 0
 set moved 0
-set resized 0
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -93,8 +124,10 @@ foreach inst [$block getInsts] {
     if {!$is_moved && !$is_resized} {
       continue
     }
+    if {$is_resized} {
+      fail "$name was resized from $master to [[$inst getMaster] getName]"
+    }
     incr moved $is_moved
-    incr resized $is_resized
   } else {
     incr added
   }
@@ -111,8 +144,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts [format "hold_eco: %s, %d cells added, %d resized, %d moved, %d nets routed again" \
-  [file tail $constraints] $added $resized $moved [dict size $touched]]
+puts [format "hold_eco: %s, %d cells added, %d moved, %d nets routed again" \
+  [file tail $constraints] $added $moved [dict size $touched]]
 
 # ECO_SKIP_ROUTE leaves the changed nets unrouted, for the bad-input case
 # on which the checks below must fail.

@@ -7,6 +7,7 @@
 HANDOFF_STAGE   ?= $(FLOW_RESULTS)
 HANDOFF_VIEWS   ?= $(FLOW_VIEWS)
 HANDOFF_SIGNOFF ?= build/signoff/bfer/report.json
+HANDOFF_SIGNOFF_1G5 ?= build/signoff/bfer_1g5/report.json
 HANDOFF_CORES   ?= 1
 
 # laypnr and OpenROAD steps run under the stock flow's make, which sets the
@@ -56,18 +57,29 @@ $(eval $(call arrival_rule,FF,$(HANDOFF_FAST_LIBS)))
 HANDOFF_ARRIVALS = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_DIR)/arrivals_$(mode)_$(corner).txt))
 .SECONDARY: $(HANDOFF_ARRIVALS)
 
-$(HANDOFF_DIR)/bfer_%.sdc: $(HANDOFF_STAGE)/6_final.odb $(HANDOFF_SPEF) constraints/bfer_%.sdc constraints/bfer.sdc \
+# Both grades read the same constraints, at the period that CORE_PERIOD_PS
+# gives, and the writer sets each file's period down as a number. The
+# 1.4 GHz files keep the names of release 1.0.
+# $(1) file prefix, $(2) core period in ps
+define mode_sdc_rule
+$(HANDOFF_DIR)/$(1)%.sdc: $(HANDOFF_STAGE)/6_final.odb $(HANDOFF_SPEF) constraints/bfer_%.sdc constraints/bfer.sdc \
 		$(KIT_DIR)/derates.tcl scripts/mode_sdc.tcl scripts/script_inputs.tcl $(HANDOFF_DIR)/arrivals_%_SS_eol.txt $(HANDOFF_DIR)/arrivals_%_FF.txt
-	mkdir -p $(@D)
+	mkdir -p $$(@D)
 	$(HANDOFF_RUN) run OPENROAD_EXE=/usr/local/bin/laypnr \
 	  RUN_SCRIPT=$(CURDIR)/scripts/mode_sdc.tcl \
-	  RUN_LOG_NAME_STEM=mode_$* \
-	  MODE_DB=$(abspath $<) \
+	  RUN_LOG_NAME_STEM=mode_$(1)$$* \
+	  CORE_PERIOD_PS=$(2) \
+	  MODE_DB=$$(abspath $$<) \
 	  MODE_SPEF=$(abspath $(HANDOFF_SPEF)) \
-	  MODE_ARRIVALS="$(abspath $(HANDOFF_DIR)/arrivals_$*_SS_eol.txt $(HANDOFF_DIR)/arrivals_$*_FF.txt)" \
-	  MODE_CONSTRAINTS=constraints/bfer_$*.sdc \
-	  MODE_SDC=$(CURDIR)/$@ > /dev/null \
-	  || { tail -n 20 $(HANDOFF_LOGS)/mode_$*.log; exit 1; }
+	  MODE_ARRIVALS="$$(abspath $(HANDOFF_DIR)/arrivals_$$*_SS_eol.txt $(HANDOFF_DIR)/arrivals_$$*_FF.txt)" \
+	  MODE_CONSTRAINTS=constraints/bfer_$$*.sdc \
+	  MODE_SDC=$(CURDIR)/$$@ > /dev/null \
+	  || { tail -n 20 $(HANDOFF_LOGS)/mode_$(1)$$*.log; exit 1; }
+	if [ $$* = func ] && ! grep -q '^create_clock -name core_clk -period $(2)\(\.0*\)\? ' $$@; then \
+	  echo "$$@ does not clock core_clk at $(2) ps"; exit 1; fi
+endef
+$(eval $(call mode_sdc_rule,bfer_,714))
+$(eval $(call mode_sdc_rule,bfer_1g5_,666))
 
 .PHONY: handoff-sdc
 handoff-sdc: $(HANDOFF_SDC)
@@ -76,21 +88,22 @@ handoff-sdc: $(HANDOFF_SDC)
 # Stand-alone timing of the views against sign-off
 # ==============================================================================
 
-HANDOFF_TIMING = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_DIR)/timing_$(mode)_$(corner).txt))
+HANDOFF_TIMING     = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_DIR)/timing_$(mode)_$(corner).txt))
+HANDOFF_TIMING_1G5 = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_DIR)/timing_1g5_$(mode)_$(corner).txt))
 
 # The specification's limit on clock nets, held at every pin of both clock
 # networks, from the port through the tree and clock gates to the sinks
 HANDOFF_CLOCK_SLEW_PS ?= 80
 
-# $(1) corner, $(2) its libraries
+# $(1) corner, $(2) its libraries, $(3) grade's prefix of the figures, $(4) of the constraints
 define handoff_timing_rule
-$(HANDOFF_DIR)/timing_%_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/bfer_%.sdc \
+$(HANDOFF_DIR)/timing_$(3)%_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.spef $(HANDOFF_VIEWS)/$(4)%.sdc \
 		$(2) scripts/handoff_timing.tcl scripts/port_timing.tcl scripts/script_inputs.tcl
 	mkdir -p $$(@D)
 	TIMING_LIBS="$(strip $(2))" \
 	TIMING_NETLIST=$(HANDOFF_VIEWS)/bfer.v \
 	TIMING_SPEF=$(HANDOFF_VIEWS)/bfer.spef \
-	TIMING_SDC=$(HANDOFF_VIEWS)/bfer_$$*.sdc \
+	TIMING_SDC=$(HANDOFF_VIEWS)/$(4)$$*.sdc \
 	TIMING_CORNER=$(1) \
 	TIMING_MODE=$$* \
 	TIMING_CLOCK_SLEW_PS=$(HANDOFF_CLOCK_SLEW_PS) \
@@ -98,12 +111,15 @@ $(HANDOFF_DIR)/timing_%_$(1).txt: $(HANDOFF_VIEWS)/bfer.v $(HANDOFF_VIEWS)/bfer.
 	  sta -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $$(basename $$@).log 2>&1 \
 	  || { tail -n 20 $$(basename $$@).log; exit 1; }
 endef
-$(eval $(call handoff_timing_rule,SS_eol,$(HANDOFF_SLOW_LIBS)))
-$(eval $(call handoff_timing_rule,FF,$(HANDOFF_FAST_LIBS)))
+$(eval $(call handoff_timing_rule,SS_eol,$(HANDOFF_SLOW_LIBS),,bfer_))
+$(eval $(call handoff_timing_rule,FF,$(HANDOFF_FAST_LIBS),,bfer_))
+$(eval $(call handoff_timing_rule,SS_eol,$(HANDOFF_SLOW_LIBS),1g5_,bfer_1g5_))
+$(eval $(call handoff_timing_rule,FF,$(HANDOFF_FAST_LIBS),1g5_,bfer_1g5_))
 
 .PHONY: handoff-timing
-handoff-timing: $(HANDOFF_TIMING)
+handoff-timing: $(HANDOFF_TIMING) $(HANDOFF_TIMING_1G5)
 	python3 scripts/handoff_compare.py --report $(HANDOFF_SIGNOFF) --def $(HANDOFF_STAGE)/6_final.def $(HANDOFF_TIMING)
+	python3 scripts/handoff_compare.py --report $(HANDOFF_SIGNOFF_1G5) --def $(HANDOFF_STAGE)/6_final.def $(HANDOFF_TIMING_1G5)
 
 # ==============================================================================
 # Timing models shifted to flat timing
@@ -156,36 +172,40 @@ handoff-models: $(HANDOFF_MODELS)
 # Abstract and timing models in a top design
 # ==============================================================================
 
-HANDOFF_TOP = $(HANDOFF_DIR)/top_SS_eol.rpt $(HANDOFF_DIR)/top_FF.rpt
+HANDOFF_TOP = $(foreach grade,_ _1g5_,$(foreach corner,SS_eol FF,$(HANDOFF_DIR)/top$(grade)$(corner).rpt))
 
 # An arc of the model that reads more than 1 ps more optimistic than the
-# flat netlist fails.
+# flat netlist fails. The models serve both grades, so the top is timed at
+# both periods.
 HANDOFF_OPTIMISM_PS ?= 1
 
-# $(1) corner, $(2) block Liberty, $(3) library of the SDC's driving cells
+# $(1) corner, $(2) block Liberty, $(3) library of the SDC's driving cells,
+# $(4) grade's prefix of the figures, $(5) of the constraints
 define handoff_top_rule
-$(HANDOFF_DIR)/top_$(1).rpt: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_VIEWS)/$(2) $(HANDOFF_VIEWS)/bfer_func.sdc \
-		$(HANDOFF_DIR)/timing_func_$(1).txt tests/cases/bfer_top.v flow/pin_plan.txt scripts/top_check.tcl scripts/script_inputs.tcl
+$(HANDOFF_DIR)/top_$(4)$(1).rpt: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_VIEWS)/$(2) $(HANDOFF_VIEWS)/$(5)func.sdc \
+		$(HANDOFF_DIR)/timing_$(4)func_$(1).txt tests/cases/bfer_top.v flow/pin_plan.txt scripts/top_check.tcl scripts/script_inputs.tcl
 	$(HANDOFF_RUN) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/top_check.tcl \
-	  RUN_LOG_NAME_STEM=top_$(1) \
+	  RUN_LOG_NAME_STEM=top_$(4)$(1) \
 	  TOP_CORNER=$(1) \
 	  TOP_LEF=$(abspath $(HANDOFF_VIEWS)/bfer.lef) \
 	  TOP_LIB=$(abspath $(HANDOFF_VIEWS)/$(2)) \
 	  TOP_DRIVER_LIBS=$(3) \
 	  TOP_NETLIST=tests/cases/bfer_top.v \
-	  TOP_SDC=$(abspath $(HANDOFF_VIEWS)/bfer_func.sdc) \
-	  TOP_FIGURES=$(HANDOFF_DIR)/timing_func_$(1).txt \
-	  TOP_FLAT_PORTS=$(HANDOFF_DIR)/timing_func_$(1).ports \
+	  TOP_SDC=$(abspath $(HANDOFF_VIEWS)/$(5)func.sdc) \
+	  TOP_FIGURES=$(HANDOFF_DIR)/timing_$(4)func_$(1).txt \
+	  TOP_FLAT_PORTS=$(HANDOFF_DIR)/timing_$(4)func_$(1).ports \
 	  TOP_PIN_PLAN=flow/pin_plan.txt \
 	  TOP_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
 	  TOP_REPORT=$(CURDIR)/$$@.new > /dev/null \
-	  || { grep '^top_check:' $(HANDOFF_LOGS)/top_$(1).log; exit 1; }
-	grep '^top_check:' $(HANDOFF_LOGS)/top_$(1).log
+	  || { grep '^top_check:' $(HANDOFF_LOGS)/top_$(4)$(1).log; exit 1; }
+	grep '^top_check:' $(HANDOFF_LOGS)/top_$(4)$(1).log
 	mv $$@.new $$@
 endef
-$(eval $(call handoff_top_rule,SS_eol,bfer_slow.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib))
-$(eval $(call handoff_top_rule,FF,bfer_fast.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_FF.lib))
+$(eval $(call handoff_top_rule,SS_eol,bfer_slow.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib,,bfer_))
+$(eval $(call handoff_top_rule,FF,bfer_fast.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_FF.lib,,bfer_))
+$(eval $(call handoff_top_rule,SS_eol,bfer_slow.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib,1g5_,bfer_1g5_))
+$(eval $(call handoff_top_rule,FF,bfer_fast.lib,$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_FF.lib,1g5_,bfer_1g5_))
 $(HANDOFF_TOP): scripts/port_timing.tcl
 
 .PHONY: handoff-top handoff-check
@@ -198,34 +218,40 @@ handoff-check: handoff-timing handoff-top handoff-insertion
 
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 
-.PHONY: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad-clock handoff-bad
+.PHONY: handoff-bad-timing handoff-bad-timing-1g5 handoff-bad-top handoff-bad-model handoff-bad-model-1g5 handoff-bad-clock handoff-bad
 
 # Every hold uncertainty is left out of the func constraints, within and
 # between the clocks, so every hold path at FF reads at least 8 ps better
 # than sign-off's and the comparison must fail. Leaving out the core clock's
 # alone stopped moving the worst slack once an AXI path came within 1 ps of
-# it (record R19).
-handoff-bad-timing: $(HANDOFF_TIMING)
-	mkdir -p $(HANDOFF_BAD)
-	grep -v '^set_clock_uncertainty .*-hold ' $(HANDOFF_VIEWS)/bfer_func.sdc > $(HANDOFF_BAD)/bfer_func.sdc || true
-	if cmp -s $(HANDOFF_VIEWS)/bfer_func.sdc $(HANDOFF_BAD)/bfer_func.sdc; then echo "no uncertainty was removed"; exit 1; fi
+# it (record R19). Each grade has its own case.
+# $(1) target, $(2) grade's prefix of the figures, $(3) of the constraints,
+# $(4) its figures, $(5) its sign-off report
+define handoff_bad_timing_rule
+$(1): $(4)
+	mkdir -p $(HANDOFF_BAD)/$(1)
+	grep -v '^set_clock_uncertainty .*-hold ' $(HANDOFF_VIEWS)/$(3)func.sdc > $(HANDOFF_BAD)/$(1)/func.sdc || true
+	if cmp -s $(HANDOFF_VIEWS)/$(3)func.sdc $(HANDOFF_BAD)/$(1)/func.sdc; then echo "no uncertainty was removed"; exit 1; fi
 	TIMING_LIBS="$(strip $(HANDOFF_FAST_LIBS))" \
 	TIMING_NETLIST=$(HANDOFF_VIEWS)/bfer.v \
 	TIMING_SPEF=$(HANDOFF_VIEWS)/bfer.spef \
-	TIMING_SDC=$(HANDOFF_BAD)/bfer_func.sdc \
+	TIMING_SDC=$(HANDOFF_BAD)/$(1)/func.sdc \
 	TIMING_CORNER=FF \
 	TIMING_MODE=func \
 	TIMING_CLOCK_SLEW_PS=$(HANDOFF_CLOCK_SLEW_PS) \
-	TIMING_OUT=$(HANDOFF_BAD)/timing_func_FF.txt \
-	  sta -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $(HANDOFF_BAD)/timing_func_FF.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_BAD)/timing_func_FF.log; exit 1; }
-	status=0; python3 scripts/handoff_compare.py --report $(HANDOFF_SIGNOFF) --def $(HANDOFF_STAGE)/6_final.def \
-	  $(filter-out %/timing_func_FF.txt,$(HANDOFF_TIMING)) $(HANDOFF_BAD)/timing_func_FF.txt \
-	  > $(HANDOFF_BAD)/compare.txt || status=$$?; \
-	cat $(HANDOFF_BAD)/compare.txt; \
-	if [ $$status -ne 1 ] || ! grep -q 'FAIL (over' $(HANDOFF_BAD)/compare.txt; then \
-	  echo "handoff-bad-timing: the comparison did not fail on the slack (exit $$status)"; exit 1; fi; \
-	echo "handoff-bad-timing: the comparison failed, as it must"
+	TIMING_OUT=$(HANDOFF_BAD)/$(1)/timing_func_FF.txt \
+	  sta -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $(HANDOFF_BAD)/$(1)/timing_func_FF.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_BAD)/$(1)/timing_func_FF.log; exit 1; }
+	status=0; python3 scripts/handoff_compare.py --report $(5) --def $(HANDOFF_STAGE)/6_final.def \
+	  $$(filter-out %/timing_$(2)func_FF.txt,$(4)) $(HANDOFF_BAD)/$(1)/timing_func_FF.txt \
+	  > $(HANDOFF_BAD)/$(1)/compare.txt || status=$$$$?; \
+	cat $(HANDOFF_BAD)/$(1)/compare.txt; \
+	if [ $$$$status -ne 1 ] || ! grep -q 'FAIL (over' $(HANDOFF_BAD)/$(1)/compare.txt; then \
+	  echo "$(1): the comparison did not fail on the slack (exit $$$$status)"; exit 1; fi; \
+	echo "$(1): the comparison failed, as it must"
+endef
+$(eval $(call handoff_bad_timing_rule,handoff-bad-timing,,bfer_,$(HANDOFF_TIMING),$(HANDOFF_SIGNOFF)))
+$(eval $(call handoff_bad_timing_rule,handoff-bad-timing-1g5,1g5_,bfer_1g5_,$(HANDOFF_TIMING_1G5),$(HANDOFF_SIGNOFF_1G5)))
 
 # The M3 obstruction is taken out of the abstract, so the top check must fail.
 handoff-bad-top: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_func_SS_eol.txt
@@ -254,27 +280,32 @@ handoff-bad-top: $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_func_SS_eol.txt
 
 # The slow model as the writer leaves it, as release 1.0 shipped it, reads
 # output setup about 6 ps more optimistic than the flat netlist, so the top
-# check must fail on its arcs.
-handoff-bad-model: $(HANDOFF_RAW_MODELS)/bfer_slow.lib $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_func_SS_eol.txt
+# check must fail on its arcs, at both grades' periods.
+# $(1) target, $(2) grade's prefix of the figures, $(3) of the constraints
+define handoff_bad_model_rule
+$(1): $(HANDOFF_RAW_MODELS)/bfer_slow.lib $(HANDOFF_VIEWS)/bfer.lef $(HANDOFF_DIR)/timing_$(2)func_SS_eol.txt
 	mkdir -p $(HANDOFF_BAD)
 	status=0; $(HANDOFF_RUN) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/top_check.tcl \
-	  RUN_LOG_NAME_STEM=bad_model \
+	  RUN_LOG_NAME_STEM=bad_model_$(2) \
 	  TOP_CORNER=SS_eol \
 	  TOP_LEF=$(abspath $(HANDOFF_VIEWS)/bfer.lef) \
 	  TOP_LIB=$(abspath $(HANDOFF_RAW_MODELS)/bfer_slow.lib) \
 	  TOP_DRIVER_LIBS=$(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_SS_eol.lib \
 	  TOP_NETLIST=tests/cases/bfer_top.v \
-	  TOP_SDC=$(abspath $(HANDOFF_VIEWS)/bfer_func.sdc) \
-	  TOP_FIGURES=$(HANDOFF_DIR)/timing_func_SS_eol.txt \
-	  TOP_FLAT_PORTS=$(HANDOFF_DIR)/timing_func_SS_eol.ports \
+	  TOP_SDC=$(abspath $(HANDOFF_VIEWS)/$(3)func.sdc) \
+	  TOP_FIGURES=$(HANDOFF_DIR)/timing_$(2)func_SS_eol.txt \
+	  TOP_FLAT_PORTS=$(HANDOFF_DIR)/timing_$(2)func_SS_eol.ports \
 	  TOP_PIN_PLAN=flow/pin_plan.txt \
 	  TOP_OPTIMISM_PS=$(HANDOFF_OPTIMISM_PS) \
-	  TOP_REPORT=$(CURDIR)/$(HANDOFF_BAD)/top_model.rpt > /dev/null 2>&1 || status=$$?; \
-	grep '^top_check: FAIL' $(HANDOFF_LOGS)/bad_model.log || true; \
-	if [ $$status -eq 0 ] || ! grep -q '^top_check: FAIL model/SS_eol/.*/output/setup ' $(HANDOFF_LOGS)/bad_model.log; then \
-	  echo "handoff-bad-model: the top check did not fail on the output setup arcs (exit $$status)"; exit 1; fi; \
-	echo "handoff-bad-model: the top check failed, as it must"
+	  TOP_REPORT=$(CURDIR)/$(HANDOFF_BAD)/top_model_$(2).rpt > /dev/null 2>&1 || status=$$$$?; \
+	grep '^top_check: FAIL' $(HANDOFF_LOGS)/bad_model_$(2).log || true; \
+	if [ $$$$status -eq 0 ] || ! grep -q '^top_check: FAIL model/SS_eol/.*/output/setup ' $(HANDOFF_LOGS)/bad_model_$(2).log; then \
+	  echo "$(1): the top check did not fail on the output setup arcs (exit $$$$status)"; exit 1; fi; \
+	echo "$(1): the top check failed, as it must"
+endef
+$(eval $(call handoff_bad_model_rule,handoff-bad-model,,bfer_))
+$(eval $(call handoff_bad_model_rule,handoff-bad-model-1g5,1g5_,bfer_1g5_))
 
 # The core clock's root buffer is swapped for a BUFx2 in a copy of the
 # netlist, so the root net slews far over the limit and the hand-off timing
@@ -317,7 +348,7 @@ handoff-bad-reference: $(HANDOFF_STAGE)/6_final.v $(HANDOFF_SPEF)
 	  echo "handoff-bad-reference: the arrival script did not fail without a reference register (exit $$status)"; exit 1; fi; \
 	echo "handoff-bad-reference: the arrival script failed, as it must"
 
-handoff-bad: handoff-bad-timing handoff-bad-top handoff-bad-model handoff-bad-clock handoff-bad-reference
+handoff-bad: handoff-bad-timing handoff-bad-timing-1g5 handoff-bad-top handoff-bad-model handoff-bad-model-1g5 handoff-bad-clock handoff-bad-reference
 
 # ==============================================================================
 # Clock insertion delay of the views
