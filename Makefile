@@ -49,7 +49,7 @@ $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfe
 FLOW_INPUTS = flow/config.mk flow/pin_plan.txt $(filter-out flow/check_floorplan.tcl flow/picture.tcl flow/extract_spef.tcl,$(wildcard flow/*.tcl)) \
               tools/clock_layers.tcl tools/route_repair.tcl tools/hold_repair.tcl $(wildcard constraints/*.sdc)
 $(eval $(call digest_rule,flow,$(FLOW_INPUTS)))
-$(eval $(call digest_rule,eco,tools/hold_eco.tcl scripts/script_inputs.tcl flow/extract_spef.tcl constraints/bfer.sdc constraints/bfer_func.sdc constraints/bfer_shift.sdc))
+$(eval $(call digest_rule,eco,tools/hold_trim.tcl tools/hold_eco.tcl scripts/script_inputs.tcl flow/extract_spef.tcl flow/config.mk constraints/bfer.sdc constraints/bfer_func.sdc constraints/bfer_shift.sdc))
 
 # A changed layout script starts the layout afresh.
 $(FLOW_RESULTS)/inputs.sha256: $(call digest,flow)

@@ -127,6 +127,13 @@ export CTS_HOLD_MARGIN    = 8
 export ROUTE_HOLD_MARGIN  = 11.5
 export ROUTE_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN    = 10.8
+
+# Before the hold ECO, delay cells come off the worst paths of the ends that
+# are short of the first setup slack at SS_eol, and the ECO adds none on the
+# worst paths of the ends short of the second (record R21). A delay cell
+# there costs 25 to 45 ps.
+export TRIM_SETUP_MARGIN  = 15
+export TRIM_KEEP_MARGIN   = 45
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 

@@ -124,6 +124,55 @@ puts [format "cts: %d buffers ahead of the axi_clk tree, arrivals %.1f and %.1f 
   $inserted $core_mean $axi_mean]
 
 # ==============================================================================
+# East input registers
+# ==============================================================================
+
+# The east inputs' budget counts from the reference register's late arrival,
+# and the registers that capture them take their early one, with no credit
+# for the tree that both share (record R20). The lane registers that the
+# ready inputs reach were clocked about 15 ps before the mean, which failed
+# the 666 ps period by 11 ps, so each leaf's group of them that is early gets
+# buffers of its own ahead of their clock pins.
+# Their outputs leave the block with over 70 ps to spare.
+set core_pins [all_registers -clock core_clk -edge_triggered -clock_pins]
+set core_mean [mean_arrival core_clk $core_pins]
+
+set groups [dict create]
+foreach pin [get_fanout -from [get_ports {rep_ready* disp_ready}] -endpoints_only] {
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+  set net [get_full_name [get_nets -of_objects $clock_pin]]
+  dict set groups $net [get_full_name $clock_pin] $clock_pin
+}
+
+# A buffer serves at most 16 clock pins, which keeps its delay near 20 ps
+# and its edge sharp.
+set delayed 0
+set east_delay_cell BUFx4_ASAP7_75t_SL
+dict for {net members} $groups {
+  set pins [dict values $members]
+  if {$core_mean - [mean_arrival core_clk $pins] < 3.0} {
+    continue
+  }
+  for {set first 0} {$first < [llength $pins]} {incr first 16} {
+    insert_buffer -buffer_cell $east_delay_cell -load_pins [lrange $pins $first [expr {$first + 15}]] \
+      -buffer_name east_clock_delay -net_name east_clock_delay
+  }
+  incr delayed [llength $pins]
+}
+estimate_parasitics -placement
+
+set east_pins {}
+dict for {net members} $groups {
+  lappend east_pins {*}[dict values $members]
+}
+puts [format "cts: %d of %d east input registers delayed, arrivals %.1f ps against %.1f ps for all" \
+  $delayed [llength $east_pins] [mean_arrival core_clk $east_pins] $core_mean]
+
+# ==============================================================================
 # Port budgets
 # ==============================================================================
 
