@@ -82,6 +82,7 @@ export IO_CONSTRAINTS       = $(FLOW_DIR)/pin_edges.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/port_buffers.tcl
 
 # ==============================================================================
 # Clock tree

@@ -17,7 +17,7 @@ set spef_file      [lindex [readable [setting MODE_SPEF]] 0]
 set arrival_files  [readable [setting MODE_ARRIVALS]]
 set constraints    [lindex [readable [setting MODE_CONSTRAINTS]] 0]
 set sdc_file       [setting MODE_SDC]
-set mode           [string map {bfer_ {}} [file rootname [file tail $sdc_file]]]
+set mode           [string map {bfer_ {} 1g5_ {1.5 GHz }} [file rootname [file tail $sdc_file]]]
 
 # Both corners are loaded, since the constraints are written for both.
 define_corners slow fast
