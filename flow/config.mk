@@ -82,7 +82,6 @@ export IO_CONSTRAINTS       = $(FLOW_DIR)/pin_edges.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/port_buffers.tcl
 
 # ==============================================================================
 # Clock tree
@@ -105,6 +104,11 @@ CLOCK_BUFFERS = $(foreach size,x4 x6f x8 x10 x12f x16f x24,BUF$(size)_ASAP7_75t_
 # Without a bound the tree builder spends skew on setup, which 1,400 clock
 # gates turn into hold buffers.
 export CTS_ARGS = -max_skew 40 -buf_list {$(CLOCK_BUFFERS)}
+
+# The core tree's middle after the tree, on placement estimates, for the
+# signed-off middle of release 1.0 (279.0 ps at SS_eol). Repair and routing
+# took 11.5 ps off the estimate on the layouts A1 to A7 of record R21.
+export CLOCK_MIDDLE_PS = 290.5
 
 # ==============================================================================
 # Timing repair and routing

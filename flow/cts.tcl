@@ -30,12 +30,13 @@ foreach inst [$block getInsts] {
 puts "cts: $added macro clock leaf buffers added"
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ==============================================================================
-# AXI clock insertion
+# Clock middles
 # ==============================================================================
 
 # Middle of the early and the late arrival of the rising edge at the slow
@@ -90,36 +91,102 @@ proc crossing_registers {} {
   return [list [lsort -unique $core_side] $axi_side]
 }
 
-# axi_clk comes from the same generator as core_clk and rises with it, but
-# its tree serves 362 registers against 13,000 and arrives sooner. Buffers
-# go in ahead of its root until the registers where the two clocks meet are
-# clocked together within half a buffer. The axi_clk side is taken whole,
-# since its registers lie within a few ps of each other.
-lassign [crossing_registers] core_side axi_side
-set delay_cell BUFx4_ASAP7_75t_SL
-set axi_port   [$block findBTerm axi_clk]
-set root_box   {}
-foreach term [[$axi_port getNet] getITerms] {
-  set root_box [[$term getInst] getBBox]
-}
-set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+# ==============================================================================
+# Core and AXI clock middles
+# ==============================================================================
 
+# Delay buffers go in ahead of a clock's root, above every branch, where
+# the derates of launch and capture cancel, until the mean arrival of the
+# given clock pins on placement estimates reaches the aim. The last buffer's
+# size is then chosen, or the buffer taken out, for the mean nearest the
+# aim, so the aim is met within a few ps rather than half a buffer.
+proc pad_root {clock pins aim} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm $clock]
+  set box   {}
+  foreach term [[$port getNet] getITerms] {
+    set box [[$term getInst] getBBox]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+
+  set mean  [mean_arrival $clock $pins]
+  set count 0
+  while {$mean < $aim && $count < 12} {
+    set before   $mean
+    set port_net [[$port getNet] getName]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $port_net] \
+      -location [list $x $y] -buffer_name ${clock}_delay -net_name ${clock}_delay
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets $port_net]]]
+    if {[llength $buffer] != 1} {
+      utl::error FLW 942 "cts: the $clock port drives [llength $buffer] cells after a delay buffer went in"
+    }
+    incr count
+    estimate_parasitics -placement
+    set mean [mean_arrival $clock $pins]
+    if {$mean < $aim} {
+      continue
+    }
+
+    set best_cell BUFx12f_ASAP7_75t_SL
+    set best_miss [expr {abs($mean - $aim)}]
+    foreach cell {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set miss [expr {abs([mean_arrival $clock $pins] - $aim)}]
+      if {$miss < $best_miss} {
+        set best_cell $cell
+        set best_miss $miss
+      }
+    }
+    replace_cell $buffer $best_cell
+    if {abs($before - $aim) < $best_miss} {
+      set inst    [$block findInst [get_full_name $buffer]]
+      set in_net  [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      foreach term [$out_net getITerms] {
+        if {[$term getInst] ne $inst} {
+          $term disconnect
+          $term connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr count -1
+    }
+    estimate_parasitics -placement
+    set mean [mean_arrival $clock $pins]
+    break
+  }
+  return [list $count $mean]
+}
+
+# The chip's tree balances against the middles of release 1.0, and the same
+# GDS serves both grades, so the core tree's middle is held to them: its
+# registers' mean on placement estimates is brought to CLOCK_MIDDLE_PS.
+set sample {}
+set index 0
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {$index % 8 == 0} {
+    lappend sample $pin
+  }
+  incr index
+}
+set built [mean_arrival core_clk $sample]
+lassign [pad_root core_clk $sample $::env(CLOCK_MIDDLE_PS)] padded middle
+puts [format "cts: core_clk middle %.1f ps as built, %.1f ps with %d buffers ahead of the root, aim %.1f ps" \
+  $built $middle $padded $::env(CLOCK_MIDDLE_PS)]
+
+# axi_clk comes from the same generator as core_clk and rises with it, but
+# its tree serves 362 registers against 13,000. Its root is padded until the
+# registers where the two clocks meet are clocked together. The axi_clk side
+# is taken whole, since its registers lie within a few ps of each other.
+lassign [crossing_registers] core_side axi_side
 set core_mean [mean_arrival core_clk $core_side]
 set axi_mean  [mean_arrival axi_clk $axi_side]
-set step      0.0
-set inserted  0
 puts [format "cts: %d core_clk and %d axi_clk registers meet, arrivals %.1f and %.1f ps" \
   [llength $core_side] [llength $axi_side] $core_mean $axi_mean]
-while {$core_mean - $axi_mean > $step / 2.0 && $inserted < 16} {
-  insert_buffer -buffer_cell $delay_cell -net [get_nets [[$axi_port getNet] getName]] \
-    -location [list $root_x $root_y] -buffer_name axi_clk_delay -net_name axi_clk_delay
-  estimate_parasitics -placement
-  set later [mean_arrival axi_clk $axi_side]
-  set step  [expr {$later - $axi_mean}]
-  set axi_mean $later
-  incr inserted
-}
+lassign [pad_root axi_clk $axi_side $core_mean] inserted axi_mean
 puts [format "cts: %d buffers ahead of the axi_clk tree, arrivals %.1f and %.1f ps" \
   $inserted $core_mean $axi_mean]
 

@@ -35,6 +35,8 @@ step() {
 step kit         make kit
 step function signoff run signoff/bfer.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function -j "$NUM_CORES"
+step function-1g5 signoff run signoff/bfer_1g5.toml --only lock,design,bench \
+    --out build/signoff/ci_function_1g5 -j "$NUM_CORES"
 
 # ============================================================================
 # Implementation at full size
@@ -52,7 +54,7 @@ step equivalence make equivalence NUM_CORES="$NUM_CORES"
 step views       make views NUM_CORES="$NUM_CORES"
 step pins        make handoff-pins
 step pins-bad    make handoff-bad-pins
-step handoff-top make -j 2 handoff-top handoff-bad-top handoff-bad-model handoff-bad-clock handoff-bad-reference NUM_CORES="$NUM_CORES"
+step handoff-top make -j 2 handoff-top handoff-bad-top handoff-bad-model handoff-bad-model-1g5 handoff-bad-clock handoff-bad-reference NUM_CORES="$NUM_CORES"
 
 # ============================================================================
 # Summary

@@ -42,7 +42,10 @@ step views       make views NUM_CORES="$NUM_CORES"
 # Sign-off
 # ============================================================================
 
+# Both grades sign off the same layout. SIGNOFF_1G5_ARGS, where given,
+# replaces SIGNOFF_ARGS for the 1.5 GHz grade alone.
 step signoff     signoff run signoff/bfer.toml -j "$SIGNOFF_CORES" ${SIGNOFF_ARGS:-}
+step signoff-1g5 signoff run signoff/bfer_1g5.toml -j "$SIGNOFF_CORES" ${SIGNOFF_1G5_ARGS-${SIGNOFF_ARGS:-}}
 
 # ============================================================================
 # Own checks
