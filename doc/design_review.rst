@@ -252,3 +252,73 @@ are listed below. The records named are those of the project's runs folder.
        fails over 80 ps.
      - hand-off timing clock slew check, seen failing once
        (handoff-bad-clock, record R14)
+
+4. Review of the release 1.2 work
+=================================
+
+The work for release 1.2 (a 1.5 GHz grade at 666 ps on the layout that also
+signs off at 714 ps) was reviewed against the released block, the sign-off
+command's rules and the grade's limits in the same way, and corrected
+before it began. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - Sign-off takes the bench's period from the design file's first
+       clock, so a grade configuration on the 1.4 GHz design file runs the
+       workload at 714 ps. Its header rate of 700.28 M/s then fails the
+       grade's 750, and the power check finds the workload's clock slower
+       than the constraints' 666 ps.
+     - major
+     - The grade has a design file of its own, equal to the 1.4 GHz one
+       but for ``core_clk`` at 0.666 ns and ``axi_clk`` at 1.332 ns, named
+       by its configuration.
+     - the grade's sign-off bench, goals and power checks (record R22)
+   * - Q2
+     - The constraints set the core period to 714 ps outright, so a mode
+       variable for the grade is overwritten and the grade is timed at
+       714 ps. With a default of 666 ps and nothing set for 1.4 GHz, that
+       sign-off would time 666 ps and report it as its own.
+     - major
+     - One period variable, ``CORE_PERIOD_PS``, whose default of 666 ps
+       synthesis, layout, the hold ECO and the views read. The 1.4 GHz
+       configuration sets 714 ps in its func mode. There is no second copy
+       of the constraints.
+     - each configuration's sdc check and period figure (records R20 and
+       R22)
+   * - Q3
+     - The full-load macro powers of the specification are rates at
+       1.4 GHz. At 666 ps the macros make 7.2% more accesses, so the
+       grade's power and IR drop would leave out about 6 mW.
+     - minor
+     - The grade's limits carry 1.61, 2.69 and 3.22 mW (times 714/666,
+       rounded up).
+     - the grade's power and ir checks (record R22)
+   * - Q4
+     - A missed grade was to be listed as pending in its configuration,
+       which has no such key, and a release sign-off over both
+       configurations would then end SIGNOFF FAIL, so the fallback could
+       never be released.
+     - major
+     - Misses are rows ``bfer_1g5:CHECK:ITEM`` of the pending list, and
+       then only the 1.4 GHz configuration runs under ``--release``. The
+       grade closed (record R21), so no such row exists.
+     - the release run and its record (R22)
+   * - Q5
+     - The work let a clock's middle move as a declared interface change,
+       while the same GDS is claimed for the 1.4 GHz chip. Block sign-off
+       counts port budgets from the block's own arrival, so a change of one
+       tree level (about 30 ps) passes at the block and fails east input
+       setup or AXI input hold at the chip.
+     - major
+     - Middles within 5 ps of release 1.0's at both corners are a hard
+       requirement, like the pin check, outside the rule of three attempts.
+     - insertion delay report of the release run against release 1.0's
+       (record R22)

@@ -13,11 +13,13 @@ resets and 16 scan chains. Ports, formats and registers are given in the
 Hermon-BFER interface description, called the interface description below,
 and the internals in the Hermon-BFER specification.
 
-Figures come from the release run R19, the signed-off layout of release
-1.1, unless a table says that it gives settings. Run record R19 names the
-commit and the commands. Section 7 lists what moved since release 1.0.
-The outline, every signal pin and every supply pin are those of release
-1.0, so a chip placed against release 1.0 needs nothing new.
+Figures come from the release run R22, the signed-off layout of release
+1.2, unless a table says that it gives settings. Run record R22 names the
+commit and the commands. The same layout signs off at 1.4 GHz and as a
+1.5 GHz speed grade (section 8). Section 9 lists what moved since release
+1.1 and section 7 what moved from release 1.0 to 1.1. The outline, every
+signal pin and every supply pin are those of release 1.0, so a chip placed
+against release 1.0 needs nothing new.
 
 1. Outline and pins
 ===================
@@ -170,7 +172,8 @@ the power.
 -----------------------
 
 Both clocks come from one generator on the chip. ``core_clk`` has a period
-of 714 ps, and ``axi_clk`` is divided from it with twice that period. Their
+of 714 ps (666 ps in the 1.5 GHz grade), and ``axi_clk`` is divided from
+it with twice that period. Their
 rising edges coincide at every second ``core_clk`` edge (the interface
 description, section 1). The constraints give each clock a 50% duty cycle,
 and every register and macro of the block takes the rising edge.
@@ -183,14 +186,14 @@ constraints add these 10 ps to the uncertainty of the paths between the
 clocks (30 ps for setup, 18 ps for hold). The block matches its two trees at
 the registers where the clocks meet, so the pins must be aligned with each
 other and not offset to make up the difference between the trees' middles of
-section 3.2 (4.3 ps at ``SS_eol``).
+section 3.2 (6.3 ps at ``SS_eol``).
 
 3.2 Insertion delay
 -------------------
 
 The chip's clock tree can treat each clock pin as a sink with the insertion
 delay given below, which was measured on the hand-off netlist and SPEF of
-R19. Times count from the rising edge at the clock pin and carry the derates
+R22. It is the same at both grades. Times count from the rising edge at the clock pin and carry the derates
 of the constraints (0.95 early, 1.05 late, and 1.08 late on clock-path
 cells). The middle is the mean over the sinks of the midpoint between early
 and late arrival. For registers it is the mean clock arrival from which the
@@ -199,18 +202,18 @@ port budgets of section 4 count.
 ====== ======== ================ ===================== ===================== ======
 Corner Clock    Sinks            Early min, mean, max  Late min, mean, max   Middle
 ====== ======== ================ ===================== ===================== ======
-SS_eol core_clk 13,390 registers 236.3  252.8  267.3   284.4  303.1  321.1   278.0
-SS_eol core_clk 39 macros        233.2  243.9  258.5   274.3  286.6  304.0   265.3
-SS_eol axi_clk  362 registers    250.7  259.3  262.9   298.8  305.5  312.4   282.4
-FF     core_clk 13,390 registers 151.2  163.3  175.5   177.6  193.2  208.8   178.3
-FF     core_clk 39 macros        147.2  155.4  163.3   171.3  181.0  191.3   168.2
-FF     axi_clk  362 registers    161.0  170.1  175.0   189.7  199.1  204.3   184.6
+SS_eol core_clk 13,390 registers 231.6  252.7  283.0   276.4  303.0  339.1   277.8
+SS_eol core_clk 39 macros        233.4  244.0  256.0   274.2  286.4  300.3   265.2
+SS_eol axi_clk  362 registers    252.8  261.3  265.7   299.7  306.8  312.4   284.1
+FF     core_clk 13,390 registers 148.1  162.2  183.5   173.1  191.9  217.4   177.0
+FF     core_clk 39 macros        145.9  154.0  160.6   169.0  179.3  187.4   166.6
+FF     axi_clk  362 registers    161.2  170.0  176.1   188.7  198.0  204.6   184.0
 ====== ======== ================ ===================== ===================== ======
 
 All times are in ps. ``make handoff-insertion`` prints them, from one timing
 session per corner that reads only the views of section 6 and the
-functional constraints. Each middle lies within 1.0 ps of release 1.0's
-(section 7). The clock pins load the chip tree with 2.61 fF (``core_clk``)
+functional constraints. Each middle lies within 2.1 ps of release 1.0's
+(section 9), since the flow pads each tree's root to hold it there. The clock pins load the chip tree with 2.61 fF (``core_clk``)
 and 3.05 fF (``axi_clk``) at ``SS_eol``, and 3.10 fF and 3.14 fF at FF, as
 the Liberty views state them.
 
@@ -226,7 +229,8 @@ each interface at that time. An input budget is the latest time after that
 edge at which the neighbour's data reaches the pin, and an output budget is
 the time that the neighbour needs from the pin. The block takes the rest of
 the period less the 20 ps setup uncertainty. The budgets are settings of the
-constraints and are listed below.
+constraints, the same in picoseconds at both grades, and are listed below
+with the in-block share at 714 ps (section 8 gives it at 666 ps).
 
 =============================== ======== ====== ===== ========
 Ports                           Clock    Max    Min   In block
@@ -245,15 +249,15 @@ The minimum of 0 ps is what the neighbours must meet for hold. An input, the
 header inputs included, must not change before the mean clock arrival of its
 clock. The block holds each output until that arrival plus the 8 ps hold
 uncertainty, so a receiving register clocked then needs no more hold than
-the wire from the pin gives it. With these budgets R19 meets setup at
-``SS_eol`` with 19.2 ps to spare and hold at FF with 10.6 ps in functional
-mode and 10.9 ps in shift mode. The registers at the ports lie within 12.8 ps of their clock's mean
-arrival at ``SS_eol``.
+the wire from the pin gives it. With these budgets R22 meets setup at
+``SS_eol`` with @SETUP_714@ ps to spare at 714 ps and @SETUP_1G5@ ps at
+666 ps, and hold at FF with @HOLD@ ps. The registers at the ports lie
+within @PORT_SKEW@ ps of their clock's mean arrival at ``SS_eol``.
 
 The minimum of 0 ps costs hold cells inside the block. It counts from the
 early edge of the reference register, and the derates of the whole tree on
-both sides count in full, so 1,084 of the block's 3,657 hold cells sit
-behind the header inputs (``make flow-hold-buffers`` on the layout of R19).
+both sides count in full, so @HOLD_HEADER@ of the block's @HOLD_CELLS@ hold cells sit
+behind the header inputs (``make flow-hold-buffers`` on the layout of R22).
 A neighbour that holds its data longer does not remove them, since they are
 part of the signed-off layout.
 
@@ -351,24 +355,29 @@ drives about 14,000 loads through a buffer tree.
 ``make views`` writes the hand-off views of the routed layout to
 ``build/flow/views``. They are listed below.
 
-==================== ========================================================
-View                 Contents
-==================== ========================================================
-``bfer.gds``         routed layout, with the 39 SRAM macros as references to
-                     their cells, whose layout the chip merges in
-``bfer.lef``         abstract with outline, signal pins, M9 supply pins and
-                     the obstruction of M1 to M9 over the whole outline
-``bfer_slow.lib``    timing model at ``SS_eol`` (0.63 V, 100 C)
-``bfer_fast.lib``    timing model at FF (0.77 V, 0 C)
-``bfer.v``           routed netlist with scan chains and clock trees
-``bfer.spef``        parasitics of the routed layout, from the extractor and
-                     rules that sign-off uses
-``bfer_func.sdc``    functional mode, ``scan_en`` held at 0
-``bfer_shift.sdc``   shift mode, ``scan_en`` held at 1
-==================== ========================================================
+====================== ========================================================
+View                   Contents
+====================== ========================================================
+``bfer.gds``           routed layout, with the 39 SRAM macros as references to
+                       their cells, whose layout the chip merges in
+``bfer.lef``           abstract with outline, signal pins, M9 supply pins and
+                       the obstruction of M1 to M9 over the whole outline
+``bfer_slow.lib``      timing model at ``SS_eol`` (0.63 V, 100 C)
+``bfer_fast.lib``      timing model at FF (0.77 V, 0 C)
+``bfer.v``             routed netlist with scan chains and clock trees
+``bfer.spef``          parasitics of the routed layout, from the extractor and
+                       rules that sign-off uses
+``bfer_func.sdc``      functional mode at 714 ps, ``scan_en`` held at 0
+``bfer_shift.sdc``     shift mode, ``scan_en`` held at 1, for the 1.4 GHz part
+``bfer_1g5_func.sdc``  functional mode of the 1.5 GHz grade at 666 ps
+``bfer_1g5_shift.sdc`` shift mode, for the 1.5 GHz grade
+====================== ========================================================
 
-The SRAMs were black boxes in the LVS and DRC of R19, so only the chip's
-checks see them in place.
+The Liberty models serve both grades, since their arcs do not depend on
+the period. The two func files differ only in their periods and in what
+the constraints derive from them (the half-period budgets of the reset and
+scan ports). The SRAMs were black boxes in the LVS and DRC of R22, so only
+the chip's checks see them in place.
 
 6.2 How the views are built
 ---------------------------
@@ -405,8 +414,9 @@ with the driving cell named without its library.
 
 ``make handoff-check`` times the views in fresh sessions of one corner each,
 which read only the netlist, the SPEF, the kit corner's Liberty, the SRAM
-Liberty and one SDC. Their worst slack must lie within 2 ps of sign-off's.
-In R19 every worst slack of the views lies within 0.15 ps of sign-off's.
+Liberty and one SDC, for each grade and mode. Their worst slack must lie
+within 2 ps of each grade's sign-off. In R22 every worst slack of the views
+lies within @HANDOFF_DIFF@ ps of sign-off's.
 In the first release run of 1.1 (R16) the shift-mode setup read 2.53 ps
 more pessimistic, because the views then took the register nearest the mean
 at both corners, whose late edge differed from that of sign-off's choice.
@@ -414,13 +424,12 @@ The same target reads the LEF abstract and each Liberty model into a small
 top with one instance, and checks pin edges and layers, obstructions,
 supply pins and the port budgets through the models. It fails on any arc
 of a model that reads more than 1 ps more optimistically than the flat
-netlist. In R19 every arc reads between 0.2 ps and 15.0 ps pessimistic at
-both corners. The hand-off timing also measures the transition at every pin
+netlist, at both corners and both grades' periods. In R22 every arc reads
+at least 0.2 ps pessimistic. The hand-off timing also measures the transition at every pin
 of both clock networks, port, buffers, clock gates and sinks, and fails over
-the specification's 80 ps. The worst is 61.8 ps at ``SS_eol`` and 57.3 ps
-at FF, at the input of the second buffer of the ``core_clk`` tree. The pin
-check compares the abstract with the pin plan (section 1.2). Record R19
-lists the results of the release run.
+the specification's 80 ps. The worst is @CLK_SLEW_SS@ ps at ``SS_eol`` and
+@CLK_SLEW_FF@ ps at FF. The pin check compares the abstract with the pin
+plan (section 1.2). Record R22 lists the results of the release run.
 
 6.4 SRAM models
 ---------------
@@ -472,3 +481,76 @@ the chip. The clock pins load the chip's tree within 0.03 fF of release 1.0.
 A chip that kept margin on the block's outputs for the models of release 1.0
 (section 6.3) no longer needs it.
 
+8. The 1.5 GHz grade
+====================
+
+The same GDS, abstract, netlist and SPEF serve a 1.5 GHz grade, in which
+``core_clk`` has a period of 666 ps (1.502 GHz) and ``axi_clk`` 1332 ps,
+still divided by two. Every other requirement of this guide holds
+unchanged at both grades: pins, supplies, clock pin skew, insertion delays,
+drivers, loads and the port budgets in picoseconds against the mean clock
+arrival. The chip picks the grade by its clock and its constraints file.
+The in-block share of each budget is given below at both periods.
+
+=============================== ======== ====== ============ ============
+Ports                           Clock    Max    At 714 ps    At 666 ps
+=============================== ======== ====== ============ ============
+header port (``hdr_*``)         core_clk 285 ps 409 ps       361 ps
+lanes and disposition port      core_clk 360 ps 334 ps       286 ps
+``core_rst_n``, ``scan_in`` and core_clk P/2    337 ps       313 ps
+``scan_out`` of chains 0 to 14
+AXI slave (``s_axi_*``)         axi_clk  785 ps 623 ps       527 ps
+``axi_rst_n``, ``scan_in`` and  axi_clk  P/2    694 ps       646 ps
+``scan_out`` of chain 15
+paths between the clocks                        684 ps       636 ps
+=============================== ======== ====== ============ ============
+
+P/2 is half the clock's period. The hand-off files of each grade are given
+below. The models and every
+other view of section 6.1 belong to both.
+
+================= ==================================== ==========================
+Grade             Constraints                          Sign-off configuration
+================= ==================================== ==========================
+1.4 GHz, 714 ps   ``bfer_func.sdc``, ``bfer_shift.sdc``  ``signoff/bfer.toml``
+1.5 GHz, 666 ps   ``bfer_1g5_func.sdc``,               ``signoff/bfer_1g5.toml``
+                  ``bfer_1g5_shift.sdc``
+================= ==================================== ==========================
+
+The project's constraints hold one period variable, ``CORE_PERIOD_PS``,
+with the grade's 666 ps as default, and the 1.4 GHz sign-off sets it to
+714 ps. The written hand-off files carry their periods as numbers. At
+666 ps the block takes 750.75 M headers/s at the same disposition latency
+of 9 cycles, and its workload power is @POWER_1G5@ mW with the macros' full
+load scaled by 714/666.
+
+9. Changes from release 1.1
+===========================
+
+Release 1.2 is built for 666 ps and signs off at both periods. The RTL is
+unchanged, and the constraints only take their period from a variable. The
+outline, the 1,447 signal pins and the 80 supply shapes on M9 are those of
+release 1.0, which the pin check confirmed on the abstract of R22 with 0
+differences. Each clock's middle lies within 2.1 ps of release 1.0's, so
+the chip's tree needs no new balancing at either grade.
+
+The figures that moved are listed below, release 1.1 from R19 and release
+1.2 from R22, at 714 ps where a figure depends on the period.
+
+=================================== ============== ==============
+Figure                              Release 1.1    Release 1.2
+=================================== ============== ==============
+Middle, ``core_clk``, ``SS_eol``    278.0 ps       277.8 ps
+Middle, ``axi_clk``, ``SS_eol``     282.4 ps       284.1 ps
+Middle, ``core_clk``, FF            178.3 ps       177.0 ps
+Middle, ``axi_clk``, FF             184.6 ps       184.0 ps
+Setup at ``SS_eol``, 714 ps         +19.2 ps       @SETUP_714@ ps
+Setup at ``SS_eol``, 666 ps         -28.8 ps       @SETUP_1G5@ ps
+Hold at FF, func and shift          +10.6, +10.9   @HOLD_FUNC@, @HOLD_SHIFT@ ps
+Cells added for hold                3,657          @HOLD_CELLS@
+Standard cells                      54,542         @STD_CELLS@
+Standard-cell area                  9,152.0 um2    @CELL_AREA@ um2
+Power, workload at 714 ps           133.2 mW       @POWER_714@ mW
+Worst static drop (VDD)             1.70%          @IR@%
+Worst data slew, ``SS_eol``         146.0 ps       @DATA_SLEW@ ps
+=================================== ============== ==============

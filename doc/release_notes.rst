@@ -6,7 +6,54 @@
 Hermon-BFER release notes
 =========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is the layout of the release run R22. The same GDS, abstract
+and pins sign off at 1.4 GHz (714 ps) under the unchanged limits and as a
+1.5 GHz speed grade at 666 ps, with the AXI clock at half the core clock in
+both. The outline, every signal pin, every supply pin and the cycle
+behaviour at the ports are those of release 1.0, and each clock's middle
+lies within 2.1 ps of release 1.0's. The figures of the release stand in
+the README and in record R22, and the Hermon-BFER integration guide
+(sections 8 and 9) gives the grade and each figure that moved. Release 1.2
+is tagged ``v1.2`` on the commit that records R22.
+
+1.1 Changes since release 1.1
+-----------------------------
+
+The changes are listed below, each with the record that gives its figures.
+
+===== =============================================================
+Run   Change
+===== =============================================================
+R20   The 1.1 layout was timed at 666 ps (setup -28.8 ps, 186 ends)
+      and its failing ends grouped by class.
+R21   Synthesis and layout aim at 666 ps, the constraints' new
+      default; the 1.4 GHz sign-off sets 714 ps. The registers that
+      the east ready inputs reach are clocked no earlier than the
+      mean. A stage at SS_eol before the hold ECO keeps its delay
+      cells off late paths, and the ECO only adds cells. A port
+      that placement left without a buffer gets one again. The
+      core and AXI roots are padded to hold the middles of release
+      1.0.
+R22   Release run of both grades.
+===== =============================================================
+
+1.2 Known limits
+----------------
+
+The 666 ps grade signs off with @SETUP_1G5@ ps of setup slack at SS_eol,
+short of the +10 ps that was aimed at, on the ``rep_ready[0]`` paths behind
+the port buffer restored after the tree, which is held at its size
+(record R21). Power, IR drop and every slack through an SRAM rest on the
+SRAMs' typical-only models and are estimates. The deck judged 67.0% of the
+die's windows over the draws of release 1.1, and the draws of R18's seeds
+on this layout are listed in record R22. The two surviving control mutants
+are explained by reasoning in the testbench report, and no proof at the
+block's ports has decided them.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is the layout of the release run R19. It keeps the RTL, the
@@ -16,9 +63,9 @@ the release stand in the README and in record R19, and the Hermon-BFER
 integration guide (section 7) lists each figure that moved. The first
 release run of 1.1, R16, left the hold-cell target and one hand-off
 comparison missed; the layout of R19 replaces it, and the tag ``v1.1`` now
-marks the commit that records R19.
+marks the commit that records R19, ``4dc2dd4``.
 
-1.1 Changes since release 1.0
+2.1 Changes since release 1.0
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -58,7 +105,7 @@ R18   The deck ran on fourteen draws of the release layout, seven of
 R19   Release run.
 ===== =============================================================
 
-1.2 Known limits
+2.2 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'
@@ -71,15 +118,16 @@ deck judged 67.0% of the die's windows over all draws of the release
 layout. The two surviving control mutants are explained by reasoning in the
 testbench report, and no proof at the block's ports has decided them.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the layout of the release run R11, signed off at the
 end-of-life slow corner with the whole sign-off under its release bars.
 The RTL and the outline are those of run R06, the first sign-off pass. The
-figures of the release stand in the README and in record R11.
+figures of the release stand in the README and in record R11. It is tagged
+``v1.0`` on commit ``25941db``.
 
-2.1 Views
+3.1 Views
 ---------
 
 ``make views`` builds the hand-off views of the routed block in
@@ -103,7 +151,7 @@ View                 Contents
 ``make handoff-check`` times the views on their own against sign-off's
 slack and reads the abstract and models into a small top.
 
-2.2 Changes since R06
+3.2 Changes since R06
 ---------------------
 
 The changes since the first sign-off pass are listed below, each with the
@@ -127,7 +175,7 @@ R10   The proof harness for surviving mutants refutes a control.
 R11   Release run and the integration guide.
 ===== =============================================================
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'

@@ -15,7 +15,8 @@ aligned BIER header every two ``core_clk`` cycles, checks it, finds its VPN
 context and multicast route, counts it, returns a disposition record at a
 fixed latency and walks the route's receiver list to send one replica
 descriptor per receiver. The block is built flat, as one level, on ASAP7 at
-1.4 GHz. It signs off at the end-of-life slow corner ``SS_eol``, which is the
+1.4 GHz, and the same layout signs off as a 1.5 GHz speed grade
+(section 9). It signs off at the end-of-life slow corner ``SS_eol``, which is the
 kit's SS Liberty (0.63 V, 100 C) with cell delays scaled up by 6%.
 
 Ports, formats, registers and ordering rules are given in the Hermon-BFER
@@ -87,8 +88,9 @@ R19). The ``ID`` register reports N.
 2.1 Clocks
 ----------
 
-The chip clock generator supplies ``core_clk`` (714 ps) and ``axi_clk``
-(1428 ps), which is divided from it. Their rising edges coincide at every
+The chip clock generator supplies ``core_clk`` (714 ps, or 666 ps in the
+1.5 GHz grade of section 9) and ``axi_clk`` (1428 ps, or 1332 ps), which is
+divided from it. Their rising edges coincide at every
 second ``core_clk`` edge, so the crossings between the domains are timed as
 synchronous paths with one core period for setup, and no synchronizer is used.
 A one-cycle pulse in the core domain can fall between two ``axi_clk`` edges.
@@ -552,10 +554,14 @@ one 25 fF macro pin on a shared leaf gives about 115 ps of slew at
 hold. The ``axi_clk`` tree serves far fewer registers than the ``core_clk``
 tree and would arrive earlier, so delay buffers ahead of its root bring its
 mean arrival at the registers where the two clocks meet to that of
-``core_clk``, within half a buffer. Clock slew must stay under 80 ps and data
-slew under 150 ps. R19 has 61.8 ps at the worst pin of the clock networks
-and 146.0 ps on the worst data pin at ``SS_eol``, the output of a setup
-buffer that the hold ECO turned into a delay cell (run record R17).
+``core_clk``, within half a buffer. The registers that the east ready
+inputs reach get a buffer of their own ahead of their clock pins, 16 pins
+to a buffer, where their leaf clocks them before the mean arrival, since
+their input budget counts from a late edge of the reference register and
+the capture takes an early one (run records R20 and R21). Clock slew must
+stay under 80 ps and data slew under 150 ps. R22 has @CLOCK_SLEW@ ps at the
+worst pin of the clock networks and @DATA_SLEW@ ps on the worst data pin at
+``SS_eol``.
 
 Hold is repaired after the tree, after routing and by an ECO on the routed
 layout, and each repair pads only the ends that miss its margin, up to that
@@ -567,8 +573,14 @@ better than sign-off's sessions of one corner, since it chooses the port
 budgets' reference register for both corners at once. The ECO then times
 each mode at FF alone, on the parasitics of sign-off's extractor read
 before the constraints, and pads the ends short of 10.8 ps there, so that
-10 ps remain at sign-off. The repair on global routes pads nothing, and the
-delay cells are barred from every other repair (run records R13 and R17).
+10 ps remain at sign-off. It adds delay cells and changes no other cell.
+Before it, a session at ``SS_eol`` alone takes delay cells off the worst
+path of each end with less than 15 ps of setup slack at 666 ps, and lists
+the nets of the worst paths of the ends with less than 45 ps, on which the
+ECO then adds nothing, because it times FF alone and a delay cell there
+costs 25 to 45 ps at ``SS_eol``. The repair on global routes pads nothing,
+and the delay cells are barred from every other repair (run records R13,
+R17 and R21).
 
 Synthesis keeps a load-enable multiplexer, and no clock gate, on two groups
 of registers. The registers loaded by a ready input (the lane registers, the
@@ -749,3 +761,60 @@ replica_interval_cycles    long_lists at most 2    2.00
 Apart from the runs, the control outputs are checked in four-state simulation
 after reset, each scan chain of the routed netlist is shifted in simulation,
 and equivalence checking compares the routed netlist with the RTL.
+
+9. The 1.5 GHz grade
+====================
+
+The chip's next revision runs the egress pipelines at 1.5 GHz and keeps the
+1.4 GHz part in production, from one GDS. The grade clocks ``core_clk`` at
+666 ps (1.502 GHz) and ``axi_clk`` at 1332 ps, still divided by two from
+it, and keeps every other limit of the block: uncertainties, derates, slew
+limits, port budgets in picoseconds against the mean clock arrival, outline,
+pins and shift-mode clocks. The cycle behaviour at the ports is that of
+sections 3 and 4, so the grade takes 750 M headers/s at the same latency of
+9 cycles.
+
+Both grades read the same constraints. The core period comes from the
+variable ``CORE_PERIOD_PS``, whose default of 666 ps synthesis, layout and
+the hold ECO build for, and the 1.4 GHz sign-off sets it to 714 ps. The
+in-block share of each budget at the two periods is given below.
+
+============================= ========== ============= =============
+Budget                        Outside    At 714 ps     At 666 ps
+============================= ========== ============= =============
+Header port, west             285 ps     409 ps        361 ps
+Lanes and disposition, east   360 ps     334 ps        286 ps
+AXI port, north               785 ps     623 ps        527 ps
+Core path                                694 ps        646 ps
+Path between the clocks                  684 ps        636 ps
+============================= ========== ============= =============
+
+The planned paths of section 7 and their margins at 666 ps are given below,
+against 646 ps, with the same estimates.
+
+======================================================= ===================== ======
+Path                                                    Estimate (ps)         Margin
+======================================================= ===================== ======
+context read, compare per way, first hit                240+110+40+40 = 430   216 ps
+route read, 77-bit compare in the way channel           240+120+60 = 420      226 ps
+counter read data register, bypass mux, 38-bit add, sum 90+30+160+20+40 = 340 306 ps
+node data register, next-address mux, list setup        90+40+60+55 = 245     401 ps
+``hdr_data`` pin to header register                     285+60 = 345          301 ps
+``rep_ready`` pin to 97 lane load enables               360+120 = 480         166 ps
+lane register to ``rep_data`` pin                       90+40+360 = 490       156 ps
+======================================================= ===================== ======
+
+As built, the east inputs are the tightest paths at 666 ps, since their
+budget counts from the reference register's late clock edge and the
+capture takes its own early one, with no credit for the tree that both
+share, about 35 ps at ``SS_eol``. The registers that the ready inputs reach
+are therefore clocked no earlier than the mean arrival (section 6.1), and
+the hold ECO adds no delay cell on a path with less than 45 ps of setup
+slack at 666 ps. The figures that differ between the grades on the release
+layout are given below, from the release run R22.
+
+========================= ==================== ====================
+Figure                    1.4 GHz (714 ps)     1.5 GHz (666 ps)
+========================= ==================== ====================
+@GRADE_TABLE@
+========================= ==================== ====================

@@ -2,15 +2,30 @@ name,figure,value
 bfer,bench_disposition_latency_cycles,9
 bfer,bench_headers_mpps,700.28
 bfer,bench_replica_interval_cycles,2
-bfer,cell_area_um2,9151.95
+bfer,cell_area_um2,9130.99
 bfer,core_area_um2,103085
 bfer,die_area_um2,105897
 bfer,excepted_endpoints,0
 bfer,exceptions,2
-bfer,hold_slack_ns,0.010647
+bfer,hold_slack_ns,0.010852
 bfer,period_ns,0.714
-bfer,power_mw,133.156
-bfer,setup_slack_ns,0.019218
-bfer,synth_cells,35979
+bfer,power_mw,133.16
+bfer,setup_slack_ns,0.053588
+bfer,synth_cells,35601
 bfer,timed_endpoints,66367
-bfer,wire_length_um,680443
+bfer,wire_length_um,694664
+bfer_1g5,bench_disposition_latency_cycles,9
+bfer_1g5,bench_headers_mpps,750.75
+bfer_1g5,bench_replica_interval_cycles,2
+bfer_1g5,cell_area_um2,9130.99
+bfer_1g5,core_area_um2,103085
+bfer_1g5,die_area_um2,105897
+bfer_1g5,excepted_endpoints,0
+bfer_1g5,exceptions,2
+bfer_1g5,hold_slack_ns,0.010852
+bfer_1g5,period_ns,0.666
+bfer_1g5,power_mw,142.593
+bfer_1g5,setup_slack_ns,0.005588
+bfer_1g5,synth_cells,35601
+bfer_1g5,timed_endpoints,66367
+bfer_1g5,wire_length_um,694664
