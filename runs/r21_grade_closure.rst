@@ -9,7 +9,7 @@ R21 Closing the 666 ps grade on one layout
 1. What was run
 ===============
 
-Nine layouts were built from the netlist that synthesis gives at the
+Fourteen layouts were built from the netlist that synthesis gives at the
 constraints' new default of 666 ps, each judged by sign-off's slack check
 of ``signoff/bfer_1g5.toml`` (electrical too from A8 on), and the last by a
 whole sign-off of both configurations. Every layout keeps the outline, pins,
@@ -35,6 +35,14 @@ A7  Port nets of those paths left alone too         +17.1     0     0         +1
 A8  Every port buffer held from the tree on         +2.1      0     0         +10.7
 A9  A7, and a buffer again at ports that            +14.9     0     0         +10.8
     placement left without one
+A10 A9, the tree without its wait for later trees,  n/a       n/a   n/a       n/a
+    the core root padded to an aim
+A11 A10, the port buffer restored after the tree    n/a       n/a   n/a       n/a
+A12 A11 with the wait, the AXI root padded as in    n/a       n/a   n/a       n/a
+    1.1
+A13 The AXI root padded to the core's arrival, its  +17.7     0     0         +10.5
+    last buffer sized
+A14 A13, the restored port buffer held              +5.6      0     0         +10.9
 === =============================================== ========= ===== ========= ======
 
 A1 to A3 and A6 to A9 are read by sign-off; A4 and A5 only by the flow's
@@ -87,12 +95,55 @@ which did not bring that one back and cost 15 ps and a slew of 154.2 ps at
 ``scan_out[15]``, so it was dropped. A9 gives a port a buffer again right
 after global placement where no single buffer or inverter stands at it
 (``flow/port_buffers.tcl``, one port), and is the release layout: DEF
-digest 6db35002, rebuilt the same in the base folder.
+digest 6db35002, rebuilt the same in the base folder, until its whole
+sign-off showed its clock middles.
 
-3. What was not done
+3. Clock middles
+================
+
+The same GDS serves the 1.4 GHz chip, whose tree balances against the
+middles of release 1.0 (279.0 and 283.3 ps at SS_eol, 178.8 and 185.2 ps at
+FF), so each must stay within 5 ps of them. The whole sign-off of A9 read
+291.0 and 302.6 ps at SS_eol, and that of A1 267.7 and 271.5 ps: the tree
+builder put the core tree anywhere in 25 ps from one layout to the next. On
+A9 it had built the core tree up to 101 ps later than it could, to spare
+hold cells on paths into a later tree. The tree is therefore padded to an
+aim above its root (``flow/cts.tcl``): delay buffers go in ahead of the
+root until the registers' mean on placement estimates reaches the aim, and
+the last buffer is sized for the nearest mean. The aim of 290.5 ps is the
+middle of release 1.0 plus the 11.5 ps that repair and routing took off the
+estimate on A1 to A7.
+
+Without the builder's wait (A10 and A11) the core tree came out at 305.6
+and 298.9 ps as built, past the aim, so the wait stayed. A11 also moved the
+restored port buffer to after the tree, which gave back the placement of
+A1 to A7 and with it a core tree of 279.2 ps as built. A12 padded it to
+292.3 ps, but the AXI tree's one BUFx4 overshot its aim by 12 ps, and the
+routed AXI middle read 292.9 ps. A13 pads the AXI root the same way, to the
+core registers' arrival where the two clocks meet, and read the middles
+below on the routed layout.
+
+======== ======== ============ ============= =============
+Clock    Corner   Release 1.0  A14           Difference
+======== ======== ============ ============= =============
+core_clk SS_eol   279.0 ps     277.8 ps      -1.2 ps
+axi_clk  SS_eol   283.3 ps     284.1 ps      +0.8 ps
+core_clk FF       178.8 ps     177.0 ps      -1.8 ps
+axi_clk  FF       185.2 ps     184.0 ps      -1.2 ps
+======== ======== ============ ============= =============
+
+A13's repair after the tree rebuilt the cone behind ``rep_ready[0]`` once
+more with the restored buffer in it. A14 holds that one buffer, a BUFx6f, at
+its size, which passes every check but leaves the ``rep_ready[0]`` paths
+the worst at 666 ps, +5.6 ps against the +10 ps aimed at. A14 is the
+release layout, DEF digest de8d5411. Letting the repair size that buffer
+while keeping it, or restoring it as a stronger cell, was not tried for
+lack of time.
+
+4. What was not done
 ====================
 
-No RTL was changed: every class closed by layout. The SLVT share stayed
+No RTL was changed: every class met the period by layout. The SLVT share stayed
 low, since the repair chose SLVT only where it paid. The ECO's margin of
 10.8 ps and the trim margins of 15 and 45 ps were set once from the paths
 above and not varied.

@@ -35,6 +35,10 @@ R16   02bcd56    release pass   +19.2    0        +10.1  2        0     67,127  
 R17   24abb72    sign-off slack +19.2    0        +10.6  2        0     67,092      r17_hold_eco
 R18   24abb72    deck draws     n/a      n/a      n/a    n/a      0     n/a         r18_deck_draws
 R19   60f4720    release pass   +19.2    0        +10.6  2        0     67,092      r19_release
+R20   5588d83    sign-off slack -28.8    -1,847   +10.6  n/a      n/a   n/a         r20_grade_causes
+R21   957fe82    sign-off slack +17.1    0        +10.9  n/a      0     n/a         r21_grade_closure
+R21   755fc30    sign-off pass  +5.6     0        +10.9  n/a      0     66,547      r21_grade_closure
+R22   c3280ae    release pass   +5.6     0        +10.9  n/a      0     66,547      r22_release
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -49,4 +53,9 @@ whole sign-off passed with hold under the 10 ps target, and its second the
 release layout. R15's DRC column counts markers in judged rules over eight
 draws of the deck. R17's row is the release candidate of the hold ECO,
 whose slack comes from sign-off's slack check. R18's DRC column counts
-markers in judged rules over fourteen draws. R19's layout is R17's.
+markers in judged rules over fourteen draws. R19's layout is R17's. From R20 on, setup is read at
+666 ps, the 1.5 GHz grade's period, and comes from sign-off. R20 reads the
+layout of R19 with the grade's constraints. R21's first row is layout A7
+and its second the release layout A14. Their area is sign-off's
+standard-cell area plus the macros' area, and global route overflow was
+not read.
