@@ -28,7 +28,7 @@ against release 1.0 needs nothing new.
 -----------
 
 The outline is fixed by coordinates in the layout settings, and the routed
-layout of R19 has exactly the values given below. Coordinates are in um from
+layout of R22 has exactly the values given below. Coordinates are in um from
 the block's origin, the lower-left corner of the outline, in orientation R0.
 
 ======== ===========================================================
@@ -50,7 +50,7 @@ the block (section 1.3).
 --------
 
 Each interface has an edge of its own, as listed below from the LEF
-abstract of R19. Every signal pin is a rectangle of 0.024 x 0.084 um that
+abstract of R22. Every signal pin is a rectangle of 0.024 x 0.084 um that
 reaches 0.084 um into the outline, on the block's M4 or M5 tracks (offset
 0.012 um, pitch 0.048 um). Pin centres are at least 0.096 um apart.
 
@@ -99,7 +99,7 @@ carry the block's power grid, whose M9 straps are the supply pins (section
 ---------------
 
 The supply pins are the vertical M9 straps of the block grid, taken from the
-LEF abstract of R19 as given below.
+LEF abstract of R22 as given below.
 
 ==== ====== ====== ============= ============ ===================
 Net  Straps Width  Pitch per net First centre Extent in y
@@ -111,7 +111,7 @@ VDD  40     1.6 um 10.8 um       x = 8.452    2.151 to 241.389 um
 2.2 Bumps
 ---------
 
-The IR analysis of R19 assumes the bump pattern that its settings give
+The IR analysis of R22 assumes the bump pattern that its settings give
 below, in block coordinates at R0. Each rail has bumps on a 50 um pitch, and
 the VSS bumps sit 25 um to the east and 25 um to the north of the VDD bumps,
 so the two rails form a checkerboard. A pad is 16 um wide. Every M9 strap of
@@ -132,9 +132,11 @@ at another offset to the bump grid, other straps lie under the pads.
 2.3 Power and IR drop
 ---------------------
 
-Power was measured by the sign-off of R19 at the typical corner in
+Power was measured by the sign-off of R22 at the typical corner in
 functional mode, with the activity of the workload run (the specification,
-section 8) at 714 ps. The activity comes from a simulation without cell
+section 8) at 714 ps. At 666 ps the same workload takes 142.6 mW, with the
+macros' full load scaled by 714/666, and the worst drop is 12.4 mV (1.78%,
+VSS). The activity comes from a simulation without cell
 delays, so glitch power is left out. The parts of the 133.2 mW that one
 instance takes are given below.
 
@@ -142,9 +144,9 @@ instance takes are given below.
 Part                 Power (mW)
 ==================== ==========
 SRAM macros          109.7
-clock network        10.0
+clock network        9.9
 registers            9.7
-combinational logic  3.7
+combinational logic  3.9
 total                133.2
 ==================== ==========
 
@@ -157,8 +159,8 @@ limit of 3% per rail.
 ==== ========== ===== =====
 Rail Worst drop Share Limit
 ==== ========== ===== =====
-VDD  11.9 mV    1.70% 3%
-VSS  10.9 mV    1.56% 3%
+VDD  8.3 mV     1.18% 3%
+VSS  11.6 mV    1.66% 3%
 ==== ========== ===== =====
 
 The power and IR drop figures are estimates. They rest on the SRAMs'
@@ -250,13 +252,13 @@ header inputs included, must not change before the mean clock arrival of its
 clock. The block holds each output until that arrival plus the 8 ps hold
 uncertainty, so a receiving register clocked then needs no more hold than
 the wire from the pin gives it. With these budgets R22 meets setup at
-``SS_eol`` with @SETUP_714@ ps to spare at 714 ps and @SETUP_1G5@ ps at
-666 ps, and hold at FF with @HOLD@ ps. The registers at the ports lie
-within @PORT_SKEW@ ps of their clock's mean arrival at ``SS_eol``.
+``SS_eol`` with +53.6 ps to spare at 714 ps and +5.6 ps at
+666 ps, and hold at FF with +10.9 ps. The registers at the ports lie
+within 33.2 ps of their clock's mean arrival at ``SS_eol``.
 
 The minimum of 0 ps costs hold cells inside the block. It counts from the
 early edge of the reference register, and the derates of the whole tree on
-both sides count in full, so @HOLD_HEADER@ of the block's @HOLD_CELLS@ hold cells sit
+both sides count in full, so 718 of the block's 3,278 hold cells sit
 behind the header inputs (``make flow-hold-buffers`` on the layout of R22).
 A neighbour that holds its data longer does not remove them, since they are
 part of the signed-off layout.
@@ -337,7 +339,7 @@ rising edges coincide within the 10 ps pin skew.
 
 All inputs and outputs in shift mode have a budget of 4,000 ps for setup and
 0 ps for hold against the mean clock arrival, with ``BUFx2_ASAP7_75t_L``
-drivers and 5 fF loads. R19 meets setup in shift mode with 5.67 ns to spare
+drivers and 5 fF loads. R22 meets setup in shift mode with 5.67 ns to spare
 at ``SS_eol`` and hold with 10.9 ps at FF.
 
 ``scan_en`` is held at 0 in functional mode and at 1 in shift mode by the
@@ -416,7 +418,7 @@ with the driving cell named without its library.
 which read only the netlist, the SPEF, the kit corner's Liberty, the SRAM
 Liberty and one SDC, for each grade and mode. Their worst slack must lie
 within 2 ps of each grade's sign-off. In R22 every worst slack of the views
-lies within @HANDOFF_DIFF@ ps of sign-off's.
+lies within 0.88 ps of sign-off's.
 In the first release run of 1.1 (R16) the shift-mode setup read 2.53 ps
 more pessimistic, because the views then took the register nearest the mean
 at both corners, whose late edge differed from that of sign-off's choice.
@@ -427,8 +429,8 @@ of a model that reads more than 1 ps more optimistically than the flat
 netlist, at both corners and both grades' periods. In R22 every arc reads
 at least 0.2 ps pessimistic. The hand-off timing also measures the transition at every pin
 of both clock networks, port, buffers, clock gates and sinks, and fails over
-the specification's 80 ps. The worst is @CLK_SLEW_SS@ ps at ``SS_eol`` and
-@CLK_SLEW_FF@ ps at FF. The pin check compares the abstract with the pin
+the specification's 80 ps. The worst is 69.2 ps at ``SS_eol`` and
+66.1 ps at FF. The pin check compares the abstract with the pin
 plan (section 1.2). Record R22 lists the results of the release run.
 
 6.4 SRAM models
@@ -509,19 +511,19 @@ P/2 is half the clock's period. The hand-off files of each grade are given
 below. The models and every
 other view of section 6.1 belong to both.
 
-================= ==================================== ==========================
-Grade             Constraints                          Sign-off configuration
-================= ==================================== ==========================
+================= ====================================== ==========================
+Grade             Constraints                            Sign-off configuration
+================= ====================================== ==========================
 1.4 GHz, 714 ps   ``bfer_func.sdc``, ``bfer_shift.sdc``  ``signoff/bfer.toml``
-1.5 GHz, 666 ps   ``bfer_1g5_func.sdc``,               ``signoff/bfer_1g5.toml``
+1.5 GHz, 666 ps   ``bfer_1g5_func.sdc``,                 ``signoff/bfer_1g5.toml``
                   ``bfer_1g5_shift.sdc``
-================= ==================================== ==========================
+================= ====================================== ==========================
 
 The project's constraints hold one period variable, ``CORE_PERIOD_PS``,
 with the grade's 666 ps as default, and the 1.4 GHz sign-off sets it to
 714 ps. The written hand-off files carry their periods as numbers. At
 666 ps the block takes 750.75 M headers/s at the same disposition latency
-of 9 cycles, and its workload power is @POWER_1G5@ mW with the macros' full
+of 9 cycles, and its workload power is 142.6 mW with the macros' full
 load scaled by 714/666.
 
 9. Changes from release 1.1
@@ -544,13 +546,13 @@ Middle, ``core_clk``, ``SS_eol``    278.0 ps       277.8 ps
 Middle, ``axi_clk``, ``SS_eol``     282.4 ps       284.1 ps
 Middle, ``core_clk``, FF            178.3 ps       177.0 ps
 Middle, ``axi_clk``, FF             184.6 ps       184.0 ps
-Setup at ``SS_eol``, 714 ps         +19.2 ps       @SETUP_714@ ps
-Setup at ``SS_eol``, 666 ps         -28.8 ps       @SETUP_1G5@ ps
-Hold at FF, func and shift          +10.6, +10.9   @HOLD_FUNC@, @HOLD_SHIFT@ ps
-Cells added for hold                3,657          @HOLD_CELLS@
-Standard cells                      54,542         @STD_CELLS@
-Standard-cell area                  9,152.0 um2    @CELL_AREA@ um2
-Power, workload at 714 ps           133.2 mW       @POWER_714@ mW
-Worst static drop (VDD)             1.70%          @IR@%
-Worst data slew, ``SS_eol``         146.0 ps       @DATA_SLEW@ ps
+Setup at ``SS_eol``, 714 ps         +19.2 ps       +53.6 ps
+Setup at ``SS_eol``, 666 ps         -28.8 ps       +5.6 ps
+Hold at FF, func and shift          +10.6, +10.9   +10.9, +10.9 ps
+Cells added for hold                3,657          3,278
+Standard cells                      54,542         54,222
+Standard-cell area                  9,152.0 um2    9,131.0 um2
+Power, workload at 714 ps           133.2 mW       133.2 mW
+Worst static drop (VDD)             1.70%          1.66%
+Worst data slew, ``SS_eol``         146.0 ps       126.7 ps
 =================================== ============== ==============

@@ -43,7 +43,7 @@ R22   Release run of both grades.
 1.2 Known limits
 ----------------
 
-The 666 ps grade signs off with @SETUP_1G5@ ps of setup slack at SS_eol,
+The 666 ps grade signs off with +5.6 ps of setup slack at SS_eol,
 short of the +10 ps that was aimed at, on the ``rep_ready[0]`` paths behind
 the port buffer restored after the tree, which is held at its size
 (record R21). Power, IR drop and every slack through an SRAM rest on the

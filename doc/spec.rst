@@ -80,7 +80,8 @@ costs about 2,400 cells and no count from 3 to 7 comes near the estimate of
 82,000 cells. N was set to 7, the count nearest it, and no logic was added
 to reach a size. The RTL as built synthesizes to 36,018 cells, macros
 included, of which 13,752 are registers (synthesis of the release run
-R19). The ``ID`` register reports N.
+R19). Synthesized for 666 ps, it gives 35,601 cells in the release run
+R22. The ``ID`` register reports N.
 
 2. Clocks, resets and modes
 ===========================
@@ -479,8 +480,8 @@ aspect of 1.80:1. With a margin of about 2 um on each side the die is
 435.0 x 243.5 um. The plan assumed 12,000 um2 of standard cells and about
 82,000 cells in all. N = 7 does not reach that estimate, and nothing was
 added to reach it. After scan insertion, the clock tree and timing repair the
-routed block of the release run R19 holds 54,542 standard cells, taps and
-fill aside, of which 3,657 were added for hold.
+routed block of the release run R22 holds 54,222 standard cells, taps and
+fill aside, of which 3,278 were added for hold.
 
 5.2 Zones
 ---------
@@ -546,7 +547,7 @@ above the leaf level route on M5 to M7, where lower resistance keeps the
 slews, and hence the aging of the clock buffers, down. Nets that feed only
 clock gates are given these layers by name, since the router would take them
 for leaves. At least 90% of each clock's trunk length must lie on M5 to M7,
-and the routed block of R19 has 98.7% there.
+and the routed block of R22 has 98.7% there.
 
 Each macro clock pin is driven by its own clock gate and leaf buffer, because
 one 25 fF macro pin on a shared leaf gives about 115 ps of slew at
@@ -559,8 +560,8 @@ inputs reach get a buffer of their own ahead of their clock pins, 16 pins
 to a buffer, where their leaf clocks them before the mean arrival, since
 their input budget counts from a late edge of the reference register and
 the capture takes an early one (run records R20 and R21). Clock slew must
-stay under 80 ps and data slew under 150 ps. R22 has @CLOCK_SLEW@ ps at the
-worst pin of the clock networks and @DATA_SLEW@ ps on the worst data pin at
+stay under 80 ps and data slew under 150 ps. R22 has 69.2 ps at the
+worst pin of the clock networks and 126.7 ps on the worst data pin at
 ``SS_eol``.
 
 Hold is repaired after the tree, after routing and by an ECO on the routed
@@ -636,9 +637,10 @@ The supply is fed from bumps on a 50 um pitch per rail. The VDD bumps sit at
 both directions. A bump pad is 16 um wide, so each M9 strap of the bump's net
 that passes under the pad is fed at the pad's centre line and 6 um above and
 below it. The power analysis takes its activity from the workload run
-(section 8). The release run R19 measured 133.2 mW on that workload and a
-worst static drop of 11.9 mV (1.70%, VDD) at the typical corner, so the
-50 um pitch stands. Both figures rest on the typical-only SRAM models
+(section 8). The release run R22 measured 133.2 mW on that workload at
+714 ps and a worst static drop of 11.6 mV (1.66%, VSS) at the typical
+corner, and 142.6 mW and 12.4 mV (1.78%) at 666 ps, so the 50 um pitch
+stands. Both figures rest on the typical-only SRAM models
 and the stated macro powers, and are estimates.
 
 6.3 Test
@@ -685,13 +687,11 @@ enables directly, so the in-block share is 714 - 360 - 20 = 334 ps on the east
 edge and 1428 - 785 - 20 = 623 ps on the AXI port. A path between the clocks
 has 714 - 30 = 684 ps. Macro input hold is checked at all corners, and the
 constraints hold no multicycle path. The routed block of the release run
-R19 meets setup at ``SS_eol`` with 19.2 ps to spare and hold at FF with
-10.6 ps in functional mode and 10.9 ps in shift mode. Its worst setup path
-runs from the read data of context macro ``u_ctx_lookup.g_macro[7]`` to the
-candidate register ``candidate_route_address[3][3][1]``, and contains a
-macro, so it is an estimate. Its worst hold path is the scan input
-``scan_in[7]`` in functional mode and the AXI input ``s_axi_wdata[25]`` in
-shift mode.
+R22 meets setup at ``SS_eol`` with 53.6 ps to spare and hold at FF with
+10.9 ps in both modes. Its worst setup path runs from ``rep_ready[0]`` to
+the lane register ``u_lanes.g_lane[0].descriptor[28]``, at both grades, and
+its worst hold path is the scan link from ``g_walker[5].u_walker.array[0][33]``
+to ``array[1][30]`` in both modes.
 
 8. Verification
 ===============
@@ -816,5 +816,12 @@ layout are given below, from the release run R22.
 ========================= ==================== ====================
 Figure                    1.4 GHz (714 ps)     1.5 GHz (666 ps)
 ========================= ==================== ====================
-@GRADE_TABLE@
+Setup at ``SS_eol``, func +53.6 ps             +5.6 ps
+Hold at FF, both modes    +10.9 ps             +10.9 ps
+Header rate, workload     700.28 M/s           750.75 M/s
+Disposition latency       9 cycles             9 cycles
+Workload power            133.2 mW             142.6 mW
+Macro power at full load  1.5, 2.5, 3.0 mW     1.61, 2.69, 3.22 mW
+Worst static drop         1.66% (VSS)          1.78% (VSS)
+Port registers from mean  33.2 ps (bar 35.7)   33.2 ps (bar 33.3)
 ========================= ==================== ====================

@@ -2,9 +2,9 @@
 .. r20_grade_causes.rst : the 1.1 layout timed at 666 ps
 .. ===========================================================================
 
-=========================================
+==========================================
 R20 The release 1.1 layout timed at 666 ps
-=========================================
+==========================================
 
 1. What was run
 ===============

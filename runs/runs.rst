@@ -37,8 +37,8 @@ R18   24abb72    deck draws     n/a      n/a      n/a    n/a      0     n/a     
 R19   60f4720    release pass   +19.2    0        +10.6  2        0     67,092      r19_release
 R20   5588d83    sign-off slack -28.8    -1,847   +10.6  n/a      n/a   n/a         r20_grade_causes
 R21   957fe82    sign-off slack +17.1    0        +10.9  n/a      0     n/a         r21_grade_closure
-R21   755fc30    sign-off pass  +5.6     0        +10.9  n/a      0     66,547      r21_grade_closure
-R22   c3280ae    release pass   +5.6     0        +10.9  n/a      0     66,547      r22_release
+R21   755fc30    sign-off pass  +5.6     0        +10.9  n/a      0     67,071      r21_grade_closure
+R22   c3280ae    release pass   +5.6     0        +10.9  n/a      0     67,071      r22_release
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -56,6 +56,5 @@ whose slack comes from sign-off's slack check. R18's DRC column counts
 markers in judged rules over fourteen draws. R19's layout is R17's. From R20 on, setup is read at
 666 ps, the 1.5 GHz grade's period, and comes from sign-off. R20 reads the
 layout of R19 with the grade's constraints. R21's first row is layout A7
-and its second the release layout A14. Their area is sign-off's
-standard-cell area plus the macros' area, and global route overflow was
-not read.
+and its second the release layout A14. Global route overflow was not read
+on these layouts.
