@@ -1,5 +1,5 @@
 # ============================================================================
-# equivalence.mk : eqcheck proof of the last netlist against the RTL
+# equivalence.mk : eqcheck proofs of netlists against RTL or synthesis
 # ============================================================================
 
 # Inputs and run settings
@@ -40,3 +40,52 @@ equivalence:
 # Passes only if the check refutes the netlist with one output inverted
 equivalence-bad:
 	$(EQUIV_RUN) --work '$(EQUIV_WORK)_bad' --invert '$(EQUIV_BAD_PORT)'
+
+# ============================================================================
+# ECO of release 1.3
+# ============================================================================
+
+# The patched synthesis is proved against the patched RTL with its own hints,
+# then the ECO layout against that synthesis, register by register. The 1.2
+# hints fit neither the patched RTL nor the ECO netlist.
+ECO_EQUIV_SYNTH       ?= $(ECO_SYNTH_NETLIST)
+ECO_EQUIV_HINTS       ?= $(ECO_SYNTH_DIR)/hints
+ECO_EQUIV_SOURCES     ?= $(ECO_SYNTH_SOURCES)
+ECO_EQUIV_NETLIST     ?= $(FLOW_WORK)/results/asap7/bfer/eco/6_final.v
+ECO_EQUIV_SYNTH_WORK  ?= build/equivalence/eco_synth
+ECO_EQUIV_LAYOUT_WORK ?= build/equivalence/eco_layout
+ECO_EQUIV_WALL_S      ?= 300
+
+ECO_EQUIV_COMMON = tools/equivalence.sh \
+	--synth '$(ECO_EQUIV_SYNTH)' \
+	--threads '$(EQUIV_THREADS)' \
+	--wall '$(ECO_EQUIV_WALL_S)' \
+	--libs '$(strip $(EQUIV_LIBS))'
+
+ECO_EQUIV_SYNTH_RUN = $(ECO_EQUIV_COMMON) \
+	--netlist '$(ECO_EQUIV_SYNTH)' \
+	--from '$(ECO_EQUIV_SYNTH)' \
+	--hints '$(ECO_EQUIV_HINTS)' \
+	--sources '$(strip $(ECO_EQUIV_SOURCES))'
+
+ECO_EQUIV_LAYOUT_RUN = $(ECO_EQUIV_COMMON) \
+	--reference netlist \
+	--netlist '$(ECO_EQUIV_NETLIST)'
+
+.PHONY: eco-equivalence eco-equivalence-synth eco-equivalence-layout \
+	eco-equivalence-synth-bad eco-equivalence-layout-bad
+
+eco-equivalence: eco-equivalence-synth eco-equivalence-layout
+
+eco-equivalence-synth:
+	$(ECO_EQUIV_SYNTH_RUN) --work '$(ECO_EQUIV_SYNTH_WORK)'
+
+eco-equivalence-layout:
+	$(ECO_EQUIV_LAYOUT_RUN) --work '$(ECO_EQUIV_LAYOUT_WORK)'
+
+# Pass only if the check refutes the netlist with one output inverted
+eco-equivalence-synth-bad:
+	$(ECO_EQUIV_SYNTH_RUN) --work '$(ECO_EQUIV_SYNTH_WORK)_bad' --invert '$(EQUIV_BAD_PORT)'
+
+eco-equivalence-layout-bad:
+	$(ECO_EQUIV_LAYOUT_RUN) --work '$(ECO_EQUIV_LAYOUT_WORK)_bad' --invert '$(EQUIV_BAD_PORT)'

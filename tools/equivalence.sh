@@ -1,21 +1,26 @@
 #!/usr/bin/env bash
 # ============================================================================
-# equivalence.sh : eqcheck proof of a netlist against the RTL
+# equivalence.sh : eqcheck proof of a netlist against RTL or synthesis
 # ============================================================================
 #
 # usage, from the project root:
 #   tools/equivalence.sh --work DIR --netlist FILE --synth FILE --hints DIR
 #     [--from FILE] [--threads N] [--wall SECONDS] [--invert PORT]
 #     --libs "FILES" --sources "FILES"
+#   tools/equivalence.sh --reference netlist --work DIR --netlist FILE
+#     --synth FILE [--threads N] [--wall SECONDS] [--invert PORT] --libs "FILES"
 #
 # Exits 0 only on a proof. With --invert the copy of the netlist has that
 # output inverted, and the run exits 0 only if eqcheck finds the difference.
+# Under --reference netlist the synthesis netlist itself is the reference,
+# compared register by register without hints, for a layout changed by hand.
 set -uo pipefail
 
 top=bfer
 scan_outputs=scan_out
 clocks="core_clk, axi_clk"
 work= netlist= synth= hints= from= threads=8 wall=1800 invert= libs= sources=
+reference=rtl
 
 fail() {
     echo "equivalence: $*" >&2
@@ -34,6 +39,7 @@ while [ $# -gt 0 ]; do
         --invert) invert=$2 ;;
         --libs) libs=$2 ;;
         --sources) sources=$2 ;;
+        --reference) reference=$2 ;;
         *) fail "unknown option $1" ;;
     esac
     shift 2 || fail "option $1 needs a value"
@@ -46,20 +52,30 @@ done
 for tool in gatesyn eqcheck python3 timeout realpath; do
     command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
-[ -n "$work" ] && [ -n "$netlist" ] && [ -n "$synth" ] && [ -n "$hints" ] \
-    || fail "--work, --netlist, --synth and --hints are required"
-[ -n "$libs" ] && [ -n "$sources" ] || fail "--libs and --sources are required"
+[ -n "$work" ] && [ -n "$netlist" ] && [ -n "$synth" ] && [ -n "$libs" ] \
+    || fail "--work, --netlist, --synth and --libs are required"
+case $reference in
+    rtl)
+        [ -n "$hints" ] && [ -n "$sources" ] || fail "--hints and --sources are required"
+        ;;
+    netlist)
+        # Hints and the layout's own synthesis have no part in this proof
+        [ -z "$hints" ] && [ -z "$sources" ] && [ -z "$from" ] \
+            || fail "--hints, --sources and --from do not go with --reference netlist"
+        ;;
+    *) fail "reference must be rtl or netlist, not $reference" ;;
+esac
 [[ $threads =~ ^[1-8]$ ]] || fail "threads must be 1 to 8, not $threads"
 [[ $wall =~ ^[0-9]+$ ]] && [ "$wall" -gt 0 ] || fail "wall must be seconds, not $wall"
 
-for file in "$netlist" "$synth" "$hints/hints.lec" $libs $sources; do
+for file in "$netlist" "$synth" ${hints:+"$hints/hints.lec"} $libs $sources; do
     [ -s "$file" ] || fail "missing input $file"
 done
 
 # eqcheck refuses paths through symbolic links
 netlist=$(realpath "$netlist")
 synth=$(realpath "$synth")
-hints=$(realpath "$hints")
+[ -z "$hints" ] || hints=$(realpath "$hints")
 real_libs=()
 for lib in $libs; do
     real_libs+=("$(realpath "$lib")")
@@ -87,23 +103,34 @@ mkdir -p "$work/in"
 # Reference
 # ============================================================================
 
-lib_args=()
-for lib in "${real_libs[@]}"; do
-    lib_args+=(--lib "$lib")
-done
-remove_args=()
-for port in $scan_outputs; do
-    remove_args+=(--remove-port "$port")
-done
+# The RTL as word-level cells, or a copy of the synthesis netlist without the
+# scan outputs, whose tie cells then drive a plain wire
+if [ "$reference" = rtl ]; then
+    lib_args=()
+    for lib in "${real_libs[@]}"; do
+        lib_args+=(--lib "$lib")
+    done
+    remove_args=()
+    for port in $scan_outputs; do
+        remove_args+=(--remove-port "$port")
+    done
 
-# shellcheck disable=SC2086
-gatesyn ref --top "$top" --threads "$threads" "${lib_args[@]}" "${remove_args[@]}" \
-    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $sources \
-    > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; fail "the reference was not written"; }
-[ -s "$work/in/ref.v" ] && [ -f "$work/in/ref.v.boxes" ] || fail "the reference is incomplete"
-if grep -q '^stop' "$work/in/ref.findings"; then
-    grep '^stop' "$work/in/ref.findings"
-    fail "the reference stopped"
+    # shellcheck disable=SC2086
+    gatesyn ref --top "$top" --threads "$threads" "${lib_args[@]}" "${remove_args[@]}" \
+        --findings "$work/in/ref.findings" -o "$work/in/ref.v" $sources \
+        > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; fail "the reference was not written"; }
+    [ -s "$work/in/ref.v" ] && [ -f "$work/in/ref.v.boxes" ] || fail "the reference is incomplete"
+    if grep -q '^stop' "$work/in/ref.findings"; then
+        grep '^stop' "$work/in/ref.findings"
+        fail "the reference stopped"
+    fi
+else
+    reference_args=(--top "$top")
+    for port in $scan_outputs; do
+        reference_args+=(--drop "$port")
+    done
+    python3 "$(dirname "$0")/netlist_copy.py" "$synth" "$work/in/ref.v" "${reference_args[@]}" \
+        || fail "the reference copy failed"
 fi
 
 # ============================================================================
@@ -120,7 +147,9 @@ if [ -n "$invert" ]; then
 fi
 python3 "$(dirname "$0")/netlist_copy.py" "$netlist" "$work/in/net.v" "${copy_args[@]}" \
     || fail "the netlist copy failed"
-cp -r "$hints" "$work/in/hints" || fail "the hints were not copied"
+if [ "$reference" = rtl ]; then
+    cp -r "$hints" "$work/in/hints" || fail "the hints were not copied"
+fi
 
 # ============================================================================
 # Job
@@ -129,21 +158,36 @@ cp -r "$hints" "$work/in/hints" || fail "the hints were not copied"
 quoted_libs=$(printf "'%s', " "${real_libs[@]}")
 quoted_libs=${quoted_libs%, }
 
+# Against the synthesis netlist the registers pair one to one, by name or
+# else by behaviour, and no hints are needed
+if [ "$reference" = rtl ]; then
+    inputs="  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']"
+    claim="mode: replace
+golden_x: free
+coarse_cells: true"
+    guides="hints: ['in/hints']"
+else
+    inputs="  - ['in/ref.v']
+  - ['in/net.v']"
+    claim="mode: strict
+registers: paired
+coarse_cells: false"
+    guides="hints: []"
+fi
+
 cat > "$work/job.yaml" <<EOF
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+$inputs
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$quoted_libs]
-mode: replace
-golden_x: free
-coarse_cells: true
+$claim
 clock: [$clocks]
 control_rule: off
 constants: {scan_en: 0}
 clock_gates: as_enables
-hints: ['in/hints']
+$guides
 threads: $threads
 budget_wall_s: $wall
 report_json: report.json
@@ -155,7 +199,7 @@ EOF
 # Proof
 # ============================================================================
 
-echo "equivalence: $netlist against the RTL in $work"
+echo "equivalence: $netlist against the $reference reference in $work"
 start=$SECONDS
 (cd "$work" && timeout --kill-after=30 $((wall + 120)) eqcheck --config job.yaml > eqcheck.out 2>&1)
 code=$?
@@ -164,6 +208,18 @@ elapsed=$((SECONDS - start))
 grep -E 'Verdict|diagnosis|Found difference' "$work/eqcheck.out" | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' | cut -c1-700 \
     | tee "$work/verdict.txt"
 echo "equivalence: eqcheck exit $code after $elapsed s" | tee -a "$work/verdict.txt"
+
+# Registers that a hand change added under other names pair by behaviour
+if [ "$reference" = netlist ] && [ -s "$work/report.json" ]; then
+    python3 - "$work/report.json" <<'EOF' | tee -a "$work/verdict.txt"
+import json, sys
+registers = json.load(open(sys.argv[1])).get("registers") or {}
+if registers:
+    print(f"equivalence: {registers.get('paired', 0)} registers paired, {registers.get('renamed_count', 0)} by behaviour")
+    for golden, candidate in registers.get("renamed", []):
+        print(f"equivalence:   {candidate} stands for {golden}")
+EOF
+fi
 
 # ============================================================================
 # Outcome
@@ -179,7 +235,7 @@ fi
 case $code in
     0) ;;
     1) fail "not equivalent; waves in $work/difference.vcd" ;;
-    2) fail "no answer within the budget; nothing is proved" ;;
+    2) fail "no answer; nothing is proved" ;;
     124 | 137) fail "stopped after $elapsed s" ;;
     *) fail "eqcheck could not run (exit $code); see $work/eqcheck.out" ;;
 esac

@@ -29,3 +29,24 @@ $(SYNTH_FLOW_SDC): $(FLOW_SDC_FROM) $(SYNTH_NETLIST)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_FLOW_SDC)
+
+# ============================================================================
+# ECO synthesis
+# ============================================================================
+
+# The patched RTL of release 1.3, synthesized by the same script. Its
+# netlist is the reference that the ECO's equivalence steps and sign-off's
+# equiv check read, and its hints serve only its own proof.
+ECO_SYNTH_DIR     = build/eco/synth
+ECO_SYNTH_SOURCES = $(ECO_SRC)/rtl/bfer_pkg.sv $(filter-out %/bfer_pkg.sv,$(addprefix $(ECO_SRC)/,$(SYNTH_SOURCES)))
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/bfer.v
+
+$(ECO_SYNTH_NETLIST): $(ECO_RTL_STAMP) $(call digest,synth) $(KIT_STAMP)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_RUN:$(SYNTH_DIR)/%=$(ECO_SYNTH_DIR)/%) tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_SYNTH_SOURCES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/cell_count.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)

@@ -1,0 +1,106 @@
+# ==============================================================================
+# eco.mk : MISS_DROP ECO on the 1.2 database by laypnr
+# ==============================================================================
+
+# The 1.2 database is rebuilt by the frozen scripts in FLOW_VARIANT base and
+# checked against the DEF of release 1.2 before the ECO reads it. The ECO's
+# stages write into a flow variant of their own.
+ECO_BASE_RESULTS = $(FLOW_WORK)/results/asap7/bfer/base
+ECO_BASE_DIGEST  = de8d5411135822d75bda32f541b7e14b025ba1a6bc9d88805ff57f17466e4a93
+ECO_RESULTS      = $(FLOW_WORK)/results/asap7/bfer/eco
+ECO_REPORTS      = $(FLOW_WORK)/reports/asap7/bfer/eco
+ECO_LOGS         = $(FLOW_WORK)/logs/asap7/bfer/eco
+ECO_FLOW_MAKE    = $(FLOW_MAKE) FLOW_VARIANT=eco
+
+include flow/eco_settings.mk
+
+$(eval $(call digest_rule,eco_edit,flow/eco_edit.tcl flow/eco_settings.mk scripts/script_inputs.tcl flow/config.mk constraints/bfer.sdc constraints/bfer_func.sdc))
+$(eval $(call digest_rule,eco_route,flow/eco_route.tcl scripts/script_inputs.tcl flow/config.mk))
+$(eval $(call digest_rule,eco_final,scripts/eco_splice.py flow/eco_final.tcl scripts/script_inputs.tcl flow/config.mk))
+
+.PHONY: eco-base eco-edit
+
+# The base digest is that of record R22
+$(ECO_RESULTS)/base.sha256: $(ECO_BASE_RESULTS)/6_final.def
+	mkdir -p $(ECO_RESULTS)
+	sha256sum $< | awk '{ print $$1 }' > $@.new
+	if [ "$$(cat $@.new)" != "$(ECO_BASE_DIGEST)" ]; then \
+	  echo "eco: the rebuilt 1.2 DEF has digest $$(cut -c1-8 $@.new), not $$(echo $(ECO_BASE_DIGEST) | cut -c1-8)"; \
+	  rm $@.new; exit 1; fi
+	mv $@.new $@
+	echo "eco: the rebuilt 1.2 DEF has the digest of release 1.2"
+
+eco-base: $(ECO_RESULTS)/base.sha256
+
+# Netlist edit by query, placement in free sites, scan stitch, clock pin,
+# repair of the new nets and fill in the rows used
+$(ECO_RESULTS)/5_7_eco_edit.odb: $(ECO_RESULTS)/base.sha256 $(ECO_BASE_RESULTS)/6_final.odb $(call digest,eco_edit) $(FLOW_TRIM_LIBS)
+	rm -f $@ $@.new
+	mkdir -p $(ECO_REPORTS)
+	$(ECO_FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_edit.tcl \
+	  RUN_LOG_NAME_STEM=5_7_eco_edit \
+	  ECO_LIBS="$(strip $(FLOW_TRIM_LIBS))" \
+	  ECO_DB_IN=$(ECO_BASE_RESULTS)/6_final.odb \
+	  ECO_CHAINS_IN=$(ECO_BASE_RESULTS)/scan_chains.tsv \
+	  ECO_SDC=constraints/bfer_func.sdc \
+	  ECO_NETS_OUT=$(ECO_RESULTS)/eco_nets.txt \
+	  ECO_CELLS_OUT=$(ECO_RESULTS)/eco_cells.txt \
+	  ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv \
+	  ECO_DB_OUT=$@.new > /dev/null \
+	  || { tail -n 20 $(ECO_LOGS)/5_7_eco_edit.log; exit 1; }
+	grep -h '^eco_edit:' $(ECO_LOGS)/5_7_eco_edit.log
+	mv $@.new $@
+
+eco-edit: $(ECO_RESULTS)/5_7_eco_edit.odb
+
+# The changed nets, routed in a session where every other wire is held
+$(ECO_RESULTS)/5_8_eco_route.def: $(ECO_RESULTS)/5_7_eco_edit.odb $(call digest,eco_route)
+	rm -f $@ $@.new
+	$(ECO_FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_8_eco_route \
+	  ECO_DB_IN=$< \
+	  ECO_NETS=$(ECO_RESULTS)/eco_nets.txt \
+	  ECO_CELLS=$(ECO_RESULTS)/eco_cells.txt \
+	  ECO_NETS_OUT=$(ECO_RESULTS)/eco_routed_nets.txt \
+	  ECO_DRC=$(ECO_REPORTS)/5_8_eco_route_drc.rpt \
+	  ECO_DEF_OUT=$@.new > /dev/null \
+	  || { tail -n 20 $(ECO_LOGS)/5_8_eco_route.log; exit 1; }
+	grep -h '^eco_route:' $(ECO_LOGS)/5_8_eco_route.log
+	mv $@.new $@
+
+.PHONY: eco-route
+eco-route: $(ECO_RESULTS)/5_8_eco_route.def
+
+$(ECO_RESULTS)/%.def: $(ECO_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ /usr/local/bin/laypnr -exit -no_splash -no_init $(FLOW_HOME)/scripts/write_def.tcl
+
+# The routed nets' wiring goes into the placed layout, whose other wires
+# are those of 1.2, and the final stage of the stock flow starts from the
+# database read from it.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_7_eco_edit.def $(ECO_RESULTS)/5_8_eco_route.def $(call digest,eco_final)
+	rm -f $@ $@.new
+	python3 scripts/eco_splice.py $(ECO_RESULTS)/5_7_eco_edit.def $(ECO_RESULTS)/5_8_eco_route.def \
+	  $(ECO_RESULTS)/eco_routed_nets.txt $(ECO_RESULTS)/5_9_eco_splice.def
+	$(ECO_FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl \
+	  RUN_LOG_NAME_STEM=5_9_eco_final \
+	  ECO_DEF_IN=$(ECO_RESULTS)/5_9_eco_splice.def \
+	  ECO_DB_OUT=$@.new > /dev/null \
+	  || { tail -n 20 $(ECO_LOGS)/5_9_eco_final.log; exit 1; }
+	grep -h '^eco_final:' $(ECO_LOGS)/5_9_eco_final.log
+	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	mv $@.new $@
+
+# Reports, final database, DEF, netlist and GDS by the stock final stage
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_final.*
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW_MAKE) do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/6_eco_finish.log; exit 1; }
+	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.v
+
+.PHONY: eco-final
+eco-final: $(ECO_RESULTS)/6_final.def
