@@ -30,6 +30,40 @@ endef
 FORCE:
 
 # ============================================================================
+# ECO sources
+# ============================================================================
+
+# Release 1.3 adds CTRL.MISS_DROP as an ECO on the 1.2 layout. rtl/, model/
+# and tb/ stay as released; the patches in eco/ apply to copies, which the
+# ECO's synthesis, design files and bench read. The RTL copy and the bench
+# copies are made apart, so that a new test case does not synthesize again.
+ECO_SRC         = build/eco/src
+ECO_RTL_STAMP   = $(ECO_SRC)/rtl.sha256
+ECO_BENCH_STAMP = $(ECO_SRC)/bench.sha256
+
+$(eval $(call digest_rule,eco_rtl,$(wildcard rtl/*.sv) eco/rtl.patch))
+$(eval $(call digest_rule,eco_bench,$(wildcard model/*.sv tb/*.sv tb/*.svh tb/run_bench.sh tb/models/*.v) eco/model.patch eco/tb.patch))
+
+# $(1) stamp, $(2) folders copied, $(3) patches
+define eco_copy_rule
+$(1): $(2)
+	rm -rf $(addprefix $(ECO_SRC)/,$(3)) $$@
+	mkdir -p $(ECO_SRC)
+	cp -r $(3) $(ECO_SRC)/
+	for patch in $(4); do \
+	  [ -s $$$$patch ] || { echo "missing $$$$patch"; exit 1; }; \
+	  (cd $(ECO_SRC) && patch -p1 --forward --no-backup-if-mismatch --reject-file=- < $(CURDIR)/$$$$patch) \
+	    || { echo "$$$$patch does not apply"; exit 1; }; \
+	done
+	cp $$< $$@
+endef
+$(eval $(call eco_copy_rule,$(ECO_RTL_STAMP),$(call digest,eco_rtl),rtl,eco/rtl.patch))
+$(eval $(call eco_copy_rule,$(ECO_BENCH_STAMP),$(call digest,eco_bench),model tb,eco/model.patch eco/tb.patch))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_RTL_STAMP) $(ECO_BENCH_STAMP)
+
+# ============================================================================
 # Stages
 # ============================================================================
 
@@ -42,6 +76,7 @@ include tools/equivalence.mk
 include tools/present.mk
 include tools/mutant_proof.mk
 include tools/views.mk
+include tools/eco.mk
 
 $(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
 $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))
@@ -144,3 +179,45 @@ ci:
 
 signoff:
 	scripts/signoff.sh
+
+# ============================================================================
+# ECO clock wiring
+# ============================================================================
+
+.PHONY: eco-clock-wiring eco-clock-wiring-bad
+
+CLOCK_BASE_DEF   ?= build/flow/results/asap7/bfer/base/6_final.def
+CLOCK_ECO_DEF    ?= build/flow/results/asap7/bfer/eco/6_final.def
+CLOCK_ALLOW      ?=
+CLOCK_WIRING_DIR ?= build/eco/clock_wiring
+CLOCK_WIRING      = python3 scripts/clock_wiring.py --lef $(FLOW_HOME)/platforms/asap7/lef
+
+# The layouts are no prerequisites, so that the check never starts the flow.
+# A missing DEF fails in the script.
+eco-clock-wiring: scripts/clock_wiring.py
+	$(CLOCK_WIRING) --base $(CLOCK_BASE_DEF) --eco $(CLOCK_ECO_DEF) \
+	  $(addprefix --allow ,$(CLOCK_ALLOW)) --report $(CLOCK_WIRING_DIR)/report.txt
+
+# A copy of the base layout with one M5 segment of a clknet_ net moved by
+# one track and one via of the next clknet_ net removed, on which the check
+# must fail and name exactly these two nets.
+eco-clock-wiring-bad: scripts/clock_wiring.py
+	mkdir -p $(CLOCK_WIRING_DIR)
+	rm -f $(CLOCK_WIRING_DIR)/bad_nets.txt
+	awk -v nets=$(CLOCK_WIRING_DIR)/bad_nets.txt ' \
+	  /^NETS / { wiring = 1 } \
+	  wiring && $$1 == "-" { net = $$2 } \
+	  wiring && net ~ /^clknet_/ && !moved && NF == 10 && $$1 == "NEW" && $$2 == "M5" && $$3 == "(" && $$8 == "*" { \
+	    $$4 += 48; $$0 = "      " $$0; moved = net; print net > nets } \
+	  wiring && net ~ /^clknet_/ && moved && net != moved && !dropped && $$1 == "NEW" && $$NF ~ /^VIA[0-9]+$$/ { \
+	    dropped = net; print net > nets; next } \
+	  { print }' $(CLOCK_BASE_DEF) > $(CLOCK_WIRING_DIR)/bad.def
+	[ $$(wc -l < $(CLOCK_WIRING_DIR)/bad_nets.txt) -eq 2 ] || { echo "eco-clock-wiring-bad: no two clknet_ nets to change"; exit 1; }
+	status=0; $(CLOCK_WIRING) --base $(CLOCK_BASE_DEF) --eco $(CLOCK_WIRING_DIR)/bad.def \
+	  --report $(CLOCK_WIRING_DIR)/bad.txt > /dev/null || status=$$?; \
+	cat $(CLOCK_WIRING_DIR)/bad.txt; \
+	found=$$(awk '$$2 == "DIFF" { print $$3 }' $(CLOCK_WIRING_DIR)/bad.txt | sort); \
+	if [ $$status -ne 1 ] || [ "$$found" != "$$(sort $(CLOCK_WIRING_DIR)/bad_nets.txt)" ] \
+	  || ! grep -q '^clock_wiring: FAIL 2 clock nets differ' $(CLOCK_WIRING_DIR)/bad.txt; then \
+	  echo "eco-clock-wiring-bad: the check did not fail on exactly the changed nets $$(tr '\n' ' ' < $(CLOCK_WIRING_DIR)/bad_nets.txt)(exit $$status)"; exit 1; fi; \
+	echo "eco-clock-wiring-bad: the check failed on $$(tr '\n' ' ' < $(CLOCK_WIRING_DIR)/bad_nets.txt)as it must"
