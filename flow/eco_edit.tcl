@@ -127,14 +127,21 @@ if {[pin_net $enable_next B2] ne [pin_net $data_zero QN]} {
   fail "[$enable_next getName]/B2 does not read request_data\[0\]"
 }
 set enable_out  [pin_net $enable QN]
-set scan_next   {}
-foreach term [$enable_out getITerms] {
+
+# MISS_DROP takes the leaf and the scan place of CTRL's read-back register,
+# whose leaf clocks no port register (eco_leaf.tcl checks it before this
+# stage); ENABLE's leaf also clocks header input registers.
+set leaf_register [instance {u_table_port.read_word[0]$_DFF_P_}]
+set leaf          [pin_net $leaf_register CLK]
+set scan_before   [pin_net $leaf_register QN]
+set scan_next     {}
+foreach term [$scan_before getITerms] {
   if {[[$term getMTerm] getName] eq "SI"} {
     lappend scan_next [$term getInst]
   }
 }
 if {[llength $scan_next] != 1} {
-  fail "CTRL.ENABLE feeds [llength $scan_next] scan inputs"
+  fail "[$leaf_register getName] feeds [llength $scan_next] scan inputs"
 }
 set scan_next [lindex $scan_next 0]
 
@@ -177,7 +184,6 @@ if {[llength $reason_bit] == 0} {
 }
 set reason_bit [lindex $reason_bit 0]
 
-set leaf [pin_net $enable CLK]
 
 # ==============================================================================
 # New cells
@@ -230,14 +236,21 @@ set miss_drop      [new_cell [master_of $enable] {u_table_port.miss_drop$_DFFE_P
 set miss_drop_next [new_cell [master_of $enable_next] eco_miss_drop_next]
 set miss_drop_inv  [new_cell [master_of $enable_inv] eco_miss_drop_next_inv]
 set miss_drop_hold [new_cell [master_of $enable_hold] eco_miss_drop_hold]
-set miss_drop_out  [new_net eco_miss_drop_n]
-set next_net       [new_net eco_miss_drop_next]
-set next_inv_net   [new_net eco_miss_drop_next_inv]
-set d_net          [new_net eco_miss_drop_d]
+set miss_drop_out  [new_net eco_net_miss_drop_n]
+set next_net       [new_net eco_net_miss_drop_next]
+set next_inv_net   [new_net eco_net_miss_drop_next_inv]
+set d_net          [new_net eco_net_miss_drop_d]
+
+# request_data[1] drives a scan input and an inverter beside it; the new
+# gate beside CTRL's logic is 65 um away and takes a buffer of its own.
+set data_buffer [new_cell BUFx2_ASAP7_75t_L eco_request_data_1_buffer]
+set data_net    [new_net eco_net_request_data_1]
+join_pin $data_buffer A [pin_net $data_one QN]
+join_pin $data_buffer Y $data_net
 
 join_pin $miss_drop      QN  $miss_drop_out
 join_pin $miss_drop      CLK $leaf
-join_pin $miss_drop      SE  [pin_net $enable SE]
+join_pin $miss_drop      SE  [pin_net $leaf_register SE]
 join_pin $miss_drop      D   $d_net
 join_pin $miss_drop_hold A   $next_inv_net
 join_pin $miss_drop_hold Y   $d_net
@@ -247,12 +260,12 @@ join_pin $miss_drop_next A1  $miss_drop_out
 join_pin $miss_drop_next A2  [pin_net $enable_next A2]
 join_pin $miss_drop_next A3  [pin_net $enable_next A3]
 join_pin $miss_drop_next B1  [pin_net $enable_next B1]
-join_pin $miss_drop_next B2  [pin_net $data_one QN]
+join_pin $miss_drop_next B2  $data_net
 join_pin $miss_drop_next B3  [pin_net $enable_next B3]
 join_pin $miss_drop_next Y   $next_net
 
-# Scan: ENABLE, MISS_DROP, then ENABLE's old successor
-join_pin $miss_drop SI $enable_out
+# Scan: the read-back register, MISS_DROP, then its old successor
+join_pin $miss_drop SI $scan_before
 join_pin $scan_next SI $miss_drop_out
 
 # Read-back: bit 1 of the read word is also set when CTRL is read with
@@ -260,8 +273,8 @@ join_pin $scan_next SI $miss_drop_out
 set miss_drop_true [new_cell INVx1_ASAP7_75t_L eco_miss_drop_true]
 set readback       [new_cell AO21x1_ASAP7_75t_L eco_read_word_1]
 set read_old       [pin_net $read_one D]
-set true_net       [new_net eco_miss_drop]
-set read_net       [new_net eco_read_word_1]
+set true_net       [new_net eco_net_miss_drop]
+set read_net       [new_net eco_net_read_word_1]
 join_pin $miss_drop_true A  $miss_drop_out
 join_pin $miss_drop_true Y  $true_net
 join_pin $readback       A1 $address_one
@@ -274,7 +287,7 @@ join_pin $read_one       D  $read_net
 # only punt with reason bit 0 clear is the route miss).
 set punt      [new_cell OA21x2_ASAP7_75t_SL eco_outcome_punt]
 set punt_old  [pin_net $punt_gate Y]
-set punt_from [new_net eco_outcome_punt_from]
+set punt_from [new_net eco_net_outcome_punt_from]
 join_pin $punt_gate Y  $punt_from
 join_pin $punt      B  $punt_from
 join_pin $punt      A1 $miss_drop_out
@@ -368,11 +381,12 @@ proc place_in_fill {inst x y} {
 # Each new cell goes beside the existing cell whose logic it copies or
 # extends.
 foreach {inst beside} [list \
-    $miss_drop      $enable \
+    $miss_drop      $leaf_register \
     $miss_drop_next $enable_next \
     $miss_drop_inv  $enable_inv \
     $miss_drop_hold $enable_hold \
-    $miss_drop_true $enable \
+    $miss_drop_true $leaf_register \
+    $data_buffer    $data_one \
     $readback       $read_one \
     $punt           $punt_gate] {
   lassign [$beside getLocation] x y
@@ -403,15 +417,22 @@ for {set distance 0} {$distance < $length - $step / 2} {incr distance $step} {
     set rest [expr {$distance - abs($end_x - $start_x)}]
     set y [expr {$start_y + ($end_y > $start_y ? $rest : -$rest)}]
   }
-  set buffer [new_cell [setting ECO_BUFFER_CELL] eco_miss_drop_branch_$index]
-  set buffer_net [new_net eco_miss_drop_branch_$index]
+  set buffer [new_cell [setting ECO_BUFFER_CELL] eco_miss_drop_buffer_$index]
+  set buffer_net [new_net eco_net_miss_drop_branch_$index]
   join_pin $buffer A $branch_net
   join_pin $buffer Y $buffer_net
   place_in_fill $buffer $x $y
+  if {$index == 0} {
+    set first_branch $buffer_net
+  }
   set branch_net $buffer_net
   incr index
 }
 join_pin $punt A1 $branch_net
+
+# The first buffer also takes MISS_DROP's own next-state gate, 40 um away
+# beside CTRL's logic, so the register's output stays short.
+join_pin $miss_drop_next A1 $first_branch
 puts "eco_edit: $index buffers over [expr {$length / 1000.0}] um to the punt gate"
 
 # ==============================================================================
@@ -515,30 +536,32 @@ foreach entry $new_fill {
 }
 close $channel
 
-# Scan order: MISS_DROP follows ENABLE in its chain
+# Scan order: MISS_DROP follows the read-back register in its chain
+# odb keeps the escapes of a bracketed name; the chain table has none.
+set register_name [string map {\\ {}} [$leaf_register getName]]
 set channel [open $chains_in]
 set lines [split [read -nonewline $channel] \n]
 close $channel
 set output {}
-set chain_of_enable {}
-set position_of_enable {}
+set chain_of_register {}
+set position_of_register {}
 foreach line $lines {
   lassign [split $line \t] chain clock position name
-  if {$name eq [$enable getName]} {
-    set chain_of_enable $chain
-    set position_of_enable $position
+  if {$name eq $register_name} {
+    set chain_of_register $chain
+    set position_of_register $position
   }
 }
-if {$chain_of_enable eq ""} {
-  fail "CTRL.ENABLE is in no chain of $chains_in"
+if {$chain_of_register eq ""} {
+  fail "$register_name is in no chain of $chains_in"
 }
 foreach line $lines {
   lassign [split $line \t] chain clock position name
-  if {$chain eq $chain_of_enable && [string is integer -strict $position] && $position > $position_of_enable} {
+  if {$chain eq $chain_of_register && [string is integer -strict $position] && $position > $position_of_register} {
     set line [join [list $chain $clock [expr {$position + 1}] $name] \t]
   }
   lappend output $line
-  if {$name eq [$enable getName]} {
+  if {$name eq $register_name} {
     lappend output [join [list $chain $clock [expr {$position + 1}] [$miss_drop getName]] \t]
   }
 }

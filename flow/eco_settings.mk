@@ -4,4 +4,4 @@
 
 # Long branch from MISS_DROP to the punt gate
 export ECO_BUFFER_CELL    = BUFx6f_ASAP7_75t_SL
-export ECO_BUFFER_STEP_UM = 90
+export ECO_BUFFER_STEP_UM = 75

@@ -2,7 +2,7 @@
 # bfer.toml : sign-off of bfer at 1.4 GHz
 # ============================================================================
 
-include = ["signoff/bfer.limits.toml", "signoff/bfer_layout.toml", "signoff/bfer_power.toml", "signoff/bfer_unread.toml"]
+include = ["signoff/bfer.limits.toml", "signoff/bfer_layout.toml", "signoff/bfer_files.toml", "signoff/bfer_power.toml", "signoff/bfer_unread.toml"]
 design  = "design.json"
 patience = 3
 

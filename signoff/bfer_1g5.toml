@@ -2,7 +2,7 @@
 # bfer_1g5.toml : sign-off of bfer's 1.5 GHz grade
 # ============================================================================
 
-include = ["signoff/bfer_1g5.limits.toml", "signoff/bfer_layout.toml", "signoff/bfer_power.toml", "signoff/bfer_unread.toml"]
+include = ["signoff/bfer_1g5.limits.toml", "signoff/bfer_layout.toml", "signoff/bfer_files.toml", "signoff/bfer_power.toml", "signoff/bfer_unread.toml"]
 design  = "design_1g5.json"
 patience = 3
 

@@ -1,15 +1,10 @@
 # ============================================================================
-# bfer_layout.toml : layout files, corners and macros of both grades
+# bfer_layout.toml : corners, macros and inserted logic of every layout
 # ============================================================================
 
 # The two clocks come from one generator and rise together on every second
 # core_clk edge, so every crossing is a timed synchronous path.
 related_clocks = [["core_clk", "axi_clk"]]
-
-[files]
-synth = "build/synth/bfer.v"
-def   = "build/flow/results/asap7/bfer/base/6_final.def"
-gds   = "build/flow/results/asap7/bfer/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners

@@ -1,0 +1,75 @@
+# ============================================================================
+# bfer_eco.toml : sign-off of the MISS_DROP ECO at 1.4 GHz
+# ============================================================================
+
+include  = ["signoff/bfer_eco.limits.toml", "signoff/bfer_layout.toml", "signoff/bfer_eco_files.toml", "signoff/bfer_power.toml", "signoff/bfer_unread.toml"]
+design   = "design_eco.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The constraints default to the 1.5 GHz grade's period, so this grade sets
+# its own.
+[[mode]]
+name = "func"
+sdc  = ["constraints/bfer_func.sdc"]
+vars = { CORE_PERIOD_PS = "714" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bfer_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Frozen 1.2 layout
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the 1.2 routed layout, which make rebuilds and checks
+# against release 1.2's DEF digest.
+[frozen]
+start  = "build/flow/results/asap7/bfer/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_table_port.miss_drop$_DFFE_PP_",
+    "FILLER_826_1538", "FILLER_826_1560", "FILLER_820_1539",
+    "FILLER_823_1555", "FILLER_823_1541", "FILLER_824_1534",
+    "FILLER_824_1538", "FILLER_711_1102", "FILLER_711_1124",
+    "FILLER_711_1128", "FILLER_16_3354", "FILLER_16_3360", "FILLER_16_3362",
+    "FILLER_827_1522", "FILLER_825_3195", "FILLER_825_3205",
+    "FILLER_523_3335", "FILLER_523_3357", "FILLER_190_3344",
+]
+reason = "MISS_DROP is a new register and so a new sink of core_clk's tree, on CTRL.ENABLE's leaf; the fill and decap cells listed were taken out of the sites that the ECO's cells now use. The ECO leaves no gate without a load, so nothing is swept, and it resizes no existing cell."
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Twice the counts of the ECO plan (record R23), fill included
+[[goal]]
+figure = "cells_added"
+max    = 88
+
+[[goal]]
+figure = "cells_removed"
+max    = 38
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
+
+# ----------------------------------------------------------------------------
+# Faults of this configuration
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/cases/fault_miss_drop_ignored.patch"
+build = "make eco-sources"
+fails = "bench"

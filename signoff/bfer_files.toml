@@ -1,0 +1,8 @@
+# ============================================================================
+# bfer_files.toml : synthesis and layout of release 1.2
+# ============================================================================
+
+[files]
+synth = "build/synth/bfer.v"
+def   = "build/flow/results/asap7/bfer/base/6_final.def"
+gds   = "build/flow/results/asap7/bfer/base/6_final.gds"
