@@ -32,9 +32,35 @@ $(ECO_RESULTS)/base.sha256: $(ECO_BASE_RESULTS)/6_final.def
 
 eco-base: $(ECO_RESULTS)/base.sha256
 
+# The leaf that clocks the new register must clock no port register, since
+# the port registers stand at the skew bar at 666 ps. CTRL.ENABLE's leaf
+# clocks header input registers and must fail.
+ECO_LEAF_REGISTER     = u_table_port.read_word[0]$$_DFF_P_
+ECO_LEAF_BAD_REGISTER = u_table_port.enable$$_DFFE_PP_
+ECO_LEAF_RUN = LEAF_LIBS="$(strip $(FLOW_TRIM_LIBS))" \
+	LEAF_NETLIST=$(ECO_BASE_RESULTS)/6_final.v \
+	LEAF_SDC=constraints/bfer_func.sdc \
+	sta -no_splash -exit scripts/eco_leaf.tcl
+
+$(ECO_RESULTS)/leaf.txt: $(ECO_RESULTS)/base.sha256 scripts/eco_leaf.tcl
+	LEAF_REGISTER='$(ECO_LEAF_REGISTER)' $(ECO_LEAF_RUN) > $@.new 2>&1 || { tail -n 5 $@.new; exit 1; }
+	grep '^eco_leaf:' $@.new
+	mv $@.new $@
+
+.PHONY: eco-leaf eco-leaf-bad
+eco-leaf: $(ECO_RESULTS)/leaf.txt
+
+eco-leaf-bad: $(ECO_RESULTS)/base.sha256
+	status=0; LEAF_REGISTER='$(ECO_LEAF_BAD_REGISTER)' $(ECO_LEAF_RUN) > $(ECO_RESULTS)/leaf_bad.txt 2>&1 || status=$$?; \
+	grep '^eco_leaf:' $(ECO_RESULTS)/leaf_bad.txt; \
+	if [ $$status -ne 1 ] || ! grep -q 'port registers$$' $(ECO_RESULTS)/leaf_bad.txt \
+	  || grep -q '0 of them port registers' $(ECO_RESULTS)/leaf_bad.txt; then \
+	  echo "eco-leaf-bad: the check did not fail on CTRL.ENABLE's leaf (exit $$status)"; exit 1; fi; \
+	echo "eco-leaf-bad: the check failed on CTRL.ENABLE's leaf, as it must"
+
 # Netlist edit by query, placement in free sites, scan stitch, clock pin,
 # repair of the new nets and fill in the rows used
-$(ECO_RESULTS)/5_7_eco_edit.odb: $(ECO_RESULTS)/base.sha256 $(ECO_BASE_RESULTS)/6_final.odb $(call digest,eco_edit) $(FLOW_TRIM_LIBS)
+$(ECO_RESULTS)/5_7_eco_edit.odb: $(ECO_RESULTS)/leaf.txt $(ECO_BASE_RESULTS)/6_final.odb $(call digest,eco_edit) $(FLOW_TRIM_LIBS)
 	rm -f $@ $@.new
 	mkdir -p $(ECO_REPORTS)
 	$(ECO_FLOW_MAKE) run \
