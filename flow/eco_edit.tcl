@@ -170,19 +170,31 @@ if {$punt_gate ne $outcome_gate || $record_inversions % 2 || $outcome_inversions
   fail "record\[22\] and record_outcome\[0\] do not share one punt gate"
 }
 
-# Reason bit 0 of the compared header, true polarity
-set reason_zero [instance {u_route_lookup.compare_reason[0]$_DFF_P_}]
-set reason_bit  {}
-foreach term [[pin_net $reason_zero QN] getITerms] {
-  set inst [$term getInst]
-  if {[string match INV* [master_of $inst]] && [$term isInputSignal]} {
-    lappend reason_bit [pin_net $inst Y]
+# Reason bits 1 (inverted, as the register gives it) and 2 (true) of the
+# compared header. Bit 2 comes from the first inverter behind its register,
+# past any buffers.
+set reason_one   [pin_net [instance {u_route_lookup.compare_reason[1]$_DFF_P_}] QN]
+set reason_two   {}
+set queue        [list [pin_net [instance {u_route_lookup.compare_reason[2]$_DFF_P_}] QN]]
+while {[llength $queue] > 0 && $reason_two eq ""} {
+  set queue [lassign $queue net]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[string match INV* [master_of $inst]]} {
+      set reason_two [pin_net $inst Y]
+      break
+    }
+    if {[string match BUF* [master_of $inst]]} {
+      lappend queue [pin_net $inst Y]
+    }
   }
 }
-if {[llength $reason_bit] == 0} {
-  fail "compare_reason\[0\] has no inverter"
+if {$reason_two eq ""} {
+  fail "compare_reason\[2\] has no inverter"
 }
-set reason_bit [lindex $reason_bit 0]
 
 
 # ==============================================================================
@@ -283,15 +295,21 @@ join_pin $readback       B  $read_old
 join_pin $readback       Y  $read_net
 join_pin $read_one       D  $read_net
 
-# Outcome: punt now needs MISS_DROP at 0 or a reason other than 0 (the
-# only punt with reason bit 0 clear is the route miss).
-set punt      [new_cell OA21x2_ASAP7_75t_SL eco_outcome_punt]
-set punt_old  [pin_net $punt_gate Y]
-set punt_from [new_net eco_net_outcome_punt_from]
+# Outcome: punt now needs MISS_DROP at 0 or reason 5. Among the punts of
+# 1.2 (reasons 5 and 7, and 7 also where the compared reason is 0), only
+# reason 5 has bit 1 clear and bit 2 set.
+set proto      [new_cell AND2x2_ASAP7_75t_SL eco_outcome_proto]
+set punt       [new_cell OA21x2_ASAP7_75t_SL eco_outcome_punt]
+set proto_net  [new_net eco_net_outcome_proto]
+set punt_old   [pin_net $punt_gate Y]
+set punt_from  [new_net eco_net_outcome_punt_from]
+join_pin $proto     A  $reason_one
+join_pin $proto     B  $reason_two
+join_pin $proto     Y  $proto_net
 join_pin $punt_gate Y  $punt_from
 join_pin $punt      B  $punt_from
 join_pin $punt      A1 $miss_drop_out
-join_pin $punt      A2 $reason_bit
+join_pin $punt      A2 $proto_net
 join_pin $punt      Y  $punt_old
 
 # ==============================================================================
@@ -388,7 +406,8 @@ foreach {inst beside} [list \
     $miss_drop_true $leaf_register \
     $data_buffer    $data_one \
     $readback       $read_one \
-    $punt           $punt_gate] {
+    $punt           $punt_gate \
+    $proto          $punt_gate] {
   lassign [$beside getLocation] x y
   place_in_fill $inst $x $y
 }

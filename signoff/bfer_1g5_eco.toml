@@ -35,16 +35,8 @@ workload = "test=workload"
 [frozen]
 start  = "build/flow/results/asap7/bfer/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_table_port.miss_drop$_DFFE_PP_",
-    "FILLER_826_1538", "FILLER_826_1560", "FILLER_820_1539",
-    "FILLER_823_1555", "FILLER_823_1541", "FILLER_824_1534",
-    "FILLER_824_1538", "FILLER_711_1102", "FILLER_711_1124",
-    "FILLER_711_1128", "FILLER_16_3354", "FILLER_16_3360", "FILLER_16_3362",
-    "FILLER_827_1522", "FILLER_825_3195", "FILLER_825_3205",
-    "FILLER_523_3335", "FILLER_523_3357", "FILLER_190_3344",
-]
-reason = "MISS_DROP is a new register and so a new sink of core_clk's tree, on CTRL.ENABLE's leaf; the fill and decap cells listed were taken out of the sites that the ECO's cells now use. The ECO leaves no gate without a load, so nothing is swept, and it resizes no existing cell."
+except = ["u_table_port.miss_drop$_DFFE_PP_"]
+reason = "MISS_DROP is a new register and so a new sink of core_clk's tree, on the leaf of CTRL's read-back register. Fill and decap cells taken out of the sites that the ECO's cells use need no entry, because placement keeps only logic cells. The ECO leaves no gate without a load, so nothing is swept, and it resizes no existing cell."
 
 [[goal]]
 figure = "cells_moved"
@@ -53,11 +45,11 @@ max    = 0
 # Twice the counts of the ECO plan (record R23), fill included
 [[goal]]
 figure = "cells_added"
-max    = 88
+max    = 94
 
 [[goal]]
 figure = "cells_removed"
-max    = 38
+max    = 40
 
 [[goal]]
 figure = "nets_rerouted"
