@@ -105,7 +105,7 @@ $(ECO_RESULTS)/%.def: $(ECO_RESULTS)/%.odb
 # The routed nets' wiring goes into the placed layout, whose other wires
 # are those of 1.2, and the final stage of the stock flow starts from the
 # database read from it.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_7_eco_edit.def $(ECO_RESULTS)/5_8_eco_route.def $(call digest,eco_final)
+$(ECO_RESULTS)/5_9_eco_final.odb: $(ECO_RESULTS)/5_7_eco_edit.def $(ECO_RESULTS)/5_8_eco_route.def $(call digest,eco_final)
 	rm -f $@ $@.new
 	python3 scripts/eco_splice.py $(ECO_RESULTS)/5_7_eco_edit.def $(ECO_RESULTS)/5_8_eco_route.def \
 	  $(ECO_RESULTS)/eco_routed_nets.txt $(ECO_RESULTS)/5_9_eco_splice.def
@@ -116,13 +116,14 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_7_eco_edit.def $(ECO_RESULTS)/5_8_
 	  ECO_DB_OUT=$@.new > /dev/null \
 	  || { tail -n 20 $(ECO_LOGS)/5_9_eco_final.log; exit 1; }
 	grep -h '^eco_final:' $(ECO_LOGS)/5_9_eco_final.log
-	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	mv $@.new $@
 
-# Reports, final database, DEF, netlist and GDS by the stock final stage
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
-	rm -f $(ECO_RESULTS)/6_final.*
+# Reports, final database, DEF, netlist and GDS by the stock final stage,
+# which starts from 6_1_fill.odb with 1.2's constraints
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_9_eco_final.odb
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_fill.*
+	cp $< $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW_MAKE) do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/6_eco_finish.log; exit 1; }
