@@ -180,6 +180,16 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# Sign-off of the release 1.2 layout, as released
+.PHONY: signoff-base
+signoff-base:
+	scripts/signoff_base.sh
+
+# The testbench of release 1.3, with the new runs, on the patched copies
+.PHONY: eco-bench
+eco-bench: $(ECO_RTL_STAMP) $(ECO_BENCH_STAMP)
+	$(ECO_SRC)/tb/run_bench.sh
+
 # ============================================================================
 # ECO clock wiring
 # ============================================================================
@@ -188,7 +198,8 @@ signoff:
 
 CLOCK_BASE_DEF   ?= build/flow/results/asap7/bfer/base/6_final.def
 CLOCK_ECO_DEF    ?= build/flow/results/asap7/bfer/eco/6_final.def
-CLOCK_ALLOW      ?=
+# The new register's leaf, which the ECO stage names, may differ
+CLOCK_ALLOW      ?= $(shell awk '$$1 == "leaf" { print $$2 }' build/flow/results/asap7/bfer/eco/eco_cells.txt 2>/dev/null)
 CLOCK_WIRING_DIR ?= build/eco/clock_wiring
 CLOCK_WIRING      = python3 scripts/clock_wiring.py --lef $(FLOW_HOME)/platforms/asap7/lef
 

@@ -542,7 +542,7 @@ foreach name [lsort [dict keys $touched]] {
 close $channel
 
 set channel [open $cells_out w]
-puts $channel "# added logic"
+puts $channel "leaf [$leaf getName]"
 foreach inst $added {
   lassign [$inst getLocation] x y
   puts $channel [format "added %s %s %.3f %.3f" [$inst getName] [master_of $inst] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]

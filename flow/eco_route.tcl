@@ -136,9 +136,15 @@ puts "eco_route: $held nets held with $shapes shapes, [dict size $changed] nets 
 # Routing
 # ==============================================================================
 
+# ECO_SKIP_ROUTE leaves the changed nets unrouted, for the bad-input case
+# on which the checks below must fail.
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-global_route
-detailed_route -output_drc $drc_report -verbose 1
+if {[info exists ::env(ECO_SKIP_ROUTE)] && $::env(ECO_SKIP_ROUTE) eq "1"} {
+  puts "eco_route: the changed nets are left unrouted"
+} else {
+  global_route
+  detailed_route -output_drc $drc_report -verbose 1
+}
 
 # ==============================================================================
 # Checks

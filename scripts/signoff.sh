@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : rebuild every result and run the whole sign-off
+# signoff.sh : rebuild the ECO database and run the whole sign-off
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -19,11 +19,11 @@ step() {
     local start=$SECONDS
     if "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
-        printf '%-14s pass  %5d s\n' "$name" $((SECONDS - start))
+        printf '%-16s pass  %5d s\n' "$name" $((SECONDS - start))
     else
         failed=$((failed + 1))
         failures+=("$name")
-        printf '%-14s FAIL  %5d s  (build/signoff_own/%s.log)\n' "$name" $((SECONDS - start)) "$name"
+        printf '%-16s FAIL  %5d s  (build/signoff_own/%s.log)\n' "$name" $((SECONDS - start)) "$name"
         tail -n 25 "$log" | sed 's/^/    /'
     fi
 }
@@ -32,41 +32,49 @@ step() {
 # Build
 # ============================================================================
 
-step kit         make kit
-step synth       make synth
-step flow        make flow-final NUM_CORES="$NUM_CORES"
-step picture     make flow-picture-final NUM_CORES="$NUM_CORES"
-step views       make views NUM_CORES="$NUM_CORES"
+# The 1.2 database comes from the frozen scripts and must match release
+# 1.2's DEF before the ECO reads it.
+step kit           make kit
+step synth         make synth
+step flow          make flow-final NUM_CORES="$NUM_CORES"
+step eco-base      make eco-base
+step eco-sources   make eco-sources
+step eco-synth     make eco-synth
+step eco           make eco-final NUM_CORES="$NUM_CORES"
+step picture       make eco-picture
+step views         make views FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Both grades sign off the same layout. SIGNOFF_1G5_ARGS, where given,
-# replaces SIGNOFF_ARGS for the 1.5 GHz grade alone.
-step signoff     signoff run signoff/bfer.toml -j "$SIGNOFF_CORES" ${SIGNOFF_ARGS:-}
-step signoff-1g5 signoff run signoff/bfer_1g5.toml -j "$SIGNOFF_CORES" ${SIGNOFF_1G5_ARGS-${SIGNOFF_ARGS:-}}
+# Each configuration takes its own arguments, so that one with a listed
+# miss can run without --release while the other is released.
+step signoff-eco     signoff run signoff/bfer_eco.toml -j "$SIGNOFF_CORES" ${SIGNOFF_ECO_ARGS-${SIGNOFF_ARGS:-}}
+step signoff-1g5-eco signoff run signoff/bfer_1g5_eco.toml -j "$SIGNOFF_CORES" ${SIGNOFF_1G5_ECO_ARGS-${SIGNOFF_ARGS:-}}
 
 # ============================================================================
-# Own checks
+# Own checks on the ECO database
 # ============================================================================
 
-step bench       make bench
-step xcheck      make xcheck
-step scan        make scan-shift
-step floorplan   make flow-check NUM_CORES="$NUM_CORES"
-step outline     make flow-outline NUM_CORES="$NUM_CORES"
-step trunk       make flow-trunk NUM_CORES="$NUM_CORES"
-step skew        make flow-skew NUM_CORES="$NUM_CORES"
-step metrics     make flow-metrics
-step equivalence make equivalence NUM_CORES="$NUM_CORES"
-step handoff     make -j 4 handoff-check NUM_CORES="$NUM_CORES"
-step handoff-bad make handoff-bad NUM_CORES="$NUM_CORES"
-step pins        make handoff-pins
-step pins-bad    make handoff-bad-pins
-step census      make flow-hold-buffers
-step census-bad  make flow-hold-buffers-bad
-step eco-bad     make flow-eco-bad NUM_CORES="$NUM_CORES"
+step bench         make eco-bench
+step xcheck        make xcheck XCHECK_RTL="$(echo build/eco/src/rtl/bfer_pkg.sv $(ls build/eco/src/rtl/*.sv | grep -v bfer_pkg.sv))"
+step scan          make scan-shift FLOW_VARIANT=eco SCAN_DIR=build/scan_eco
+step leaf          make eco-leaf
+step leaf-bad      make eco-leaf-bad
+step route-bad     make eco-route-bad NUM_CORES="$NUM_CORES"
+step clock-wiring  make eco-clock-wiring
+step clock-bad     make eco-clock-wiring-bad
+step trunk         make flow-trunk FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
+step skew          make flow-skew FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
+step equivalence   make eco-equivalence EQUIV_THREADS=8
+step equiv-bad     make eco-equivalence-synth-bad eco-equivalence-layout-bad EQUIV_THREADS=8
+step handoff       make -j 4 handoff-check FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
+step handoff-bad   make handoff-bad FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
+step pins          make handoff-pins FLOW_VARIANT=eco
+step pins-bad      make handoff-bad-pins FLOW_VARIANT=eco
+step census        make flow-hold-buffers FLOW_VARIANT=eco HOLD_NETLIST=build/flow/results/asap7/bfer/base/1_2_yosys.v
+step census-bad    make flow-hold-buffers-bad FLOW_VARIANT=eco
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
