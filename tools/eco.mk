@@ -96,8 +96,36 @@ $(ECO_RESULTS)/5_8_eco_route.def: $(ECO_RESULTS)/5_7_eco_edit.odb $(call digest,
 	grep -h '^eco_route:' $(ECO_LOGS)/5_8_eco_route.log
 	mv $@.new $@
 
-.PHONY: eco-route
+.PHONY: eco-route eco-route-bad
 eco-route: $(ECO_RESULTS)/5_8_eco_route.def
+
+# The routing stage with the changed nets left unrouted, on which it must fail
+eco-route-bad: $(ECO_RESULTS)/5_7_eco_edit.odb
+	mkdir -p $(ECO_REPORTS)/route_bad
+	status=0; $(ECO_FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=eco_route_bad \
+	  ECO_DB_IN=$< \
+	  ECO_NETS=$(ECO_RESULTS)/eco_nets.txt \
+	  ECO_CELLS=$(ECO_RESULTS)/eco_cells.txt \
+	  ECO_NETS_OUT=$(ECO_REPORTS)/route_bad/nets.txt \
+	  ECO_DRC=$(ECO_REPORTS)/route_bad/drc.rpt \
+	  ECO_SKIP_ROUTE=1 \
+	  ECO_DEF_OUT=$(ECO_REPORTS)/route_bad/route.def > $(ECO_REPORTS)/route_bad/route.log 2>&1 || status=$$?; \
+	grep 'eco_route: FAIL' $(ECO_LOGS)/eco_route_bad.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q 'eco_route: FAIL net .* has no wire after routing' $(ECO_LOGS)/eco_route_bad.log; then \
+	  echo "eco-route-bad: the routing stage did not fail on the unrouted nets (exit $$status)"; exit 1; fi; \
+	echo "eco-route-bad: the routing stage failed, as it must"
+
+# The layout picture, with the ECO's cells marked in a close-up
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  FLOW_DEF=$< \
+	  FLOW_PICTURE_WIDTH=1000 \
+	  FLOW_PICTURE=$(CURDIR)/doc/bfer_layout.png
+	$(PYTHON_EXE) scripts/eco_marks.py doc/bfer_layout.png $< $(ECO_RESULTS)/eco_cells.txt doc/bfer_eco_cells.png
 
 $(ECO_RESULTS)/%.def: $(ECO_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ /usr/local/bin/laypnr -exit -no_splash -no_init $(FLOW_HOME)/scripts/write_def.tcl
