@@ -57,6 +57,23 @@ step pins-bad    make handoff-bad-pins
 step handoff-top make -j 2 handoff-top handoff-bad-top handoff-bad-model handoff-bad-model-1g5 handoff-bad-clock handoff-bad-reference NUM_CORES="$NUM_CORES"
 
 # ============================================================================
+# Release 1.3: the MISS_DROP ECO on the 1.2 database
+# ============================================================================
+
+# The routing stage fails on router violations and unrouted nets; slack is
+# judged by sign-off's slack check at the 1.5 GHz grade, the tighter one.
+step eco-sources  make eco-sources eco-synth
+step eco-function signoff run signoff/bfer_eco.toml --only lock,design,bench \
+    --out build/signoff/ci_function_eco -j "$NUM_CORES"
+step eco-base     make eco-base
+step eco-leaf     make eco-leaf eco-leaf-bad
+step eco-route    make eco-final NUM_CORES="$NUM_CORES"
+step eco-clocks   make eco-clock-wiring eco-clock-wiring-bad
+step eco-slack    signoff run signoff/bfer_1g5_eco.toml --only slack \
+    --out build/signoff/ci_slack_1g5_eco -j "$NUM_CORES"
+step eco-equiv    make eco-equivalence eco-equivalence-layout-bad EQUIV_THREADS="$NUM_CORES"
+
+# ============================================================================
 # Summary
 # ============================================================================
 

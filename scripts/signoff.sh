@@ -69,8 +69,9 @@ step trunk         make flow-trunk FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
 step skew          make flow-skew FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
 step equivalence   make eco-equivalence EQUIV_THREADS=8
 step equiv-bad     make eco-equivalence-synth-bad eco-equivalence-layout-bad EQUIV_THREADS=8
-step handoff       make -j 4 handoff-check FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
-step handoff-bad   make handoff-bad FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
+HANDOFF_REPORTS=(HANDOFF_SIGNOFF=build/signoff/bfer_eco/report.json HANDOFF_SIGNOFF_1G5=build/signoff/bfer_1g5_eco/report.json)
+step handoff       make -j 4 handoff-check FLOW_VARIANT=eco "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
+step handoff-bad   make handoff-bad FLOW_VARIANT=eco "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
 step pins          make handoff-pins FLOW_VARIANT=eco
 step pins-bad      make handoff-bad-pins FLOW_VARIANT=eco
 step census        make flow-hold-buffers FLOW_VARIANT=eco HOLD_NETLIST=build/flow/results/asap7/bfer/base/1_2_yosys.v
