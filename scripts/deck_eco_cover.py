@@ -27,9 +27,12 @@ def fail(message):
 
 
 # A clip holds whole the shapes that touch its window, so its extent is
-# wider than the window. The deck's windows are 10 um squares on a grid
-# from the die's origin; the clip's window is the one under the median
-# centre of its layers' extents, leaving out layers wider than 50 um.
+# wider than the window and the window itself is not recorded. The window
+# is taken as the 10 um square on the median centre of the layers'
+# extents, leaving out layers wider or taller than 50 um (the boundary and
+# long rails). A cell or net counts as judged when it touches that square,
+# so an object within a few microns of a window's edge may be counted
+# either way.
 WINDOW_UM = 10.0
 
 
@@ -40,18 +43,19 @@ def window_box(clip):
     xs = []
     ys = []
     for index in layout.layer_indexes():
-        box = top.dbbox_per_layer(index)
-        if box.empty() or box.width() > 50 or box.height() > 50:
+        extent = top.dbbox_per_layer(index)
+        if extent.empty() or extent.width() > 50 or extent.height() > 50:
             continue
-        xs.append(box.center().x)
-        ys.append(box.center().y)
+        xs.append(extent.center().x)
+        ys.append(extent.center().y)
     if not xs:
         fail(f"{clip} holds no window")
     xs.sort()
     ys.sort()
-    column = int(xs[len(xs) // 2] // WINDOW_UM)
-    row = int(ys[len(ys) // 2] // WINDOW_UM)
-    return (column * WINDOW_UM, row * WINDOW_UM, (column + 1) * WINDOW_UM, (row + 1) * WINDOW_UM)
+    x = xs[len(xs) // 2]
+    y = ys[len(ys) // 2]
+    half = WINDOW_UM / 2
+    return (round(x - half, 1), round(y - half, 1), round(x + half, 1), round(y + half, 1))
 
 
 def windows(folder):
