@@ -322,3 +322,89 @@ before it began. The findings are listed below.
        requirement, like the pin check, outside the rule of three attempts.
      - insertion delay report of the release run against release 1.0's
        (record R22)
+
+5. Review of the release 1.3 work
+=================================
+
+The work for release 1.3 (the control bit ``CTRL.MISS_DROP``, added by an
+ECO on the database of the 1.2 layout) was reviewed against the released
+block, the sign-off command's rules and the ECO plan in the same way, and
+corrected before it began. The findings are listed below. E6 and E7 came up
+during the work and are recorded in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The project's equivalence proof takes its hints from the synthesis
+       that the layout read, and stops when the layout's netlist came from
+       another synthesis. The ECO netlist was laid out from the synthesis
+       of release 1.2, so a proof against the patched RTL stops at once,
+       and the hints of release 1.2 with the patched sources end undecided
+       at the wall.
+     - major
+     - A proof in two steps, each with a wall of 300 s and each seen to fail
+       on a bad input. The patched synthesis is proved against the patched
+       RTL with its own hints, and the ECO netlist against that synthesis
+       register by register.
+     - ECO equivalence steps of continuous integration and the release run
+       (records R23 and R24)
+   * - E2
+     - Sweeping gates left without a load removes cells of the start
+       netlist, and removing fill and placing it again over the whole die
+       removes and adds thousands of fill cells. The frozen placement check
+       would fail, and so would a goal of twice the planned cells added.
+     - major
+     - The frozen table names only what the ECO changes. The plan counts
+       logic and fill cells apart and bounds the cells removed as well, and
+       fill goes back only in the rows that the new cells use.
+     - sign-off's frozen check and its figures (record R24)
+   * - E3
+     - The port registers stand 0.1 ps inside sign-off's skew bar at
+       666 ps, and incremental routing moves clock trunks near the changed
+       nets. Holding only the new leaf leaves every other clock net free to
+       move.
+     - major
+     - Every clock net but the new leaf keeps its wiring of release 1.2.
+       These nets are held as special wiring while the ECO routes, and the
+       project's clock wiring check compares them with the DEF of release
+       1.2. The skew
+       bar stays a sign-off item.
+     - clock wiring check, sign-off's clocks check at both grades
+   * - E4
+     - A miss listed as pending fails under ``--release``, and
+       ``make signoff`` passed one set of arguments to both configurations.
+     - minor
+     - ``make signoff`` takes the arguments of each configuration apart.
+     - the release run and its record (R24)
+   * - E5
+     - A configuration must include the locked limits file of its own name,
+       and only those of ``bfer`` and ``bfer_1g5`` were locked.
+     - minor
+     - Both ECO limits files are locked, with exactly the limits of
+       ``bfer`` and ``bfer_1g5``.
+     - lock check
+   * - E6
+     - The leaf of ``CTRL.ENABLE``, which the change was first planned to
+       use, also clocks four header input registers, which are port
+       registers (E3).
+     - major
+     - The new register takes the leaf of ``CTRL``'s read-back register
+       ``read_word[0]``, which clocks no port register.
+     - leaf check before the edit, which fails on the leaf of
+       ``CTRL.ENABLE`` (record R23)
+   * - E7
+     - The first punt select was equal to the RTL only on reachable states.
+       Sign-off's equiv check compares next states from every state and
+       failed ``record[22]`` and ``record_outcome[0]`` for a compared
+       reason of 7.
+     - minor
+     - The select was rewritten on compared reason bits 1 and 2, with one
+       AND gate more.
+     - sign-off's equiv check (record R23)

@@ -16,10 +16,11 @@ and the internals in the Hermon-BFER specification.
 Figures come from the release run R22, the signed-off layout of release
 1.2, unless a table says that it gives settings. Run record R22 names the
 commit and the commands. The same layout signs off at 1.4 GHz and as a
-1.5 GHz speed grade (section 8). Section 9 lists what moved since release
-1.1 and section 7 what moved from release 1.0 to 1.1. The outline, every
-signal pin and every supply pin are those of release 1.0, so a chip placed
-against release 1.0 needs nothing new.
+1.5 GHz speed grade (section 8). Release 1.3 adds one control bit by an ECO
+on that layout, and section 10 gives what it changes. Section 9 lists what
+moved from release 1.1 to 1.2 and section 7 what moved from release 1.0 to
+1.1. The outline, every signal pin and every supply pin are those of release
+1.0, so a chip placed against release 1.0 needs no new floorplan.
 
 1. Outline and pins
 ===================
@@ -315,19 +316,24 @@ it enables the block (the interface description, section 3.3).
 5.2 Scan chains
 ---------------
 
-The 13,752 flip-flops form 16 chains, each on one clock. The chains were
-counted from the routed netlist of R19 and shifted in simulation on that
-netlist (``make scan-shift``), as given below. Polarity tells whether a bit shifted in at
-``scan_in[i]`` appears at ``scan_out[i]`` as it was (true) or inverted after
-as many shifts as the chain is long.
+The 13,753 flip-flops of release 1.3 form 16 chains, each on one clock. The
+chains were counted from the routed netlist of the ECO database and shifted
+in simulation on that netlist (``make scan-shift``), as given below.
+Polarity tells whether a bit shifted in at ``scan_in[i]`` appears at
+``scan_out[i]`` as it was (true) or inverted after as many shifts as the
+chain is long.
 
-======== ======== ====== ========= ========
-Chains   Clock    Length Registers Polarity
-======== ======== ====== ========= ========
-0 to 13  core_clk 893    12,502    inverted
-14       core_clk 888    888       true
-15       axi_clk  362    362       true
-======== ======== ====== ========= ========
+============= ======== ====== ========= ========
+Chains        Clock    Length Registers Polarity
+============= ======== ====== ========= ========
+0, 1, 3 to 13 core_clk 893    11,609    inverted
+2             core_clk 894    894       true
+14            core_clk 888    888       true
+15            axi_clk  362    362       true
+============= ======== ====== ========= ========
+
+Chain 2 holds the register added in release 1.3. In release 1.2 it was 893
+long and inverted (section 10).
 
 5.3 Shift
 ---------
@@ -556,3 +562,34 @@ Power, workload at 714 ps           133.2 mW       133.2 mW
 Worst static drop (VDD)             1.70%          1.66%
 Worst data slew, ``SS_eol``         146.0 ps       126.7 ps
 =================================== ============== ==============
+
+10. Changes from release 1.2
+============================
+
+Release 1.3 adds the field ``CTRL.MISS_DROP`` (bit 1 of ``CTRL``), which
+turns the punt of a route miss into a drop (the interface description,
+sections 5.4 and 6.1). The bit resets to 0 with the core domain, and with it
+at 0 every port cycle in functional mode is that of release 1.2. The change
+is an ECO on the database of the 1.2 layout, which adds 13 logic cells in
+free sites and moves or resizes no existing cell (the specification,
+section 10).
+
+The views of release 1.3 are written from the ECO database. They are the
+same set as for release 1.2 (section 6.1), namely the GDS, the LEF abstract,
+the Liberty model at each corner, the netlist, the SPEF and the SDC of each
+mode and grade. The pin check compares the abstract with the pin plan, and
+the outline, the 1,447 signal pins and the 80 supply shapes on M9 are those
+of release 1.0. The hand-off timing, the model checks and the top check run
+on these views as for release 1.2 (section 6.3), and record R24 gives their
+results.
+
+The new register is a sink of ``core_clk`` on a leaf that already existed,
+and every clock net apart from that leaf keeps the wiring of release 1.2.
+Each clock's middle stays within 5 ps of release 1.0's at both corners, as
+the chip's tree needs, so the insertion delays of section 3.2 need no new
+balancing at the chip. Record R24 gives the figures.
+
+In shift mode scan chain 2 is one element longer, 894 instead of 893, and
+its polarity turns from inverted to true. Every other chain is unchanged
+(section 5.2). A test program written for release 1.2 must take both into
+account on ``scan_in[2]`` and ``scan_out[2]``.

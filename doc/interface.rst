@@ -175,8 +175,9 @@ first later edge that samples it high. Then:
   (section 6.3) is discarded, with no record and no further descriptors.
 * The configuration registers (``CTRL``, ``DEFAULT_VRF``, ``BIFT_*``), the
   statistics registers and ``STATUS`` return to their reset values (a fence
-  or clear in progress is dropped), so ``CTRL.ENABLE`` is 0
-  and the header port stays closed until software sets it again.
+  or clear in progress is dropped), so ``CTRL.ENABLE`` and
+  ``CTRL.MISS_DROP`` are 0 and the header port stays closed until software
+  sets ``CTRL.ENABLE`` again.
 * The internal core reset lasts at least two cycles, even for a one-cycle
   pulse at the pin.
 * The AXI slave accepts no transfer (``AWREADY``, ``WREADY`` and ``ARREADY``
@@ -367,8 +368,9 @@ The route key is {VRF, S, G}: G bits are key bits 0 to 31, S bits 32 to 63
 and VRF bits 64 to 75. B is 10 and the route entry index is
 ``w * 1024 + hash``. The route lookup hits in way w when the entry is valid
 and its VRF, S and G equal the key; the lowest hitting way wins. A miss is a
-punt. A hit with a count of 0 or above 2,048 is a drop, and any other hit is
-replicated with the entry's count and head.
+punt, or a drop while ``CTRL.MISS_DROP`` is 1. A hit with a count of 0 or
+above 2,048 is a drop, and any other hit is replicated with the entry's count
+and head.
 
 5.4 Outcomes and reason codes
 -----------------------------
@@ -383,13 +385,17 @@ Reason Outcome    Cause
 4      drop       No BIFT entry matches, or the own bit is clear
 5      punt       Proto is neither 2 nor 4
 6      drop       Proto 2 and the context lookup misses
-7      punt       The route lookup misses
+7      punt       The route lookup misses while ``CTRL.MISS_DROP`` is 0
+7      drop       The route lookup misses while ``CTRL.MISS_DROP`` is 1
 8      drop       Route hit with a count of 0 or above 2,048
 ====== ========== ==========================================================
 
 The first cause in the order 1 to 8 that applies gives the reason; reason 0
 applies only when none does. ``STAT_DROP``, ``STAT_PUNT`` and
-``STAT_REPLICATE`` count records by outcome.
+``STAT_REPLICATE`` count records by outcome, so a route miss is counted by
+``STAT_PUNT`` while ``CTRL.MISS_DROP`` is 0 and by ``STAT_DROP`` while the
+bit is 1. In both cases its reason stays 7, its context's counter is updated
+in the same way (section 5.5) and it sends no descriptor.
 
 5.5 Counters
 ------------
@@ -442,7 +448,7 @@ Offset      Name             Dom   Acc  Fields
 =========== ================ ===== ==== =====================================
 0x00000     ID               core  RO   ``0x4246_0701`` (walker count in
                                         bits 15:8)
-0x00004     CTRL             core  RW   [0] ENABLE
+0x00004     CTRL             core  RW   [0] ENABLE, [1] MISS_DROP
 0x00008     STATUS           core  RO   [0] CLEAR_BUSY, [1] FENCE_BUSY,
                                         [2] IDLE
 0x0000C     COMMAND          core  WO   [0] CLEAR, [1] FENCE; reads as 0
@@ -466,6 +472,12 @@ Offset      Name             Dom   Acc  Fields
 Statistics registers wrap at 2^32. ``STATUS.IDLE`` is 1 when no accepted
 header has a record or a descriptor still to send.
 
+``CTRL.MISS_DROP`` turns the punt of a route miss into a drop (section 5.4)
+and changes nothing else. Other reasons and outcomes, every field and the
+latency of section 5.7 stay as they are. With the bit at 0 every port cycle
+in functional mode is that of release 1.2, so software that writes ``CTRL``
+with 0 or 1 sees no change.
+
 6.2 Table writes
 ----------------
 
@@ -475,9 +487,11 @@ node 0 to 2,047. For the context and list tables INDEX bit 11 is ignored. A list
 every copy is written, even if a core reset follows. A header that transfers after the write
 response is looked up in the new tables. Headers already accepted may see
 either the old or the new entry, and a walk in progress may read either the
-old or the new node in each copy. To retire a route or list safely, software
-removes the route, issues a fence and waits for it before it reuses the
-nodes (section 6.3).
+old or the new node in each copy. A write of ``CTRL`` applies in the same
+way. Every header that transfers after the write response takes its outcome
+from the new ``MISS_DROP``, and a header accepted earlier may take either
+value. To retire a route or list safely, software removes the route, issues
+a fence and waits for it before it reuses the nodes (section 6.3).
 
 6.3 Fence and table clear
 -------------------------

@@ -17,7 +17,9 @@ fixed latency and walks the route's receiver list to send one replica
 descriptor per receiver. The block is built flat, as one level, on ASAP7 at
 1.4 GHz, and the same layout signs off as a 1.5 GHz speed grade
 (section 9). It signs off at the end-of-life slow corner ``SS_eol``, which is the
-kit's SS Liberty (0.63 V, 100 C) with cell delays scaled up by 6%.
+kit's SS Liberty (0.63 V, 100 C) with cell delays scaled up by 6%. Release
+1.3 adds one control bit by an ECO on the released layout of release 1.2
+(section 10).
 
 Ports, formats, registers and ordering rules are given in the Hermon-BFER
 interface description, called the interface description below. This document
@@ -278,6 +280,16 @@ bfer_route_lookup 7, 8    first hit and count in range per way
 bfer_disposition  all     route miss, count out of range, lowest code,
                           record, replica count
 ================= ======= ================================================
+
+A route miss is a punt while ``CTRL.MISS_DROP`` is 0 and a drop while it
+is 1, with reason 7 in both cases. The bit is a register of the table port
+(``u_table_port.miss_drop``) beside ``CTRL.ENABLE``. The record select of
+``bfer_disposition`` reads it between the route compare's registers
+(``compare_*``) and the record register, in the same cycle as the reason is
+formed (the cycle that ends at t+7). A header reaches the compare stage several
+cycles after it transferred, and the table port writes the register before
+the write response, so every header that transfers after the response takes
+the new value (the interface description, section 6.2).
 
 Only a proto 2 header that passes the checks for reasons 1 to 5 reads its
 context. ``bfer_counters`` updates the counter of each such header that hits
@@ -655,6 +667,7 @@ hold buffer. Synthesis ties the test enable of the clock gates it infers
 low, and scan insertion connects all 1,421 of them to ``scan_en``. In shift
 mode the clock gates are opened by their test enable and the macros are
 disabled. SLVT cells are at most 32% of all cells, and LVT is unrestricted.
+The ECO of release 1.3 adds one scan flip-flop to chain 2 (section 10.1).
 
 7. Timing budgets
 =================
@@ -706,46 +719,56 @@ unchanged, each descriptor comes on its walker's lane in order, and no port
 transfers inside a reset window. The runs are selected by name
 (``+test=NAME``) and are listed below.
 
-============ ================================================================
-Run          Covers
-============ ================================================================
-outcomes     register map and its SLVERR cases, all reason codes, BIFT
-             entries of several sets, the own bit in each entry and 16-bit
-             group for each BSL, proto dispatch, default VRF, ``INDEX``
-             bit 11, entries in each macro at a row and its one-bit
-             neighbours, headers with random field damage
-ready_random random ready on all lanes, ``disp_``, B and R, random
-             ``hdr_valid``, register and counter reads in traffic, with no
-             loss, duplicate or reorder
-counters     one context, then two contexts of one counter macro in
-             alternate slots, at full rate while their counters are read,
-             bounded read wait through the forced slot, exact counts when
-             idle
-long_lists   all seven walkers on walks of 1,400 and 1,500 nodes, list
-             writes during walks in both parity groups, replica interval
-list_limits  a 2,048-node list, counts 0, 1, 2,048, 2,049 and 4,095, a walk
-             that wraps past node 2,047, each walker at nine counts, circular
-             lists and list errors
-core_reset   reset in mid-traffic, one-cycle pulses one to four edges after
-             the handshake of a counter read or a route ``COMMIT`` (both
-             ``axi_clk`` phases), no effect of a write answered SLVERR,
-             register values after the reset, reset with all lanes stalled,
-             access in the first cycle after
-axi_reset    AXI reset during a counter read and during a forced counter
-             read, access in the first cycle after, staging registers
-             cleared, write before read after the reset, address and data
-             apart, writes and reads in turn and in the order of their
-             responses, core traffic unaffected
-table_writes route and list writes in traffic, fences in traffic and over
-             42 walks held by stalled lanes, a route retired and its nodes
-             reused after a fence, a clear in traffic with a table write and
-             a counter read waiting, a clear waiting for a held walk
-lane_order   one flow of fixed entropy under random lane ready, two walkers
-             of one lane under a ready that toggles, each walker alone on a
-             stalled lane (12 to 18 headers taken, 15 as built)
-workload     the sustained workload of section 4.6 (2,400 headers, 64%
-             replicated), rate and latency, activity for power
-============ ================================================================
+=============== ================================================================
+Run             Covers
+=============== ================================================================
+outcomes        register map and its SLVERR cases, all reason codes, BIFT
+                entries of several sets, the own bit in each entry and 16-bit
+                group for each BSL, proto dispatch, default VRF, ``INDEX``
+                bit 11, entries in each macro at a row and its one-bit
+                neighbours, headers with random field damage
+ready_random    random ready on all lanes, ``disp_``, B and R, random
+                ``hdr_valid``, register and counter reads in traffic, with no
+                loss, duplicate or reorder
+counters        one context, then two contexts of one counter macro in
+                alternate slots, at full rate while their counters are read,
+                bounded read wait through the forced slot, exact counts when
+                idle
+long_lists      all seven walkers on walks of 1,400 and 1,500 nodes, list
+                writes during walks in both parity groups, replica interval
+list_limits     a 2,048-node list, counts 0, 1, 2,048, 2,049 and 4,095, a walk
+                that wraps past node 2,047, each walker at nine counts, circular
+                lists and list errors
+core_reset      reset in mid-traffic, one-cycle pulses one to four edges after
+                the handshake of a counter read or a route ``COMMIT`` (both
+                ``axi_clk`` phases), no effect of a write answered SLVERR,
+                register values after the reset, reset with all lanes stalled,
+                access in the first cycle after
+axi_reset       AXI reset during a counter read and during a forced counter
+                read, access in the first cycle after, staging registers
+                cleared, write before read after the reset, address and data
+                apart, writes and reads in turn and in the order of their
+                responses, core traffic unaffected
+table_writes    route and list writes in traffic, fences in traffic and over
+                42 walks held by stalled lanes, a route retired and its nodes
+                reused after a fence, a clear in traffic with a table write and
+                a counter read waiting, a clear waiting for a held walk
+lane_order      one flow of fixed entropy under random lane ready, two walkers
+                of one lane under a ready that toggles, each walker alone on a
+                stalled lane (12 to 18 headers taken, 15 as built)
+workload        the sustained workload of section 4.6 (2,400 headers, 64%
+                replicated), rate and latency, activity for power
+miss_drop       ``CTRL`` read-back of all four values of its two bits, route
+                misses with ``MISS_DROP`` at 0 and at 1 with statistics and
+                counters checked, each reset alone in traffic with the first
+                access after it, the bit held while ``ENABLE`` toggles
+miss_drop_rate  2,400 headers at the full rate with 20% route misses and the
+                bit set, every record and statistic checked, then 3,000
+                headers with 60% misses while the bit is flipped 39 times,
+                every miss after each write response showing the new value
+=============== ================================================================
+
+A fault in which the RTL ignores ``MISS_DROP`` makes both of these runs fail.
 
 The figures are printed by the runs given below, against the specification's
 bounds.
@@ -760,7 +783,8 @@ replica_interval_cycles    long_lists at most 2    2.00
 
 Apart from the runs, the control outputs are checked in four-state simulation
 after reset, each scan chain of the routed netlist is shifted in simulation,
-and equivalence checking compares the routed netlist with the RTL.
+and equivalence checking compares the routed netlist with the RTL. For the
+ECO netlist of release 1.3 the comparison goes in two steps (section 10.3).
 
 9. The 1.5 GHz grade
 ====================
@@ -825,3 +849,82 @@ Macro power at full load  1.5, 2.5, 3.0 mW     1.61, 2.69, 3.22 mW
 Worst static drop         1.66% (VSS)          1.78% (VSS)
 Port registers from mean  33.2 ps (bar 35.7)   33.2 ps (bar 33.3)
 ========================= ==================== ====================
+
+10. The release 1.3 ECO
+=======================
+
+Release 1.3 adds ``CTRL.MISS_DROP`` (section 4.1). The layout of release 1.2
+stays as released, and the change is an ECO on its database. The cells are
+placed in free sites beside the cells that they copy or extend, and no
+existing cell is moved or resized. Run record R24 gives the sign-off figures
+of the ECO database at both grades.
+
+10.1 Netlist change
+-------------------
+
+The cells that the ECO adds are listed below.
+
+====================== =========================== =========================
+Function               Cells                       Placed beside
+====================== =========================== =========================
+MISS_DROP register     SDFHx1                      ``read_word[0]``
+Next state             OA33, inverter, HB2xp67     ENABLE's next-state gate
+                       delay cell, as ENABLE's
+Write data bit 1       BUFx2                       ``request_data[1]``
+Read-back              inverter, AO21 into         ``read_word[1]``
+                       ``read_word[1]`` at the
+                       ``CTRL`` address
+Punt select            OA21 on the punt bit, AND2  the punt gate
+                       on the compared reason bits
+Path to the punt gate  4 SLVT BUFx6f, at most      along the 294 um from the
+                       75 um apart                 table port
+====================== =========================== =========================
+
+The punt bit of the record (``record[22]`` and ``record_outcome[0]``) is
+gated by the OA21. The AND2 keeps punt for reason 5, which among the punts of
+release 1.2 is the one with compared reason bit 1 clear and bit 2 set. The
+punt gate stands near the south edge, 294 um from the table port, so the
+bit crosses that distance on four SLVT buffers.
+
+The new register is clocked by ``clknet_leaf_129_core_clk``, the leaf of
+``CTRL``'s read-back register ``read_word[0]``, which clocks no port
+register. The leaf of ``CTRL.ENABLE`` also clocks four header input registers,
+which are port registers, and was not used, because the port registers lie
+within 0.1 ps of sign-off's skew bar at 666 ps (section 9). The register is
+inserted in scan chain 2 between ``read_word[0]`` and ``done_data[18]``, so
+chain 2 is 894 elements long and every other chain keeps its length.
+
+10.2 Placement and routing
+--------------------------
+
+The counts of the ECO are given below.
+
+=============================== =====
+Count                           Value
+=============================== =====
+Logic cells added               13
+Fill and decap cells removed    20
+Fill and decap cells added      34
+Existing cells moved or resized 0
+Nets routed again               30
+=============================== =====
+
+Fill and decap cells are removed only under the new cells and are added back
+in the same rows. Of the nets routed again, 25 have pins that changed, and 5
+had wires on the lower layers that crossed a new cell. The changed nets are
+routed in a session of their own, in which every other net is held as
+special wiring, so the router cannot move a clock trunk or a neighbouring
+net. Every clock net except the new register's leaf keeps the wiring of
+release 1.2 exactly, which the project's clock wiring check confirms against
+the DEF of release 1.2.
+
+10.3 Equivalence
+----------------
+
+The ECO netlist was laid out from the synthesis of release 1.2, and the
+hints of the equivalence check fit only the netlist of their own synthesis.
+The proof therefore goes in two steps, each with a wall of 300 s. The
+patched RTL is first compared with its own synthesis, using that synthesis'
+hints, and the ECO netlist is then compared with that synthesis register by
+register, with no hints. Each step was seen to fail on a bad input (run
+record R23).
