@@ -29,3 +29,33 @@ bfer_1g5,setup_slack_ns,0.005588
 bfer_1g5,synth_cells,35601
 bfer_1g5,timed_endpoints,66367
 bfer_1g5,wire_length_um,694664
+bfer_1g5_eco,bench_disposition_latency_cycles,9
+bfer_1g5_eco,bench_headers_mpps,750.75
+bfer_1g5_eco,bench_replica_interval_cycles,2
+bfer_1g5_eco,cell_area_um2,9132.59
+bfer_1g5_eco,core_area_um2,103085
+bfer_1g5_eco,die_area_um2,105897
+bfer_1g5_eco,excepted_endpoints,0
+bfer_1g5_eco,exceptions,2
+bfer_1g5_eco,hold_slack_ns,0.010852
+bfer_1g5_eco,period_ns,0.666
+bfer_1g5_eco,power_mw,142.598
+bfer_1g5_eco,setup_slack_ns,0.006007
+bfer_1g5_eco,synth_cells,35815
+bfer_1g5_eco,timed_endpoints,66371
+bfer_1g5_eco,wire_length_um,695230
+bfer_eco,bench_disposition_latency_cycles,9
+bfer_eco,bench_headers_mpps,700.28
+bfer_eco,bench_replica_interval_cycles,2
+bfer_eco,cell_area_um2,9132.59
+bfer_eco,core_area_um2,103085
+bfer_eco,die_area_um2,105897
+bfer_eco,excepted_endpoints,0
+bfer_eco,exceptions,2
+bfer_eco,hold_slack_ns,0.010852
+bfer_eco,period_ns,0.714
+bfer_eco,power_mw,133.165
+bfer_eco,setup_slack_ns,0.054007
+bfer_eco,synth_cells,35815
+bfer_eco,timed_endpoints,66371
+bfer_eco,wire_length_um,695230
