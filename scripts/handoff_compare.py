@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import os
 import json
 import sys
 
@@ -48,7 +49,14 @@ def signoff_slack(report, mode, check, corner):
 
 
 def same_layout(report, def_file):
-    recorded = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("/6_final.def")]
+    # An ECO's report also records the DEF it started from, so the entry
+    # of the given layout is taken by its path where the report has it.
+    inputs = report.get("inputs", {})
+    relative = os.path.relpath(def_file)
+    if relative in inputs:
+        recorded = [inputs[relative]]
+    else:
+        recorded = [digest for name, digest in inputs.items() if name.endswith("/6_final.def")]
     if len(recorded) != 1:
         return f"the sign-off report records {len(recorded)} final DEF files, not 1"
     digest = hashlib.sha256()
