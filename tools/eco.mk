@@ -159,3 +159,28 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_9_eco_final.odb
 
 .PHONY: eco-final
 eco-final: $(ECO_RESULTS)/6_final.def
+
+# Outline and starting utilization of the 1.2 floorplan, which the ECO
+# keeps, and the SLVT share of the ECO's routed netlist
+.PHONY: eco-outline
+eco-outline: $(ECO_BASE_RESULTS)/2_floorplan.def $(ECO_RESULTS)/6_final.def
+	$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/outline_check.tcl \
+	  FLOOR_DEF=$(ECO_BASE_RESULTS)/2_floorplan.def \
+	  FLOW_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v \
+	  FINAL_NETLIST=$(ECO_RESULTS)/6_final.v
+
+# The same check on a copy of the ECO netlist with every LVT cell named as
+# its SLVT twin must fail on the SLVT share
+.PHONY: eco-outline-bad
+eco-outline-bad: $(ECO_BASE_RESULTS)/2_floorplan.def $(ECO_RESULTS)/6_final.def
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(ECO_RESULTS)/6_final.v > $(ECO_RESULTS)/outline_bad.v
+	status=0; $(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/outline_check.tcl \
+	  FLOOR_DEF=$(ECO_BASE_RESULTS)/2_floorplan.def \
+	  FLOW_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v \
+	  FINAL_NETLIST=$(ECO_RESULTS)/outline_bad.v > $(ECO_RESULTS)/outline_bad.txt 2>&1 || status=$$?; \
+	grep '^outline_check:' $(ECO_RESULTS)/outline_bad.txt; \
+	if [ $$status -eq 0 ] || ! grep -q '^outline_check: FAIL SLVT share' $(ECO_RESULTS)/outline_bad.txt; then \
+	  echo "eco-outline-bad: the outline check did not fail on an all-SLVT netlist (exit $$status)"; exit 1; fi; \
+	echo "eco-outline-bad: the outline check failed on the SLVT share, as it must"
