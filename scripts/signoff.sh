@@ -67,6 +67,8 @@ step clock-wiring  make eco-clock-wiring
 step clock-bad     make eco-clock-wiring-bad
 step trunk         make flow-trunk FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
 step skew          make flow-skew FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
+step outline       make eco-outline
+step outline-bad   make eco-outline-bad
 step equivalence   make eco-equivalence EQUIV_THREADS=8
 step equiv-bad     make eco-equivalence-synth-bad eco-equivalence-layout-bad EQUIV_THREADS=8
 HANDOFF_REPORTS=(HANDOFF_SIGNOFF=build/signoff/bfer_eco/report.json HANDOFF_SIGNOFF_1G5=build/signoff/bfer_1g5_eco/report.json)
