@@ -141,7 +141,7 @@ the new register's leaf to differ.
 5. Proof route
 ==============
 
-eqcheck's hints fit only the netlist of their own synthesis, and the ECO
+The equivalence checker's hints fit only the netlist of their own synthesis, and the ECO
 netlist was laid out from 1.2's synthesis, so the proof goes in two steps,
 each with a wall of 300 s:
 
