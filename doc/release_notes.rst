@@ -6,7 +6,61 @@
 Hermon-BFER release notes
 =========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 adds the control bit ``CTRL.MISS_DROP``, with which route
+misses (reason 7) leave as drops rather than punts, so that a table reload
+cannot flood the punt path (the interface description, sections 5.4, 6.1
+and 6.2). The change is an ECO on the database of the 1.2 layout: the RTL,
+model and testbench of 1.2 stay as released, the change stands as patches
+that make applies to copies, and the ECO adds 13 logic cells in free sites
+and routes 30 nets again, with no existing cell moved or resized and every
+clock net but the new register's leaf wired as in 1.2. The ECO database,
+DEF and GDS are the hand-off from this release on. The outline, every
+signal pin and every supply pin are those of release 1.0, and with the bit
+at 0 every functional port cycle is that of release 1.2. The figures stand
+in the README and in record R24, and the Hermon-BFER integration guide
+(section 10) lists what a user of 1.2 must know. Release 1.3 is tagged
+``v1.3`` on the commit that records R24.
+
+1.1 Changes since release 1.2
+-----------------------------
+
+The changes are listed below, each with the record that gives its figures.
+
+===== =============================================================
+Run   Change
+===== =============================================================
+R23   Plan of the ECO: the netlist reading, the timing of the
+      touched paths on the 1.2 layout, the free sites, the clock
+      leaf of CTRL's read-back register (ENABLE's leaf clocks port
+      registers), the scan place after ``read_word[0]`` in chain 2,
+      the expected counts and the two-step equivalence route.
+R24   Release run of both grades on the ECO database, with the
+      deck draws chosen to cover the ECO's cells and nets. The
+      hand-off comparison takes the final DEF's entry of an ECO
+      sign-off report by its path, and the outline check, with a
+      bad case, measures the SLVT share of the ECO layout.
+===== =============================================================
+
+Each release is tagged on the commit that records its release run:
+``v1.0`` on ``25941db``, ``v1.1`` on ``4dc2dd4``, ``v1.2`` on
+``96399fd`` and ``v1.3`` on the commit that records R24.
+
+1.2 Known limits
+----------------
+
+The 1.5 GHz grade's setup margin stays short of the +10 ps aimed at in
+release 1.2. Its worst paths run from ``rep_ready[0]`` behind the held
+BUFx6f port buffer; swapping that buffer in place for BUFx8, BUFx10,
+BUFx12f or BUFx16f read 0.2, 3.8, 8.3 and 5.5 ps of slack against 7.3 ps
+as laid out (a reading without sign-off's derates), so no size buys more
+than 1 ps and the buffer was left alone. The deck's coverage of the die
+stays as recorded in R18. Mutants 94 and 103 still survive, and power, IR
+drop and macro slacks rest on the SRAMs' typical-only models.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is the layout of the release run R22. The same GDS, abstract
@@ -19,7 +73,7 @@ the README and in record R22, and the Hermon-BFER integration guide
 (sections 8 and 9) gives the grade and each figure that moved. Release 1.2
 is tagged ``v1.2`` on the commit that records R22.
 
-1.1 Changes since release 1.1
+2.1 Changes since release 1.1
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -40,7 +94,7 @@ R21   Synthesis and layout aim at 666 ps, the constraints' new
 R22   Release run of both grades.
 ===== =============================================================
 
-1.2 Known limits
+2.2 Known limits
 ----------------
 
 The 666 ps grade signs off with +5.6 ps of setup slack at SS_eol,
@@ -53,7 +107,7 @@ on this layout are listed in record R22. The two surviving control mutants
 are explained by reasoning in the testbench report, and no proof at the
 block's ports has decided them.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is the layout of the release run R19. It keeps the RTL, the
@@ -65,7 +119,7 @@ release run of 1.1, R16, left the hold-cell target and one hand-off
 comparison missed; the layout of R19 replaces it, and the tag ``v1.1`` now
 marks the commit that records R19, ``4dc2dd4``.
 
-2.1 Changes since release 1.0
+3.1 Changes since release 1.0
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -105,7 +159,7 @@ R18   The deck ran on fourteen draws of the release layout, seven of
 R19   Release run.
 ===== =============================================================
 
-2.2 Known limits
+3.2 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'
@@ -118,7 +172,7 @@ deck judged 67.0% of the die's windows over all draws of the release
 layout. The two surviving control mutants are explained by reasoning in the
 testbench report, and no proof at the block's ports has decided them.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the layout of the release run R11, signed off at the
@@ -127,7 +181,7 @@ The RTL and the outline are those of run R06, the first sign-off pass. The
 figures of the release stand in the README and in record R11. It is tagged
 ``v1.0`` on commit ``25941db``.
 
-3.1 Views
+4.1 Views
 ---------
 
 ``make views`` builds the hand-off views of the routed block in
@@ -151,7 +205,7 @@ View                 Contents
 ``make handoff-check`` times the views on their own against sign-off's
 slack and reads the abstract and models into a small top.
 
-3.2 Changes since R06
+4.2 Changes since R06
 ---------------------
 
 The changes since the first sign-off pass are listed below, each with the
@@ -175,7 +229,7 @@ R10   The proof harness for surviving mutants refutes a control.
 R11   Release run and the integration guide.
 ===== =============================================================
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'

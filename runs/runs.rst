@@ -39,6 +39,9 @@ R20   5588d83    sign-off slack -28.8    -1,847   +10.6  n/a      n/a   n/a     
 R21   957fe82    sign-off slack +17.1    0        +10.9  n/a      0     n/a         r21_grade_closure
 R21   755fc30    sign-off pass  +5.6     0        +10.9  n/a      0     67,071      r21_grade_closure
 R22   c3280ae    release pass   +5.6     0        +10.9  n/a      0     67,071      r22_release
+R23   32db2d1    ECO sign-off   +6.0     0        +10.9  n/a      0     67,073      r23_eco_plan
+R24   3a0221c    own check fail +6.0     0        +10.9  n/a      0     67,073      r24_release
+R24   f311678    release pass   +6.0     0        +10.9  n/a      0     67,073      r24_release
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -57,4 +60,10 @@ markers in judged rules over fourteen draws. R19's layout is R17's. From R20 on,
 666 ps, the 1.5 GHz grade's period, and comes from sign-off. R20 reads the
 layout of R19 with the grade's constraints. R21's first row is layout A7
 and its second the release layout A14. Global route overflow was not read
-on these layouts.
+on these layouts. From R23 on the layout is the MISS_DROP ECO on R22's
+database; R23's row is the whole sign-off of the ECO layout without
+``--record``, and its area is R22's with the ECO's 1.6 um2. The ECO's
+routing had no global route of the whole design, so overflow does not
+apply. R24's first row is the first release run, in which sign-off passed
+and two own checks failed on the hand-off comparison's reading of an ECO
+report; its second row is the release run of record, after the fix.
