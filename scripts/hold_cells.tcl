@@ -14,6 +14,7 @@ set def_file     [lindex [readable [setting HOLD_DEF]] 0]
 set netlist_file [lindex [readable [setting HOLD_NETLIST]] 0]
 set report_file  [setting HOLD_REPORT]
 set cells_file   [setting HOLD_CELLS]
+set spare_names  [setting HOLD_SPARES]
 
 if {[catch {
   foreach lef $lefs {
@@ -75,6 +76,10 @@ proc is_single_input {inst} {
                 && [llength [signal_terms $inst in]] == 1 && [llength [signal_terms $inst out]] == 1}]
 }
 
+proc is_spare {inst} {
+  return [string match $::spare_names [plain_name $inst]]
+}
+
 proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -120,11 +125,15 @@ proc is_clock_sink {iterm} {
 }
 
 # Every cell that drives a clock pin through buffers, inverters and clock
-# gates is on the clock side, whatever its name.
+# gates is on the clock side, whatever its name. The clock pins of spare
+# flip-flops are left out, because they sit on their cluster's tie net.
 set clock_cells [dict create]
 set clock_nets  [dict create]
 set pending {}
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[is_clock_sink $iterm] && [$iterm getNet] ne "NULL"} {
       lappend pending [$iterm getNet]
@@ -264,7 +273,8 @@ proc data_class {inst} {
 # ==============================================================================
 
 # Names of the cells that the flow adds for reasons other than hold. An added
-# buffer or inverter with any other name is counted as hold.
+# buffer or inverter with any other name is counted as hold. Spare cells are
+# matched first, so that their inverters, buffers and delay cells never count.
 #
 # On the clock side only the tree builder's own buffers are left out. The
 # hooks' buffers (axi_clk_delay, macro_clock_leaf) count as hold whatever their
@@ -280,7 +290,9 @@ proc kind_of {inst} {
   set name   [plain_name $inst]
   set master [$inst getMaster]
   set type   [$master getType]
-  if {$type eq "CORE_SPACER"} {
+  if {[is_spare $inst]} {
+    return {spare 0}
+  } elseif {$type eq "CORE_SPACER"} {
     return {filler 0}
   } elseif {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}} {
     return {tap 0}
@@ -313,7 +325,7 @@ proc kind_of {inst} {
 # Census
 # ==============================================================================
 
-set kinds   {hold_buffer delay_cell named_delay unnamed_buffer clock_delay clock_tree repair port_buffer scan_hook tie other_logic filler tap}
+set kinds   {hold_buffer delay_cell named_delay unnamed_buffer clock_delay clock_tree repair port_buffer scan_hook tie other_logic spare filler tap}
 set classes {header_inputs other_inputs scan_links macro_inputs gate_enables outputs others clock_side}
 foreach kind $kinds {
   set kind_count($kind) 0
@@ -330,6 +342,7 @@ set cell_count 0
 set cell_area  0.0
 set rows {}
 set masters [dict create]
+set spare_masters [dict create]
 foreach inst [$block getInsts] {
   incr instances
   set master [$inst getMaster]
@@ -345,6 +358,9 @@ foreach inst [$block getInsts] {
   lassign [kind_of $inst] kind hold
   incr kind_count($kind)
   set kind_area($kind) [expr {$kind_area($kind) + $area}]
+  if {$kind eq "spare"} {
+    dict incr spare_masters [$master getName]
+  }
   if {!$hold} {
     continue
   }
@@ -377,9 +393,20 @@ foreach class $classes {
   set hold_area [expr {$hold_area + $class_area($class)}]
 }
 
+proc put_masters {out title masters} {
+  puts $out [format "%-24s %6s %12s" $title cells "area um2"]
+  foreach master [lsort [dict keys $masters]] {
+    set count [dict get $masters $master]
+    set size  [master_area [[ord::get_db] findMaster $master]]
+    puts $out [format "%-24s %6d %12.2f" $master $count [expr {$size * $count}]]
+  }
+  puts $out ""
+}
+
 set out [open $report_file.new w]
 puts $out "layout       $def_file"
 puts $out "synthesized  $netlist_file"
+puts $out "spare names  $spare_names"
 puts $out [format "instances    %7d in the layout, %d of them synthesized, %d added" $instances $matched $added]
 puts $out [format "absent       %7d synthesized instances not in the layout" [expr {[dict size $synthesized] - $matched}]]
 puts $out [format "clock nets   %7d" [dict size $clock_nets]]
@@ -396,13 +423,10 @@ foreach class $classes {
 }
 puts $out [format "%-16s %6d %12.2f" total $hold_count $hold_area]
 puts $out ""
-puts $out [format "%-24s %6s %12s" "hold master" cells "area um2"]
-foreach master [lsort [dict keys $masters]] {
-  set count [dict get $masters $master]
-  set size  [master_area [[ord::get_db] findMaster $master]]
-  puts $out [format "%-24s %6d %12.2f" $master $count [expr {$size * $count}]]
+put_masters $out "hold master" $masters
+if {[dict size $spare_masters]} {
+  put_masters $out "spare master" $spare_masters
 }
-puts $out ""
 puts $out [format "standard cells %6d, %.2f um2 (fillers, taps and macros left out)" $cell_count $cell_area]
 puts $out [format "hold share     %5.1f %% of the cells, %.1f %% of their area" \
   [expr {100.0 * $hold_count / $cell_count}] [expr {100.0 * $hold_area / $cell_area}]]
