@@ -9,18 +9,21 @@
 #     --libs "FILES" --sources "FILES"
 #   tools/equivalence.sh --reference netlist --work DIR --netlist FILE
 #     --synth FILE [--threads N] [--wall SECONDS] [--invert PORT] --libs "FILES"
+#     [--spares required [--spare-load first-register]]
 #
 # Exits 0 only on a proof. With --invert the copy of the netlist has that
 # output inverted, and the run exits 0 only if eqcheck finds the difference.
 # Under --reference netlist the synthesis netlist itself is the reference,
 # compared register by register without hints, for a layout changed by hand.
+# With --spares the netlist must hold spare cells that are tied and drive
+# nothing, and --spare-load moves one register input onto a spare output.
 set -uo pipefail
 
 top=bfer
 scan_outputs=scan_out
 clocks="core_clk, axi_clk"
 work= netlist= synth= hints= from= threads=8 wall=1800 invert= libs= sources=
-reference=rtl
+reference=rtl spares= spare_load=
 
 fail() {
     echo "equivalence: $*" >&2
@@ -40,6 +43,8 @@ while [ $# -gt 0 ]; do
         --libs) libs=$2 ;;
         --sources) sources=$2 ;;
         --reference) reference=$2 ;;
+        --spares) spares=$2 ;;
+        --spare-load) spare_load=$2 ;;
         *) fail "unknown option $1" ;;
     esac
     shift 2 || fail "option $1 needs a value"
@@ -67,6 +72,14 @@ case $reference in
 esac
 [[ $threads =~ ^[1-8]$ ]] || fail "threads must be 1 to 8, not $threads"
 [[ $wall =~ ^[0-9]+$ ]] && [ "$wall" -gt 0 ] || fail "wall must be seconds, not $wall"
+if [ -n "$spares" ]; then
+    [ "$spares" = required ] || fail "spares must be required, not $spares"
+    [ "$reference" = netlist ] || fail "--spares goes with --reference netlist"
+fi
+if [ -n "$spare_load" ]; then
+    [ "$spare_load" = first-register ] || fail "spare-load must be first-register, not $spare_load"
+    [ -n "$spares" ] && [ -z "$invert" ] || fail "--spare-load needs --spares and goes without --invert"
+fi
 
 for file in "$netlist" "$synth" ${hints:+"$hints/hints.lec"} $libs $sources; do
     [ -s "$file" ] || fail "missing input $file"
@@ -96,8 +109,22 @@ fi
 mkdir -p "$work" || fail "cannot make $work"
 work=$(realpath "$work")
 rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" \
-    "$work/eqcheck.out" "$work/difference.vcd" "$work/ref.log" "$work/verdict.txt"
+    "$work/eqcheck.out" "$work/difference.vcd" "$work/ref.log" "$work/verdict.txt" \
+    "$work/spares_moved.txt"
 mkdir -p "$work/in"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+spare_census=$(dirname "$0")/../scripts/spare_cells.py
+spare_registers=
+if [ -n "$spares" ]; then
+    python3 "$spare_census" census "$netlist" --libs "${real_libs[*]}" | tee "$work/verdict.txt" \
+        || fail "the spare cells of $netlist are missing, open or in use"
+    spare_registers=$(sed -n 's/^spares: flip-flops *//p' "$work/verdict.txt")
+    [[ $spare_registers =~ ^[0-9]+$ ]] || fail "the census gave no count of spare flip-flops"
+fi
 
 # ============================================================================
 # Reference
@@ -147,6 +174,18 @@ if [ -n "$invert" ]; then
 fi
 python3 "$(dirname "$0")/netlist_copy.py" "$netlist" "$work/in/net.v" "${copy_args[@]}" \
     || fail "the netlist copy failed"
+
+# The census must refuse the copy once a spare output drives a load
+if [ -n "$spare_load" ]; then
+    python3 "$spare_census" move "$work/in/net.v" "$work/in/net.v" --libs "${real_libs[*]}" \
+        | tee -a "$work/verdict.txt" || fail "no load was moved onto a spare output"
+    if python3 "$spare_census" census "$work/in/net.v" --libs "${real_libs[*]}" > "$work/spares_moved.txt"; then
+        fail "the census passed the copy with a spare output in use"
+    fi
+    grep -q '^spares: FAIL .* drives net ' "$work/spares_moved.txt" \
+        || { cat "$work/spares_moved.txt"; fail "the census failed the copy for another cause"; }
+    sed 's/^spares: FAIL /spares: copy refused, /' "$work/spares_moved.txt" | tee -a "$work/verdict.txt"
+fi
 if [ "$reference" = rtl ]; then
     cp -r "$hints" "$work/in/hints" || fail "the hints were not copied"
 fi
@@ -206,7 +245,7 @@ code=$?
 elapsed=$((SECONDS - start))
 
 grep -E 'Verdict|diagnosis|Found difference' "$work/eqcheck.out" | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' | cut -c1-700 \
-    | tee "$work/verdict.txt"
+    | tee -a "$work/verdict.txt"
 echo "equivalence: eqcheck exit $code after $elapsed s" | tee -a "$work/verdict.txt"
 
 # Registers that a hand change added under other names pair by behaviour
@@ -218,6 +257,8 @@ if registers:
     print(f"equivalence: {registers.get('paired', 0)} registers paired, {registers.get('renamed_count', 0)} by behaviour")
     for golden, candidate in registers.get("renamed", []):
         print(f"equivalence:   {candidate} stands for {golden}")
+    unpaired = registers.get("unpaired") or [0, 0]
+    print(f"equivalence: {unpaired[1] - unpaired[0]} registers unpaired beyond the reference ({unpaired[1]} against {unpaired[0]})")
 EOF
 fi
 
@@ -231,6 +272,12 @@ if [ -n "$invert" ]; then
     echo "equivalence: the inverted $invert was found, as it should"
     exit 0
 fi
+if [ -n "$spare_load" ]; then
+    [ "$code" -eq 1 ] || fail "the netlist with a load on a spare output was not refuted (exit $code)"
+    grep -q '"verdict": *"NOT-EQUIVALENT"' "$work/report.json" || fail "no refutation in the report"
+    echo "equivalence: the load on a spare output was found, as it should"
+    exit 0
+fi
 
 case $code in
     0) ;;
@@ -240,4 +287,13 @@ case $code in
     *) fail "eqcheck could not run (exit $code); see $work/eqcheck.out" ;;
 esac
 grep -q '"verdict": *"EQUIVALENT"' "$work/report.json" || fail "exit 0 without a proof in the report"
+
+# eqcheck lets off a register of the netlist that has no partner and that no
+# port rests on, and its pass line does not say so (no_guess would stop on
+# it). Such registers must be exactly as many as the spare flip-flops.
+if [ -n "$spares" ]; then
+    unpaired=$(sed -n 's/^equivalence: \(-\?[0-9]*\) registers unpaired beyond.*/\1/p' "$work/verdict.txt")
+    [ "$unpaired" = "$spare_registers" ] \
+        || fail "${unpaired:-no count of} registers unpaired beyond the reference, against $spare_registers spare flip-flops"
+fi
 echo "equivalence: proved"

@@ -162,10 +162,12 @@ $(FLOW_RESULTS)/%_rcx.spef: $(FLOW_RESULTS)/%.def
 flow-spef: $(FLOW_RESULTS)/6_final_rcx.spef
 
 # Cells added for hold after synthesis, by cause. HOLD_DEF and HOLD_NETLIST
-# take another layout and the netlist it was built from.
+# take another layout and the netlist it was built from. Cells whose names
+# match HOLD_SPARES (a glob) are spares, counted in a row of their own.
 HOLD_DEF     ?= $(FLOW_RESULTS)/6_final.def
 HOLD_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 HOLD_REPORT  ?= $(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT)/hold_cells.rpt
+HOLD_SPARES  ?= spare_*
 
 flow-hold-buffers: $(HOLD_DEF) $(HOLD_NETLIST)
 	mkdir -p $(dir $(abspath $(HOLD_REPORT)))
@@ -175,7 +177,8 @@ flow-hold-buffers: $(HOLD_DEF) $(HOLD_NETLIST)
 	  HOLD_DEF=$(abspath $(HOLD_DEF)) \
 	  HOLD_NETLIST=$(abspath $(HOLD_NETLIST)) \
 	  HOLD_REPORT=$(abspath $(HOLD_REPORT)) \
-	  HOLD_CELLS=$(abspath $(HOLD_REPORT:.rpt=.tsv)) > /dev/null \
+	  HOLD_CELLS=$(abspath $(HOLD_REPORT:.rpt=.tsv)) \
+	  HOLD_SPARES='$(HOLD_SPARES)' > /dev/null \
 	  || { tail -n 20 $(FLOW_WORK)/logs/asap7/bfer/$(FLOW_VARIANT)/hold_cells.log; exit 1; }
 	cat $(HOLD_REPORT)
 
@@ -192,11 +195,56 @@ flow-hold-buffers-bad: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
 	  HOLD_DEF=$(FLOW_RESULTS)/6_final.def \
 	  HOLD_NETLIST=$(FLOW_RESULTS)/6_final.v \
 	  HOLD_REPORT=$(HOLD_BAD)/hold_cells.rpt \
-	  HOLD_CELLS=$(HOLD_BAD)/hold_cells.tsv > $(HOLD_BAD)/census.log 2>&1 || status=$$?; \
+	  HOLD_CELLS=$(HOLD_BAD)/hold_cells.tsv \
+	  HOLD_SPARES='$(HOLD_SPARES)' > $(HOLD_BAD)/census.log 2>&1 || status=$$?; \
 	grep 'hold_cells: FAIL' $(HOLD_BAD)/census.log || true; \
 	if [ $$status -eq 0 ] || ! grep -q 'hold_cells: FAIL no cell added for hold was found' $(HOLD_BAD)/census.log; then \
 	  echo "flow-hold-buffers-bad: the census did not fail on the routed netlist (exit $$status)"; exit 1; fi; \
 	echo "flow-hold-buffers-bad: the census failed, as it must"
+
+# The census of a spare layout once as it is and once with a spare pattern
+# that matches nothing. The second must count as hold exactly the spare
+# inverters, buffers and delay cells that the first listed apart.
+# Instance names hold no space, so the second pattern can never match.
+HOLD_BAD_SPARES = $(FLOW_WORK)/reports/asap7/bfer/$(FLOW_VARIANT)/hold_bad_spares
+
+# $(1) run name, $(2) spare pattern
+define hold_census_run
+$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/hold_cells.tcl \
+	  RUN_LOG_NAME_STEM=hold_cells_$(1) \
+	  HOLD_DEF=$(abspath $(HOLD_DEF)) \
+	  HOLD_NETLIST=$(abspath $(HOLD_NETLIST)) \
+	  HOLD_REPORT=$(HOLD_BAD_SPARES)/$(1).rpt \
+	  HOLD_CELLS=$(HOLD_BAD_SPARES)/$(1).tsv \
+	  HOLD_SPARES='$(2)' > $(HOLD_BAD_SPARES)/$(1).log 2>&1 \
+	  || { tail -n 20 $(HOLD_BAD_SPARES)/$(1).log; echo "flow-hold-buffers-bad-spares: the census did not run ($(1))"; exit 1; }
+endef
+
+.PHONY: flow-hold-buffers-bad-spares
+flow-hold-buffers-bad-spares: $(HOLD_DEF) $(HOLD_NETLIST)
+	rm -rf $(HOLD_BAD_SPARES)
+	mkdir -p $(HOLD_BAD_SPARES)
+	$(call hold_census_run,spares,$(HOLD_SPARES))
+	$(call hold_census_run,unmatched,no spare)
+	spares=$$(awk '$$1 == "spare" && $$2 == "no" { print $$3 }' $(HOLD_BAD_SPARES)/spares.rpt); \
+	single=$$(awk '$$1 == "spare" && $$2 == "master" { table = 1; next } \
+	  table && NF == 0 { table = 0 } \
+	  table && $$1 ~ /^(INV|BUF|HB)/ { sum += $$2 } END { print sum + 0 }' $(HOLD_BAD_SPARES)/spares.rpt); \
+	before=$$(awk '$$1 == "total" && NF == 3 { print $$2 }' $(HOLD_BAD_SPARES)/spares.rpt); \
+	after=$$(awk '$$1 == "total" && NF == 3 { print $$2 }' $(HOLD_BAD_SPARES)/unmatched.rpt); \
+	left=$$(awk '$$1 == "spare" && $$2 == "no" { print $$3 }' $(HOLD_BAD_SPARES)/unmatched.rpt); \
+	echo "spare cells $$spares, of them $$single inverters, buffers and delay cells"; \
+	echo "hold cells $$before with the spare pattern, $$after without"; \
+	if [ -z "$$spares" ] || [ -z "$$left" ] || [ -z "$$before" ] || [ -z "$$after" ]; then \
+	  echo "flow-hold-buffers-bad-spares: a census report lacks its spare row or hold total"; exit 1; fi; \
+	if [ "$$left" -ne 0 ]; then \
+	  echo "flow-hold-buffers-bad-spares: the census kept $$left spare cells apart under a pattern that matches nothing"; exit 1; fi; \
+	if [ "$$spares" -eq 0 ] || [ "$$single" -eq 0 ]; then \
+	  echo "flow-hold-buffers-bad-spares: $(HOLD_DEF) holds no spare inverter, buffer or delay cell named $(HOLD_SPARES)"; exit 1; fi; \
+	if [ $$((after - before)) -ne "$$single" ]; then \
+	  echo "flow-hold-buffers-bad-spares: without the spare pattern the hold count rose by $$((after - before)), not $$single"; exit 1; fi; \
+	echo "flow-hold-buffers-bad-spares: without the spare pattern the $$single spare cells count as hold, as they must"
 
 flow-check: $(FLOW_RESULTS)/3_place.def
 	$(FLOW_OPENROAD) run \
