@@ -77,6 +77,7 @@ include tools/present.mk
 include tools/mutant_proof.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/spares.mk
 
 $(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
 $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))
@@ -191,6 +192,23 @@ eco-bench: $(ECO_RTL_STAMP) $(ECO_BENCH_STAMP)
 	$(ECO_SRC)/tb/run_bench.sh
 
 # ============================================================================
+# Spare clock wiring
+# ============================================================================
+
+# Every clock net of the spare layout keeps its 1.3 wiring; none may differ.
+.PHONY: spare-clock-wiring spare-clock-wiring-bad
+
+SPARE_CLOCK_DIR = build/spares/clock_wiring
+
+spare-clock-wiring: scripts/clock_wiring.py
+	$(CLOCK_WIRING) --base $(ECO_RESULTS)/6_final.def --eco $(SPARE_RESULTS)/6_final.def \
+	  --report $(SPARE_CLOCK_DIR)/report.txt
+
+# The ECO check's bad case, on a copy of the spare layout
+spare-clock-wiring-bad:
+	$(MAKE) eco-clock-wiring-bad CLOCK_BASE_DEF=$(SPARE_RESULTS)/6_final.def CLOCK_WIRING_DIR=$(SPARE_CLOCK_DIR)
+
+# ============================================================================
 # ECO clock wiring
 # ============================================================================
 
@@ -232,3 +250,40 @@ eco-clock-wiring-bad: scripts/clock_wiring.py
 	  || ! grep -q '^clock_wiring: FAIL 2 clock nets differ' $(CLOCK_WIRING_DIR)/bad.txt; then \
 	  echo "eco-clock-wiring-bad: the check did not fail on exactly the changed nets $$(tr '\n' ' ' < $(CLOCK_WIRING_DIR)/bad_nets.txt)(exit $$status)"; exit 1; fi; \
 	echo "eco-clock-wiring-bad: the check failed on $$(tr '\n' ' ' < $(CLOCK_WIRING_DIR)/bad_nets.txt)as it must"
+
+# ============================================================================
+# Spare map
+# ============================================================================
+
+.PHONY: spare-map spare-map-bad
+
+# The map stands beside the hand-off views. The views recipe clears
+# build/flow/views, so the map must be written again after every views run.
+SPARE_MAP_DEF ?= $(FLOW_WORK)/results/asap7/bfer/spares/6_final.def
+SPARE_MAP     ?= $(FLOW_VIEWS)/spares/spare_map.tsv
+SPARE_MAP_BAD ?= $(FLOW_WORK)/reports/asap7/bfer/spares/spare_map_bad
+SPARE_MAP_RUN  = python3 scripts/spare_map.py --lef $(FLOW_HOME)/platforms/asap7/lef
+
+# The layout is no prerequisite, so that the map never starts the flow.
+# A missing DEF fails in the script.
+spare-map: scripts/spare_map.py
+	$(SPARE_MAP_RUN) --def $(SPARE_MAP_DEF) --out $(SPARE_MAP)
+
+# A copy of the layout without the first cluster's tie cell, on which the
+# map must fail and name that cluster.
+spare-map-bad: scripts/spare_map.py
+	mkdir -p $(SPARE_MAP_BAD)
+	rm -f $(SPARE_MAP_BAD)/tie.txt
+	awk -v found=$(SPARE_MAP_BAD)/tie.txt ' \
+	  /^COMPONENTS [0-9]+ ;/ { $$2 -= 1 } \
+	  /^NETS / { nets = 1 } \
+	  !tie && !nets && $$1 == "-" && $$2 ~ /^spare_c[0-9]+_tie$$/ { tie = $$2; print tie > found; next } \
+	  nets && tie && index($$0, "( " tie " ") { gsub("\\( " tie " [A-Za-z0-9_]+ \\) ?", "") } \
+	  { print }' $(SPARE_MAP_DEF) > $(SPARE_MAP_BAD)/bad.def
+	[ -s $(SPARE_MAP_BAD)/tie.txt ] || { echo "spare-map-bad: no spare tie cell in $(SPARE_MAP_DEF) to remove"; exit 1; }
+	cluster=$$(sed 's/^spare_\(c[0-9]*\)_tie$$/\1/' $(SPARE_MAP_BAD)/tie.txt); \
+	status=0; $(SPARE_MAP_RUN) --def $(SPARE_MAP_BAD)/bad.def --out $(SPARE_MAP_BAD)/spare_map.tsv > $(SPARE_MAP_BAD)/map.txt || status=$$?; \
+	cat $(SPARE_MAP_BAD)/map.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^spare_map: FAIL cluster $$cluster has no tie cell$$" $(SPARE_MAP_BAD)/map.txt; then \
+	  echo "spare-map-bad: the map did not fail on cluster $$cluster without its tie cell (exit $$status)"; exit 1; fi; \
+	echo "spare-map-bad: the map failed on cluster $$cluster, as it must"
