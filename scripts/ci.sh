@@ -6,10 +6,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 NUM_CORES="${NUM_CORES:-8}"
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -rf build/ci/status
+mkdir -p build/ci/status
 
 step() {
     local name=$1
@@ -17,11 +15,10 @@ step() {
     local log="build/ci/$name.log"
     local start=$SECONDS
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
+        echo pass > "build/ci/status/$name"
         printf '%-12s pass  %5d s\n' "$name" $((SECONDS - start))
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo FAIL > "build/ci/status/$name"
         printf '%-12s FAIL  %5d s  (build/ci/%s.log)\n' "$name" $((SECONDS - start)) "$name"
         tail -n 25 "$log" | sed 's/^/    /'
     fi
@@ -51,17 +48,21 @@ step metrics     make flow-metrics
 step trunk       make flow-trunk NUM_CORES="$NUM_CORES"
 step outline     make flow-outline NUM_CORES="$NUM_CORES"
 step equivalence make equivalence NUM_CORES="$NUM_CORES"
-step views       make views NUM_CORES="$NUM_CORES"
-step pins        make handoff-pins
-step pins-bad    make handoff-bad-pins
-step handoff-top make -j 2 handoff-top handoff-bad-top handoff-bad-model handoff-bad-model-1g5 handoff-bad-clock handoff-bad-reference NUM_CORES="$NUM_CORES"
+# The hand-off views of 1.2 run beside the ECO and spare stages, which
+# use other folders.
+(
+    step views       make views NUM_CORES=6
+    step pins        make handoff-pins
+    step pins-bad    make handoff-bad-pins
+    step handoff-top make -j 2 handoff-top handoff-bad-top handoff-bad-model handoff-bad-model-1g5 handoff-bad-clock handoff-bad-reference NUM_CORES=6
+) &
+views_group=$!
 
 # ============================================================================
 # Release 1.3: the MISS_DROP ECO on the 1.2 database
 # ============================================================================
 
-# The routing stage fails on router violations and unrouted nets; slack is
-# judged by sign-off's slack check at the 1.5 GHz grade, the tighter one.
+# The routing stage fails on router violations and unrouted nets.
 step eco-sources  make eco-sources eco-synth
 step eco-function signoff run signoff/bfer_eco.toml --only lock,design,bench \
     --out build/signoff/ci_function_eco -j "$NUM_CORES"
@@ -69,16 +70,32 @@ step eco-base     make eco-base
 step eco-leaf     make eco-leaf eco-leaf-bad
 step eco-route    make eco-final NUM_CORES="$NUM_CORES"
 step eco-clocks   make eco-clock-wiring eco-clock-wiring-bad
-step eco-slack    signoff run signoff/bfer_1g5_eco.toml --only slack \
-    --out build/signoff/ci_slack_1g5_eco -j "$NUM_CORES"
 step eco-equiv    make eco-equivalence eco-equivalence-layout-bad EQUIV_THREADS="$NUM_CORES"
+
+# ============================================================================
+# Release 1.4: spare clusters on the 1.3 database
+# ============================================================================
+
+# The spare stages fail on a clock net over a spare, router violations and
+# unrouted tie nets. The 1.3 layout is unchanged, so slack is judged on the
+# spare layout alone, at the 1.5 GHz grade, the tighter one.
+step spare-route  make spare-eco spare-final NUM_CORES="$NUM_CORES"
+step spare-check  make spare-check spare-clock-wiring
+step spare-slack  signoff run signoff/bfer_1g5_spares.toml --only slack \
+    --out build/signoff/ci_slack_1g5_spares -j "$NUM_CORES"
+step spare-equiv  make spare-equivalence-layout spare-equivalence-layout-bad EQUIV_THREADS="$NUM_CORES"
+
+wait $views_group
 
 # ============================================================================
 # Summary
 # ============================================================================
 
-if [ $failed -gt 0 ]; then
-    echo "failed: ${failures[*]}"
+passed=$(grep -l '^pass$' build/ci/status/* | wc -l)
+failures=$(grep -l '^FAIL$' build/ci/status/* | xargs -r -n 1 basename | tr '\n' ' ')
+failed=$(grep -l '^FAIL$' build/ci/status/* | wc -l)
+if [ "$failed" -gt 0 ]; then
+    echo "failed: $failures"
 fi
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]

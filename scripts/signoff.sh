@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : rebuild the ECO database and run the whole sign-off
+# signoff.sh : rebuild the spare database and run the whole sign-off
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -33,7 +33,8 @@ step() {
 # ============================================================================
 
 # The 1.2 database comes from the frozen scripts and must match release
-# 1.2's DEF before the ECO reads it.
+# 1.2's DEF, and the 1.3 ECO on it release 1.3's, before the spares are
+# added.
 step kit           make kit
 step synth         make synth
 step flow          make flow-final NUM_CORES="$NUM_CORES"
@@ -41,8 +42,11 @@ step eco-base      make eco-base
 step eco-sources   make eco-sources
 step eco-synth     make eco-synth
 step eco           make eco-final NUM_CORES="$NUM_CORES"
-step picture       make eco-picture
-step views         make views FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
+step spare-eco     make spare-eco
+step spares        make spare-final NUM_CORES="$NUM_CORES"
+step picture       make spare-picture
+step views         make views FLOW_VARIANT=spares NUM_CORES="$NUM_CORES"
+step spare-map     make spare-map
 
 # ============================================================================
 # Sign-off
@@ -50,34 +54,38 @@ step views         make views FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
 
 # Each configuration takes its own arguments, so that one with a listed
 # miss can run without --release while the other is released.
-step signoff-eco     signoff run signoff/bfer_eco.toml -j "$SIGNOFF_CORES" ${SIGNOFF_ECO_ARGS-${SIGNOFF_ARGS:-}}
-step signoff-1g5-eco signoff run signoff/bfer_1g5_eco.toml -j "$SIGNOFF_CORES" ${SIGNOFF_1G5_ECO_ARGS-${SIGNOFF_ARGS:-}}
+step signoff-spares     signoff run signoff/bfer_spares.toml -j "$SIGNOFF_CORES" ${SIGNOFF_SPARES_ARGS-${SIGNOFF_ARGS:-}}
+step signoff-1g5-spares signoff run signoff/bfer_1g5_spares.toml -j "$SIGNOFF_CORES" ${SIGNOFF_1G5_SPARES_ARGS-${SIGNOFF_ARGS:-}}
 
 # ============================================================================
-# Own checks on the ECO database
+# Own checks on the spare database
 # ============================================================================
 
 step bench         make eco-bench
 step xcheck        make xcheck XCHECK_RTL="$(echo build/eco/src/rtl/bfer_pkg.sv $(ls build/eco/src/rtl/*.sv | grep -v bfer_pkg.sv))"
-step scan          make scan-shift FLOW_VARIANT=eco SCAN_DIR=build/scan_eco
-step leaf          make eco-leaf
-step leaf-bad      make eco-leaf-bad
-step route-bad     make eco-route-bad NUM_CORES="$NUM_CORES"
-step clock-wiring  make eco-clock-wiring
-step clock-bad     make eco-clock-wiring-bad
-step trunk         make flow-trunk FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
-step skew          make flow-skew FLOW_VARIANT=eco NUM_CORES="$NUM_CORES"
-step outline       make eco-outline
-step outline-bad   make eco-outline-bad
-step equivalence   make eco-equivalence EQUIV_THREADS=8
-step equiv-bad     make eco-equivalence-synth-bad eco-equivalence-layout-bad EQUIV_THREADS=8
-HANDOFF_REPORTS=(HANDOFF_SIGNOFF=build/signoff/bfer_eco/report.json HANDOFF_SIGNOFF_1G5=build/signoff/bfer_1g5_eco/report.json)
-step handoff       make -j 4 handoff-check FLOW_VARIANT=eco "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
-step handoff-bad   make handoff-bad FLOW_VARIANT=eco "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
-step pins          make handoff-pins FLOW_VARIANT=eco
-step pins-bad      make handoff-bad-pins FLOW_VARIANT=eco
-step census        make flow-hold-buffers FLOW_VARIANT=eco HOLD_NETLIST=build/flow/results/asap7/bfer/base/1_2_yosys.v
-step census-bad    make flow-hold-buffers-bad FLOW_VARIANT=eco
+step scan          make scan-shift FLOW_VARIANT=spares SCAN_DIR=build/scan_spares
+step spare-check   make spare-check
+step spare-bad     make spare-check-bad
+step route-bad     make spare-route-bad NUM_CORES="$NUM_CORES"
+step route-clock   make spare-route-clock-bad NUM_CORES="$NUM_CORES"
+step clock-wiring  make spare-clock-wiring
+step clock-bad     make spare-clock-wiring-bad
+step trunk         make flow-trunk FLOW_VARIANT=spares NUM_CORES="$NUM_CORES"
+step skew          make flow-skew FLOW_VARIANT=spares NUM_CORES="$NUM_CORES"
+step outline       make spare-outline
+step outline-bad   make spare-outline-bad
+step equivalence   make spare-equivalence EQUIV_THREADS=8
+step equiv-bad     make eco-equivalence-synth-bad spare-equivalence-layout-bad EQUIV_THREADS=8
+HANDOFF_REPORTS=(HANDOFF_SIGNOFF=build/signoff/bfer_spares/report.json HANDOFF_SIGNOFF_1G5=build/signoff/bfer_1g5_spares/report.json)
+step handoff       make -j 4 handoff-check FLOW_VARIANT=spares "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
+step handoff-bad   make handoff-bad FLOW_VARIANT=spares "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
+step pins          make handoff-pins FLOW_VARIANT=spares
+step pins-bad      make handoff-bad-pins FLOW_VARIANT=spares
+step map-bad       make spare-map-bad
+step census        make flow-hold-buffers FLOW_VARIANT=spares HOLD_NETLIST=build/flow/results/asap7/bfer/base/1_2_yosys.v
+step census-eco    make flow-hold-buffers FLOW_VARIANT=eco HOLD_NETLIST=build/flow/results/asap7/bfer/base/1_2_yosys.v
+step census-bad    make flow-hold-buffers-bad FLOW_VARIANT=spares
+step census-spares make flow-hold-buffers-bad-spares FLOW_VARIANT=spares HOLD_NETLIST=build/flow/results/asap7/bfer/base/1_2_yosys.v
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
