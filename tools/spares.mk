@@ -160,3 +160,37 @@ $(SPARE_RESULTS)/6_final.def: $(SPARE_RESULTS)/5_9_spare_final.odb
 	test -s $(SPARE_RESULTS)/6_final.def && test -s $(SPARE_RESULTS)/6_final.gds && test -s $(SPARE_RESULTS)/6_final.v
 
 spare-final: $(SPARE_RESULTS)/6_final.def
+
+# The layout picture, with the spare clusters marked
+.PHONY: spare-picture
+spare-picture: $(SPARE_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) FLOW_VARIANT=spares run \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  FLOW_DEF=$< \
+	  FLOW_PICTURE_WIDTH=1000 \
+	  FLOW_PICTURE=$(CURDIR)/doc/bfer_layout.png
+	$(PYTHON_EXE) scripts/spare_marks.py doc/bfer_layout.png $< $(SPARE_RESULTS)/spare_cells.txt doc/bfer_spare_clusters.png
+
+# Outline and starting utilization of the 1.2 floorplan, which the spares
+# keep, and the SLVT share of the spare netlist
+.PHONY: spare-outline spare-outline-bad
+spare-outline: $(ECO_BASE_RESULTS)/2_floorplan.def $(SPARE_RESULTS)/6_final.def
+	$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/outline_check.tcl \
+	  FLOOR_DEF=$(ECO_BASE_RESULTS)/2_floorplan.def \
+	  FLOW_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v \
+	  FINAL_NETLIST=$(SPARE_RESULTS)/6_final.v
+
+# The same check on a copy of the spare netlist with every LVT cell named
+# as its SLVT twin must fail on the SLVT share
+spare-outline-bad: $(ECO_BASE_RESULTS)/2_floorplan.def $(SPARE_RESULTS)/6_final.def
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(SPARE_RESULTS)/6_final.v > $(SPARE_RESULTS)/outline_bad.v
+	status=0; $(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/outline_check.tcl \
+	  FLOOR_DEF=$(ECO_BASE_RESULTS)/2_floorplan.def \
+	  FLOW_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v \
+	  FINAL_NETLIST=$(SPARE_RESULTS)/outline_bad.v > $(SPARE_RESULTS)/outline_bad.txt 2>&1 || status=$$?; \
+	grep '^outline_check:' $(SPARE_RESULTS)/outline_bad.txt; \
+	if [ $$status -eq 0 ] || ! grep -q '^outline_check: FAIL SLVT share' $(SPARE_RESULTS)/outline_bad.txt; then \
+	  echo "spare-outline-bad: the outline check did not fail on an all-SLVT netlist (exit $$status)"; exit 1; fi; \
+	echo "spare-outline-bad: the outline check failed on the SLVT share, as it must"
