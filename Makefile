@@ -15,15 +15,16 @@ export NUM_CORES
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # Each digest file is rewritten only when the digest itself moves, and the
-# stages depend on the digest files.
+# stages depend on the digest files. Each writer takes a file of its own
+# process, so that two makes side by side never share one.
 DIGEST_DIR = build/digest
 digest     = $(DIGEST_DIR)/$(1).sha256
 
 define digest_rule
 $(call digest,$(1)): FORCE
 	@mkdir -p $(DIGEST_DIR)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
@@ -186,6 +187,11 @@ signoff:
 signoff-base:
 	scripts/signoff_base.sh
 
+# Sign-off of the release 1.3 layout, as released
+.PHONY: signoff-eco
+signoff-eco:
+	scripts/signoff_eco.sh
+
 # The testbench of release 1.3, with the new runs, on the patched copies
 .PHONY: eco-bench
 eco-bench: $(ECO_RTL_STAMP) $(ECO_BENCH_STAMP)
@@ -250,6 +256,67 @@ eco-clock-wiring-bad: scripts/clock_wiring.py
 	  || ! grep -q '^clock_wiring: FAIL 2 clock nets differ' $(CLOCK_WIRING_DIR)/bad.txt; then \
 	  echo "eco-clock-wiring-bad: the check did not fail on exactly the changed nets $$(tr '\n' ' ' < $(CLOCK_WIRING_DIR)/bad_nets.txt)(exit $$status)"; exit 1; fi; \
 	echo "eco-clock-wiring-bad: the check failed on $$(tr '\n' ' ' < $(CLOCK_WIRING_DIR)/bad_nets.txt)as it must"
+
+# ============================================================================
+# Spare check
+# ============================================================================
+
+.PHONY: spare-check spare-check-copies spare-check-bad
+
+SPARE_CHECK_DEF    ?= $(FLOW_WORK)/results/asap7/bfer/spares/6_final.def
+SPARE_CHECK_BASE   ?= $(FLOW_WORK)/results/asap7/bfer/eco/6_final.def
+SPARE_CHECK_PLAN   ?= $(FLOW_WORK)/results/asap7/bfer/spares/spare_plan.tsv
+SPARE_CHECK_CHAINS ?= $(FLOW_WORK)/results/asap7/bfer/spares/scan_chains.tsv
+SPARE_CHECK_REPORT ?= $(FLOW_WORK)/reports/asap7/bfer/spares/spare_check.txt
+SPARE_CHECK_BAD    ?= $(FLOW_WORK)/reports/asap7/bfer/spares/check_bad
+SPARE_CHECK_JOBS    = 4
+SPARE_CHECK         = python3 scripts/spare_check.py --base $(SPARE_CHECK_BASE) \
+	--mix flow/spare_mix.tsv --lef $(FLOW_HOME)/platforms/asap7/lef \
+	--distance-um=$(SPARE_DISTANCE_UM) --control-distance-um=$(SPARE_CONTROL_DISTANCE_UM) \
+	--control='$(SPARE_CONTROL_MODULES)' \
+	--clusters=$(SPARE_PLAN_CLUSTERS) --spare-cells=$(SPARE_PLAN_SPARE_CELLS) \
+	--tie-cells=$(SPARE_PLAN_TIE_CELLS) --fill-removed=$(SPARE_PLAN_FILL_REMOVED) \
+	--fill-added=$(SPARE_PLAN_FILL_ADDED) --tie-nets=$(SPARE_PLAN_TIE_NETS) \
+	--nets-changed=$(SPARE_PLAN_NETS_CHANGED)
+
+# The layouts are no prerequisites, so that the check never starts the flow.
+# A missing file fails in the script.
+spare-check: scripts/spare_check.py
+	$(SPARE_CHECK) --def $(SPARE_CHECK_DEF) --plan $(SPARE_CHECK_PLAN) \
+	  --chains $(SPARE_CHECK_CHAINS) --report $(SPARE_CHECK_REPORT)
+
+# One bad copy a rule, made from the real layout, plan or chain table by a
+# single edit, on which the check must fail on that rule and no other. The
+# distance copy lacks whole clusters, so the names and counts rules fail
+# with it.
+SPARE_CHECK_CASES          = names ties outputs scan distance counts wiring
+SPARE_CHECK_FAIL_names     = FAIL names .*; 1 cell not in the plan, 1 missing,
+SPARE_CHECK_FAIL_ties      = FAIL ties +1 input on another net,
+SPARE_CHECK_FAIL_outputs   = FAIL outputs +1 output of [0-9]+ on a net$$
+SPARE_CHECK_FAIL_scan      = FAIL scan +1 spare in the chain table
+SPARE_CHECK_FAIL_distance  = FAIL distance +[0-9]+ flip-flops? too far;
+SPARE_CHECK_FAIL_counts    = FAIL counts +fill added [0-9]+ \(plan [0-9]+\)$$
+SPARE_CHECK_FAIL_wiring    = FAIL wiring +1 existing net with other wiring \(plan 0\)
+SPARE_CHECK_RULES_distance = names, distance, counts
+
+spare-check-copies: scripts/spare_check.py
+	$(SPARE_CHECK) --def $(SPARE_CHECK_DEF) --plan $(SPARE_CHECK_PLAN) \
+	  --chains $(SPARE_CHECK_CHAINS) --bad-copies $(SPARE_CHECK_BAD) --report $(SPARE_CHECK_BAD)/copies.txt
+
+.PHONY: $(addprefix spare-check-bad-,$(SPARE_CHECK_CASES))
+$(addprefix spare-check-bad-,$(SPARE_CHECK_CASES)): spare-check-bad-%: spare-check-copies
+	status=0; $(SPARE_CHECK) --def $(SPARE_CHECK_BAD)/$*/spare.def --plan $(SPARE_CHECK_BAD)/$*/plan.tsv \
+	  --chains $(SPARE_CHECK_BAD)/$*/scan_chains.tsv --report $(SPARE_CHECK_BAD)/$*/report.txt > /dev/null || status=$$?; \
+	grep -E '^spare_check: (FAIL|ERROR)' $(SPARE_CHECK_BAD)/$*/report.txt || true; \
+	if [ $$status -ne 1 ] || ! grep -qE '^spare_check: $(SPARE_CHECK_FAIL_$*)' $(SPARE_CHECK_BAD)/$*/report.txt \
+	  || ! grep -qE '^spare_check: FAIL [0-9]+ of [0-9]+ rules \($(or $(SPARE_CHECK_RULES_$*),$*)\)' $(SPARE_CHECK_BAD)/$*/report.txt; then \
+	  echo "spare-check-bad: the check did not fail on rule $* alone, with $$(cat $(SPARE_CHECK_BAD)/$*/edit.txt) (exit $$status)"; exit 1; fi; \
+	echo "spare-check-bad: the check failed on rule $*, as it must, with $$(cat $(SPARE_CHECK_BAD)/$*/edit.txt)"
+
+# The copies are checked side by side, SPARE_CHECK_JOBS processes at most
+spare-check-bad:
+	$(MAKE) --no-print-directory --output-sync=target -j $(SPARE_CHECK_JOBS) $(addprefix spare-check-bad-,$(SPARE_CHECK_CASES))
+	echo "spare-check-bad: the check failed on each of the $(words $(SPARE_CHECK_CASES)) bad copies on its rule"
 
 # ============================================================================
 # Spare map
