@@ -19,11 +19,12 @@ is ``flow/spare_mix.tsv`` and the rules are in ``flow/spare_settings.mk``.
 2. Mix of a cluster
 ===================
 
-Every cluster holds the cells in the table below. Each master is the one
-that the design itself uses most for its function, in the LVT flavour in
-which the 1.2 flow placed it; the drive-strength variants named ``xp`` are
-barred from synthesis, so the x1 sizes stand in for them. The counts of the
-1.3 layout are given for comparison.
+Every cluster holds the cells in the table below. Each master is one that
+the design already uses for its function, in the LVT flavour, at the
+smallest drive that synthesis may map (the variants named ``xp`` are barred
+from it). The hold cell and the two buffers are those that the 1.3 change
+used (HB2xp67, BUFx2, BUFx6f). The counts of the 1.3 layout are given for
+comparison.
 
 ========== ========================= ===== ================================== =========
 Function   Master                    Count Use                                In 1.3
@@ -44,10 +45,11 @@ tie        TIELOx1_ASAP7_75t_L       1     ties every input of the cluster    19
 One cluster serves a local change of the size of 1.3's: a flip-flop with a
 next state and a read-back. 1.3 built MISS_DROP's next state from an OA33
 behind an inverter and a hold cell, and its read-back from an inverter and
-an AO21. From the spares, a load-enable next state is three NAND2 gates and
-an inverter (or an OAI21 and a NAND2), the AO21 of the read-back is an
-AOI21 and an inverter, the QN output is turned by the second inverter, and
-the hold cell of the flip-flop's input is the cluster's HB2xp67.
+an AO21. From the spares, a load-enable next state is a NAND2 of the enable
+and the data into an OAI21 whose other inputs are the enable and the
+flip-flop's QN, the AO21 of the read-back is an AOI21 and an inverter, the
+QN output is turned by the second inverter, and the hold cell of the
+flip-flop's input is the cluster's HB2xp67.
 
 Only the branch buffer has an SLVT twin. R23 timed every local path of the
 change with 100 ps or more of setup slack at 666 ps (109 to 215 ps), which
@@ -77,7 +79,9 @@ Share of 9,132.6 um2                         1.50%
 The planner counts the free sites of the 1.3 layout, where fill and decap
 cells stand, in each region between the macro columns. A site is counted
 clock-clean where no M1, V1, M2 or V2 shape of a clock net crosses it, and
-clean where no such shape of any net crosses it (shapes widened by 45 nm).
+clean where no such shape of any net crosses it (wires and vias widened by
+45 nm on each side, patches as drawn). Macro columns that stand back to
+back count as one column here, so the 17 columns of the floorplan form 10.
 Channel 0 lies west of the first column and channel 10 east of the last;
 the columns' own regions are the rows above and below their macros. The
 table gives the sites and the clusters placed.
@@ -199,3 +203,11 @@ The planner had counted each removed fill cell's gap apart, while the fill
 stage fills the merged gap where two removed cells abut. The planner now
 merges the gaps and gives 889, which the spare check compares with the
 layout; the other counts of the first run equal the plan.
+
+Three statements of this record were corrected after the first run, none
+of them a count. Section 2 first gave the next state as three NAND2 gates
+and an inverter, which a cluster does not hold, and said that each master
+was the one the design uses most, which is not so for the hold cell, the
+XOR and the buffer. Section 4 first said that every shape was widened,
+where patches are taken as drawn, and did not say that back-to-back macro
+columns count as one.

@@ -38,7 +38,7 @@ workload = "test=workload"
 start  = "build/flow/results/asap7/bfer/eco/6_final.def"
 keep   = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["spare_*"]
-reason = "Spare gates and flip-flops, and the tie cell of each cluster, added in free sites for later metal-only changes. Their inputs are tied, their outputs open, and they are on no clock net or scan chain. Fill and decap cells taken out under them and put back in their rows are not counted, because placement and the figures keep only logic cells."
+reason = "Spare gates and flip-flops, and the tie cell of each cluster, added in free sites for later metal-only changes. Their inputs are tied, their outputs open, and they are on no clock net or scan chain; the spare flip-flops, clocked from their tie nets, count as changes of the clock tree. Fill and decap cells taken out under them and put back in their rows are not counted, because placement and the figures keep only logic cells."
 
 [[goal]]
 figure = "cells_moved"
