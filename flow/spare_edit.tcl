@@ -252,7 +252,21 @@ dict for {name entry} $start_cells {
     fail "$name ([lindex $entry 0]) was removed"
   }
 }
+# The 1.3 database was read back from DEF, which keeps no supply rules, so
+# they are given again before the new cells are joined to the rails.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] && ![string match fill_for_spare_* [$inst getName]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      fail "[$inst getName]/[[$term getMTerm] getName] is on no supply net"
+    }
+  }
+}
 check_placement
 
 # ==============================================================================
