@@ -254,8 +254,12 @@ dict for {name entry} $start_cells {
 }
 # The 1.3 database was read back from DEF, which keeps no supply rules, so
 # they are given again before the new cells are joined to the rails.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# SPARE_SKIP_SUPPLY_RULES leaves them out, for the bad-input case on which
+# the check below must fail.
+if {![info exists ::env(SPARE_SKIP_SUPPLY_RULES)] || $::env(SPARE_SKIP_SUPPLY_RULES) ne "1"} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+}
 global_connect
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] && ![string match fill_for_spare_* [$inst getName]]} {
