@@ -71,6 +71,25 @@ $(SPARE_RESULTS)/5_7_spare_edit.odb: $(SPARE_RESULTS)/spare_plan.tsv $(ECO_RESUL
 
 spare-edit: $(SPARE_RESULTS)/5_7_spare_edit.odb
 
+# The edit stage without the supply rules must fail on the new cells'
+# supply pins
+.PHONY: spare-edit-supply-bad
+spare-edit-supply-bad: $(SPARE_RESULTS)/spare_plan.tsv $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(SPARE_REPORTS)/edit_supply_bad
+	status=0; $(SPARE_FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/spare_edit.tcl \
+	  RUN_LOG_NAME_STEM=spare_edit_supply_bad \
+	  SPARE_DB_IN=$(ECO_RESULTS)/6_final.odb \
+	  SPARE_PLAN=$(SPARE_RESULTS)/spare_plan.tsv \
+	  SPARE_NETS_OUT=$(SPARE_REPORTS)/edit_supply_bad/tie_nets.txt \
+	  SPARE_CELLS_OUT=$(SPARE_REPORTS)/edit_supply_bad/spare_cells.txt \
+	  SPARE_SKIP_SUPPLY_RULES=1 \
+	  SPARE_DB_OUT=$(SPARE_REPORTS)/edit_supply_bad/edit.odb > $(SPARE_REPORTS)/edit_supply_bad/edit.log 2>&1 || status=$$?; \
+	grep 'spare_edit: FAIL' $(SPARE_LOGS)/spare_edit_supply_bad.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q 'spare_edit: FAIL spare_.*/VDD is on no supply net' $(SPARE_LOGS)/spare_edit_supply_bad.log; then \
+	  echo "spare-edit-supply-bad: the edit stage did not fail on the unjoined supply pins (exit $$status)"; exit 1; fi; \
+	echo "spare-edit-supply-bad: the edit stage failed on the unjoined supply pins, as it must"
+
 # Tie nets routed in a session where every other wire is held
 SPARE_ROUTE_RUN = $(SPARE_FLOW_MAKE) run \
 	RUN_SCRIPT=$(CURDIR)/flow/spare_route.tcl \
