@@ -66,6 +66,7 @@ step xcheck        make xcheck XCHECK_RTL="$(echo build/eco/src/rtl/bfer_pkg.sv 
 step scan          make scan-shift FLOW_VARIANT=spares SCAN_DIR=build/scan_spares
 step spare-check   make spare-check
 step spare-bad     make spare-check-bad
+step supply-bad    make spare-edit-supply-bad NUM_CORES="$NUM_CORES"
 step route-bad     make spare-route-bad NUM_CORES="$NUM_CORES"
 step route-clock   make spare-route-clock-bad NUM_CORES="$NUM_CORES"
 step clock-wiring  make spare-clock-wiring
