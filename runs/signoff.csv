@@ -44,6 +44,21 @@ bfer_1g5_eco,setup_slack_ns,0.006007
 bfer_1g5_eco,synth_cells,35815
 bfer_1g5_eco,timed_endpoints,66371
 bfer_1g5_eco,wire_length_um,695230
+bfer_1g5_spares,bench_disposition_latency_cycles,9
+bfer_1g5_spares,bench_headers_mpps,750.75
+bfer_1g5_spares,bench_replica_interval_cycles,2
+bfer_1g5_spares,cell_area_um2,9273.23
+bfer_1g5_spares,core_area_um2,103085
+bfer_1g5_spares,die_area_um2,105897
+bfer_1g5_spares,excepted_endpoints,0
+bfer_1g5_spares,exceptions,2
+bfer_1g5_spares,hold_slack_ns,0.010746
+bfer_1g5_spares,period_ns,0.666
+bfer_1g5_spares,power_mw,142.603
+bfer_1g5_spares,setup_slack_ns,0.006001
+bfer_1g5_spares,synth_cells,35815
+bfer_1g5_spares,timed_endpoints,66371
+bfer_1g5_spares,wire_length_um,695954
 bfer_eco,bench_disposition_latency_cycles,9
 bfer_eco,bench_headers_mpps,700.28
 bfer_eco,bench_replica_interval_cycles,2
@@ -59,3 +74,18 @@ bfer_eco,setup_slack_ns,0.054007
 bfer_eco,synth_cells,35815
 bfer_eco,timed_endpoints,66371
 bfer_eco,wire_length_um,695230
+bfer_spares,bench_disposition_latency_cycles,9
+bfer_spares,bench_headers_mpps,700.28
+bfer_spares,bench_replica_interval_cycles,2
+bfer_spares,cell_area_um2,9273.23
+bfer_spares,core_area_um2,103085
+bfer_spares,die_area_um2,105897
+bfer_spares,excepted_endpoints,0
+bfer_spares,exceptions,2
+bfer_spares,hold_slack_ns,0.010746
+bfer_spares,period_ns,0.714
+bfer_spares,power_mw,133.17
+bfer_spares,setup_slack_ns,0.054001
+bfer_spares,synth_cells,35815
+bfer_spares,timed_endpoints,66371
+bfer_spares,wire_length_um,695954
