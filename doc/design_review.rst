@@ -408,3 +408,121 @@ during the work and are recorded in the same way.
      - The select was rewritten on compared reason bits 1 and 2, with one
        AND gate more.
      - sign-off's equiv check (record R23)
+
+6. Review of the release 1.4 work
+=================================
+
+The work for release 1.4 (spare cells added to the database of the 1.3
+layout for later metal-only changes, with no change to the RTL) was reviewed
+against the released block, the sign-off command's rules and the spare plan
+in the same way, and corrected before it began. The findings are listed
+below. F6 to F10 are the lesser points of the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - Sign-off's ``nets_rerouted`` counts every net whose shapes differ
+       from the start, new nets included, and the 30 of release 1.3 held
+       the ECO's new nets. A goal on the existing nets whose wiring
+       changes, set at none, fails on the first tie net.
+     - major
+     - The plan counts the new tie nets and the changed existing nets
+       apart, and the goal is their sum, 91 new and 0 changed. The spare
+       check counts the changed existing nets alone.
+     - sign-off's frozen figures and ``nets_rerouted`` goal of 91, the
+       spare check's count of changed nets (``make spare-check``)
+   * - F2
+     - The census takes every added cell with one input and one output for
+       a hold buffer, and the ECO's own buffers and inverters raised the
+       count of release 1.3 from 3,278 to 3,286. Every spare inverter,
+       buffer and delay cell would count as hold, so hold cells equal to
+       release 1.3's could not be met.
+     - major
+     - The census lists the cells that match the spare pattern in a row of
+       their own and gives the figures of release 1.3 unchanged on the 1.3
+       database. Its bad case still fails.
+     - the census's spare row on the spare and 1.3 databases (``make
+       flow-hold-buffers``), its bad cases (``make flow-hold-buffers-bad``
+       and ``flow-hold-buffers-bad-spares``)
+   * - F3
+     - The routing stage of release 1.3 releases and routes again every net,
+       clock nets included, whose M1 to V2 shapes cross a new cell. Spares
+       at 1 to 2% of the cell area would release hundreds of nets, leaf
+       clock nets among them, and break the rule that clock wiring stays as
+       released.
+     - major
+     - Spares go only into free sites that no M1 to V2 shape of a clock net
+       crosses, and the plan took only sites that no net's shapes cross.
+       The routing stage stops on a clock net over a spare, and the plan
+       counts the crossings.
+     - the plan's clean sites (record R25), the routing stage's bad case
+       (``make spare-route-clock-bad``), the clock wiring check with no
+       allowance
+   * - F4
+     - The lock check gives only a note for a configuration whose limits
+       file is not locked, so both spare configurations would sign off
+       against limits that nobody locked (E5).
+     - minor
+     - Both spare limits files are locked, with exactly the limits of
+       ``bfer_eco`` and ``bfer_1g5_eco``, and the project's copies are
+       those of the lock.
+     - the lock and each spare configuration's lock check, the limits
+       files copied from the lock
+   * - F5
+     - The change of release 1.3 was taken for one flip-flop and a few
+       gates, but record R23 lists 13 cells, among them a hold delay cell,
+       two SLVT gates and four SLVT buffers on a branch of 294 um. A single
+       LVT cluster with one buffer cannot serve it.
+     - major
+     - A cluster serves a local flip-flop with its next state and
+       read-back, and holds a hold delay cell and a branch buffer of the
+       branch's drive, SLVT where R23's slacks ask for it. A long branch is
+       built from the branch buffers of several clusters, at most 75 um a
+       hop. The branch of release 1.3 runs through four clusters and is
+       expected to meet 666 ps, but was not timed.
+     - record R25, sections 2 and 4, the spare map
+   * - F6
+     - Running the lock, design and bench of the spare configurations in
+       continuous integration beside the ECO configuration's would repeat
+       them and miss the aim of 30 minutes.
+     - minor
+     - Continuous integration runs them once, on the ECO configuration,
+       since the spare configurations read the same design file and bench.
+     - continuous integration and its time in record R26
+   * - F7
+     - A bad case that joins a register input to a spare output and keeps
+       its driver gives the net a second driver, which the equivalence
+       checker refuses before any proof.
+     - minor
+     - The bad case moves the load pin off its net onto a spare output, and
+       the proof must end not equivalent.
+     - ``make spare-equivalence-layout-bad``
+   * - F8
+     - The clock wiring check of release 1.3 allows the new register's leaf
+       to differ. On the spare layout that allowance would hide a change
+       of that leaf.
+     - minor
+     - On the spare layout the check allows no clock net to differ from
+       release 1.3.
+     - ``make spare-clock-wiring`` and its bad case
+   * - F9
+     - A distance rule set before the free sites were counted could ask for
+       clusters in channels between the macro columns that have no room for
+       them.
+     - minor
+     - The rule was fixed after the plan had counted the free, clock-clean
+       and clean sites of every channel.
+     - record R25, section 4, the spare check's distance rule
+   * - F10
+     - The deck judges a sample of windows, so a cluster can lie outside
+       every judged window without the record saying so.
+     - minor
+     - The deck record lists the clusters that no draw judged.
+     - deck coverage in record R26

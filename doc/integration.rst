@@ -17,7 +17,9 @@ Figures come from the release run R22, the signed-off layout of release
 1.2, unless a table says that it gives settings. Run record R22 names the
 commit and the commands. The same layout signs off at 1.4 GHz and as a
 1.5 GHz speed grade (section 8). Release 1.3 adds one control bit by an ECO
-on that layout, and section 10 gives what it changes. Section 9 lists what
+on that layout, and section 10 gives what it changes. Release 1.4 adds spare
+cells to the 1.3 database for later metal-only changes, which section 11
+describes, and section 12 gives what it changes. Section 9 lists what
 moved from release 1.1 to 1.2 and section 7 what moved from release 1.0 to
 1.1. The outline, every signal pin and every supply pin are those of release
 1.0, so a chip placed against release 1.0 needs no new floorplan.
@@ -333,7 +335,8 @@ Chains        Clock    Length Registers Polarity
 ============= ======== ====== ========= ========
 
 Chain 2 holds the register added in release 1.3. In release 1.2 it was 893
-long and inverted (section 10).
+long and inverted (section 10). The 91 spare flip-flops of release 1.4 are on
+no chain (section 11.5).
 
 5.3 Shift
 ---------
@@ -593,3 +596,247 @@ In shift mode scan chain 2 is one element longer, 894 instead of 893, and
 its polarity turns from inverted to true. Every other chain is unchanged
 (section 5.2). A test program written for release 1.2 must take both into
 account on ``scan_in[2]`` and ``scan_out[2]``.
+
+11. Spare cells and metal-only changes
+======================================
+
+Release 1.4 adds 91 clusters of spare cells to the layout of release 1.3,
+so that a later change of the logic can be made in the metal and via layers
+alone. Each cluster holds a scan flip-flop, gates and buffers in sites where
+fill stood, and a tie cell of its own holds every input of the cluster low.
+The outputs are open, so the spares drive nothing, and no function or
+timing path of the block passes through them (the specification, section
+11).
+
+11.1 Clusters
+-------------
+
+Every cluster holds the cells given below. The function is the word that
+the cell's name carries. Every master is one that the design already uses,
+in LVT but for the branch buffer. That buffer is SLVT, because the long
+branch was the one path of release 1.3's change that needed SLVT to meet
+666 ps (record R23).
+
+======== ==================== ===== ==========================================
+Function Master               Count Use
+======== ==================== ===== ==========================================
+sdfh     SDFHx1_ASAP7_75t_L   1     scan flip-flop, output QN only
+inv      INVx1_ASAP7_75t_L    2     inversion, true output of the flip-flop
+nand2    NAND2x1_ASAP7_75t_L  2     products, two-input select
+nor2     NOR2x1_ASAP7_75t_L   2     sums
+aoi21    AOI21x1_ASAP7_75t_L  1     AND-OR inverting, read-back
+oai21    OAI21x1_ASAP7_75t_L  1     OR-AND inverting, load-enable select
+xor2     XOR2x1_ASAP7_75t_L   1     parity, compare
+hold     HB2xp67_ASAP7_75t_L  1     hold delay, the cell of the hold repair
+buffer   BUFx2_ASAP7_75t_L    1     local fan-out
+branch   BUFx6f_ASAP7_75t_SL  1     one hop of a long branch
+tie      TIELOx1_ASAP7_75t_L  1     holds every input of the cluster low
+======== ==================== ===== ==========================================
+
+One cluster serves a local change of the size of release 1.3's, a
+flip-flop with its next state and its read-back. A load-enable next state
+is the OAI21 on the enable, the flip-flop's QN and a NAND2 of enable and
+data. A read-back AND-OR is the AOI21 and an inverter, and the other
+inverter gives the flip-flop a true output. The SDFHx1 has no reset pin, so
+a register that must reset takes the reset into its next state, as the
+block's own registers do. A larger change takes cells from neighbouring
+clusters.
+
+The spares are sized at 1.5% of the standard-cell area of release 1.3,
+9,132.6 um2, which gives the counts below. The area sets the count, since
+56 clusters already meet the distance rule of section 11.2.
+
+=========== ======= ====== ==========
+Item        Cluster Block  Area
+=========== ======= ====== ==========
+Spare cells 13      1,183  136.66 um2
+Tie cells   1       91     3.98 um2
+Tie nets    1       91
+=========== ======= ====== ==========
+
+The spare cells take 1.50% of the 1.3 cell area. They draw only leakage,
+since every input is tied. The workload power of R26 at 714 ps exceeds
+that of release 1.3 by 0.005 mW, all of it leakage, which is the spares'
+share at sign-off's power corner.
+
+11.2 Placement and distance
+---------------------------
+
+The clusters stand in the channels between the macro columns, in the
+zones west and east of them and in the rows above the macros. A spare is
+placed only where no M1, V1, M2 or V2 shape of any net crosses its site, so
+no existing wire was moved for it. The cells of a cluster lie in at most
+five rows, and the largest cluster spans 7.9 um by 1.35 um.
+
+Every flip-flop of the design lies within a set distance of the centre of
+a complete cluster. Distance is measured as wire (Manhattan) from the
+flip-flop's cell centre to the centre of the box around the cluster's
+cells. The limits and the worst distances of the layout are given below.
+
+===== ====== ============================================== ====================
+Limit Count  Worst                                          Flip-flops
+===== ====== ============================================== ====================
+25 um 2,173  25.0 um, ``u_table_port.stat[3][24]``          control logic: table
+                                                            port, AXI slave,
+                                                            checker, disposition
+                                                            and lane arbitration
+50 um 11,580 41.0 um, ``g_walker[6].u_walker.node[21]``     every other
+                                                            flip-flop
+===== ====== ============================================== ====================
+
+The rule holds for all 13,753 flip-flops, with no exception. It is
+measured to flip-flops only, so a change far from any flip-flop, such as a
+gate beside a macro, can find its nearest cluster further away. The spare
+check measures the rule again on the layout (``make spare-check``).
+
+11.3 Spare map
+--------------
+
+The spare map, ``spare_map.tsv``, lists every spare and tie cell of the
+layout, one a line. ``make spare-map`` writes it from the final DEF of the
+spare database into ``build/flow/views/spares``, beside the hand-off views,
+with the columns given below.
+
+========== ===================================================================
+Column     Content
+========== ===================================================================
+instance   cell name, ``spare_cNNN_FUNCTION_K`` or ``spare_cNNN_tie``
+master     library cell
+function   flip-flop, inverter, NAND2, NOR2, AOI21, OAI21, XOR2, hold delay,
+           buffer or tie low
+cluster    ``cNNN``, numbered by the centre's y and then x
+x_um, y_um lower-left corner of the cell in um, block coordinates at R0
+orient     orientation of the cell
+tie_cell   the cluster's tie cell
+tie_net    the net that the tie cell drives, ``spare_cNNN_low``
+========== ===================================================================
+
+The map gives both buffers of a cluster as buffer, and the branch buffer is
+told by its master and by the word ``branch`` in its name. A summary beside
+the map counts the clusters, the cells of each function and the spare
+inputs found on their tie net. The map fails, and leaves no file, when a
+cluster lacks its tie cell or a tie cell drives no net.
+
+11.4 Metal-only changes
+-----------------------
+
+A change built from the spares alters wiring and nothing else. Every cell
+keeps its master, place and orientation, and every fill and decap cell
+stays, so the base layers of release 1.4 stand unchanged. Sign-off's frozen
+check calls this item ``base_layers``. The change may alter the wiring of
+signal nets on M1 to M7 and the vias V1 to V6 between them. Signals route
+on M2 to M7, and M1 carries the cell pins and the access to them. The power
+grid (rails on M1 and M2, straps on M5 to M9), the supply pins on M9 and the
+signal pins on M4 and M5 stay as released.
+
+Each spare input that the change uses is cut off its cluster's tie net
+where the tie wire meets the pin, on M1 or M2, and wired to its new net.
+Inputs left unused stay on the tie net, and the tie cell stays. An output is
+open until the change wires it. Every net that the change does not touch
+keeps its wiring.
+
+A signal that must cross more than 75 um is carried by the branch buffers
+(SLVT BUFx6f) of the clusters on its way, each hop at most 75 um and each
+cluster nearer the end than the last. The branch of release 1.3, 294 um
+from ``MISS_DROP`` to the punt gate, runs through four clusters with a
+longest hop of 74.7 um (record R25, section 4). Placement estimates gave
+such a branch about 59 ps of setup slack at 666 ps (record R23), but no
+branch through the spares has been timed, so every change must be timed
+after routing at both grades.
+
+11.5 Clock and scan of a spare flip-flop
+----------------------------------------
+
+A spare flip-flop is clocked by cutting its CLK off the tie net and joining
+it to a leaf clock net (``clknet_leaf_*``) near it. The leaf must clock no
+port register. The port registers lie 0.1 ps inside sign-off's skew bar at
+666 ps (33.2 ps against 33.3 ps in record R24), and a sink added to their
+leaf can push them past it. The leaf check of release 1.3 (``make
+eco-leaf``) finds the leaf of a named register, counts the registers on it
+and fails when a port register is among them. It reads the routed netlist
+of release 1.2, so a change on release 1.4 runs it on the 1.4 netlist,
+where the leaf ``clknet_leaf_129_core_clk`` also clocks ``MISS_DROP``.
+Every other clock net keeps its wiring.
+
+The flip-flop goes on a scan chain or stays off every chain, with the
+connections given below.
+
+=========== ==================================================================
+Choice      Connections
+=========== ==================================================================
+On a chain  SI from the QN of one element, QN to the SI of the next element
+            of the same chain, both on the spare's leaf, and SE on the scan
+            enable net of those elements. The chain is one element longer.
+Off chains  SE and SI stay on the tie net, so the flip-flop always takes D.
+            It is not scanned.
+=========== ==================================================================
+
+The SDFHx1 has only the output QN, so each element of a chain inverts, and
+a chain of odd length is inverted (section 5.2). One more element turns the
+polarity of its chain, as release 1.3 did for chain 2, and a test program
+must take the new length and polarity into account.
+
+11.6 Keeping the spares
+-----------------------
+
+The spares drive nothing, so any step that removes unloaded cells, removes
+or merges buffers, resizes cells or rebuilds fill would take them out or
+change them. In the block's database the spare and tie cells (``spare_*``)
+and the tie nets (``spare_*_low``) are marked do-not-touch. The DEF and the
+netlist do not carry the mark, so a chip flow that reads the block's DEF or
+netlist, and not only its abstract and models, must set it by the name
+pattern and must keep repair, sizing, buffer removal and fill steps off
+these cells and nets. Fill put back beside the spares is named
+``fill_for_spare_N`` and never matches the pattern.
+
+11.7 Test
+---------
+
+The scan test does not cover the spares. They are on no chain and their
+inputs are tied, so the test neither sets nor observes them. Any spare that
+a change brings into use therefore needs a test of its own, as well as a
+scan shift simulation of any chain that it joins.
+
+12. Changes from release 1.3
+============================
+
+Release 1.4 adds the spare clusters of section 11 to the database of
+release 1.3 and changes no RTL. The function, every port cycle, the outline,
+the 1,447 signal pins and the 80 supply shapes on M9 are those of release
+1.3, and the pin check compares the abstract with the pin plan. No existing
+cell was moved, removed or resized, and no existing net's wiring changed.
+Under the spares 837 fill and decap cells were taken out, and 889 were put
+back in the same rows.
+
+The views of release 1.4 are written from the spare database. They are the
+same set as before (section 6.1), and the spare map stands beside them
+(section 11.3). The netlist view holds the 1,274 spare and tie cells and the
+91 tie nets. No spare lies on a path from or to a port, so the Liberty
+models gain no arc. The hand-off timing, the model checks and the top check
+run on these views as before, and record R26 gives their results.
+
+Every clock net keeps the wiring of release 1.3 exactly, with none allowed
+to differ, and the spare flip-flops are no clock sinks, so the insertion
+delays of section 3.2 need no new balancing at the chip. The 16 scan chains
+are those of release 1.3.
+
+The figures are listed below, release 1.3 from R24 and release 1.4 from
+R26, at 714 ps where a figure depends on the period.
+
+==================================== ============== ======================
+Figure                               Release 1.3    Release 1.4
+==================================== ============== ======================
+Middle, ``core_clk``, ``SS_eol``     277.9 ps       277.9 ps
+Middle, ``axi_clk``, ``SS_eol``      284.1 ps       284.1 ps
+Middle, ``core_clk``, FF             177.0 ps       177.0 ps
+Middle, ``axi_clk``, FF              184.0 ps       184.0 ps
+Setup at ``SS_eol``, 714 ps          +54.0 ps       +54.0 ps
+Setup at ``SS_eol``, 666 ps          +6.0 ps        +6.0 ps
+Hold at FF, func and shift           +10.9, +10.9   +10.7, +10.9 ps
+Port registers from the mean, 666 ps 33.2 ps        33.2 ps
+Cells added for hold                 3,286          3,286
+Spare and tie cells                  none           1,274, 140.64 um2
+Standard cells                       54,235         55,509
+Standard-cell area                   9,132.6 um2    9,273.2 um2
+Power, workload at 714 ps            133.16 mW      133.17 mW
+==================================== ============== ======================

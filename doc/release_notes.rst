@@ -6,7 +6,73 @@
 Hermon-BFER release notes
 =========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 adds spare cells to the database of the 1.3 layout, so that a
+later change of the logic can be made in the metal and via layers alone.
+The RTL, model and testbench of 1.3 stay as released. Its 91 clusters, each
+a scan flip-flop, gates and buffers with a tie cell of their own, stand in
+free sites under no wire of M1 to V2 and add 1,183 spare cells of
+136.66 um2 (1.50% of the cell area of 1.3) and 91 tie cells. Every spare
+input is held low by its cluster's tie cell and every output is open. No
+existing cell is moved, removed or resized, no existing net's wiring
+changes, and every clock net and scan chain is that of 1.3. The spare
+database, DEF and GDS are the hand-off from this release on, with a spare
+map beside the views. The outline, every signal pin and every supply pin
+are those of release 1.0, and every functional port cycle is that of
+release 1.3. The figures stand in the README and in record R26,
+and the Hermon-BFER integration guide (sections 11 and 12) describes how a
+change uses the spares and what a user of 1.3 must know. Release 1.4 is
+tagged ``v1.4`` on the commit that records R26.
+
+1.1 Changes since release 1.3
+-----------------------------
+
+The changes are listed below, each with the record that gives its figures.
+
+=============== =============================================================
+Run             Change
+=============== =============================================================
+R25             Plan of the spare clusters: the mix of a cluster, its count
+                from 1.5% of the cell area, the sites under no M1 to V2 wire,
+                the distance rule, the long branch through four clusters,
+                the ties and marks, and the expected counts. Sign-off's goals
+                count the new tie nets with the changed nets, the census
+                lists the spares in a row of their own, and the clock wiring
+                check allows no clock net to differ.
+R26             Release run of both grades on the spare database, with the
+                spare check, the spare map and the deck draws chosen to cover
+                the clusters.
+=============== =============================================================
+
+Each release is tagged on the commit that records its release run, as
+listed below.
+
+======= ==== ============== ==============
+Release Tag  Commit         Record
+======= ==== ============== ==============
+1.4     v1.4 records R26    R26
+1.3     v1.3 001296b        R24
+1.2     v1.2 96399fd        R22
+1.1     v1.1 4dc2dd4        R19
+1.0     v1.0 25941db        R11
+======= ==== ============== ==============
+
+1.2 Known limits
+----------------
+
+No branch through the spares has been timed. The branch of release 1.3
+through four clusters is expected to meet 666 ps with about the 59 ps that
+record R23 estimated, and every change built from the spares must be timed
+after routing. The scan test does not cover the spares, so a spare brought
+into use needs a test of its own. The 1.5 GHz grade's setup margin,
++6.0 ps, stays short of the +10 ps aimed at in release 1.2. The deck's
+coverage of the die stays as recorded in R18. Mutants 94 and 103 still
+survive, and power, IR drop and macro slacks rest on the SRAMs' typical-only
+models.
+
+2. Release 1.3
 ==============
 
 Release 1.3 adds the control bit ``CTRL.MISS_DROP``, with which route
@@ -22,9 +88,9 @@ signal pin and every supply pin are those of release 1.0, and with the bit
 at 0 every functional port cycle is that of release 1.2. The figures stand
 in the README and in record R24, and the Hermon-BFER integration guide
 (section 10) lists what a user of 1.2 must know. Release 1.3 is tagged
-``v1.3`` on the commit that records R24.
+``v1.3`` on ``001296b``, the commit that records R24.
 
-1.1 Changes since release 1.2
+2.1 Changes since release 1.2
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -44,11 +110,7 @@ R24   Release run of both grades on the ECO database, with the
       bad case, measures the SLVT share of the ECO layout.
 ===== =============================================================
 
-Each release is tagged on the commit that records its release run:
-``v1.0`` on ``25941db``, ``v1.1`` on ``4dc2dd4``, ``v1.2`` on
-``96399fd`` and ``v1.3`` on the commit that records R24.
-
-1.2 Known limits
+2.2 Known limits
 ----------------
 
 The 1.5 GHz grade's setup margin stays short of the +10 ps aimed at in
@@ -60,7 +122,7 @@ than 1 ps and the buffer was left alone. The deck's coverage of the die
 stays as recorded in R18. Mutants 94 and 103 still survive, and power, IR
 drop and macro slacks rest on the SRAMs' typical-only models.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is the layout of the release run R22. The same GDS, abstract
@@ -71,9 +133,9 @@ behaviour at the ports are those of release 1.0, and each clock's middle
 lies within 2.1 ps of release 1.0's. The figures of the release stand in
 the README and in record R22, and the Hermon-BFER integration guide
 (sections 8 and 9) gives the grade and each figure that moved. Release 1.2
-is tagged ``v1.2`` on the commit that records R22.
+is tagged ``v1.2`` on ``96399fd``, the commit that records R22.
 
-2.1 Changes since release 1.1
+3.1 Changes since release 1.1
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -94,7 +156,7 @@ R21   Synthesis and layout aim at 666 ps, the constraints' new
 R22   Release run of both grades.
 ===== =============================================================
 
-2.2 Known limits
+3.2 Known limits
 ----------------
 
 The 666 ps grade signs off with +5.6 ps of setup slack at SS_eol,
@@ -107,7 +169,7 @@ on this layout are listed in record R22. The two surviving control mutants
 are explained by reasoning in the testbench report, and no proof at the
 block's ports has decided them.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is the layout of the release run R19. It keeps the RTL, the
@@ -119,7 +181,7 @@ release run of 1.1, R16, left the hold-cell target and one hand-off
 comparison missed; the layout of R19 replaces it, and the tag ``v1.1`` now
 marks the commit that records R19, ``4dc2dd4``.
 
-3.1 Changes since release 1.0
+4.1 Changes since release 1.0
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -159,7 +221,7 @@ R18   The deck ran on fourteen draws of the release layout, seven of
 R19   Release run.
 ===== =============================================================
 
-3.2 Known limits
+4.2 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'
@@ -172,7 +234,7 @@ deck judged 67.0% of the die's windows over all draws of the release
 layout. The two surviving control mutants are explained by reasoning in the
 testbench report, and no proof at the block's ports has decided them.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the layout of the release run R11, signed off at the
@@ -181,7 +243,7 @@ The RTL and the outline are those of run R06, the first sign-off pass. The
 figures of the release stand in the README and in record R11. It is tagged
 ``v1.0`` on commit ``25941db``.
 
-4.1 Views
+5.1 Views
 ---------
 
 ``make views`` builds the hand-off views of the routed block in
@@ -205,7 +267,7 @@ View                 Contents
 ``make handoff-check`` times the views on their own against sign-off's
 slack and reads the abstract and models into a small top.
 
-4.2 Changes since R06
+5.2 Changes since R06
 ---------------------
 
 The changes since the first sign-off pass are listed below, each with the
@@ -229,7 +291,7 @@ R10   The proof harness for surviving mutants refutes a control.
 R11   Release run and the integration guide.
 ===== =============================================================
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'

@@ -19,7 +19,8 @@ descriptor per receiver. The block is built flat, as one level, on ASAP7 at
 (section 9). It signs off at the end-of-life slow corner ``SS_eol``, which is the
 kit's SS Liberty (0.63 V, 100 C) with cell delays scaled up by 6%. Release
 1.3 adds one control bit by an ECO on the released layout of release 1.2
-(section 10).
+(section 10). Release 1.4 adds spare cells to the database of release 1.3
+for later metal-only changes, with no change to the RTL (section 11).
 
 Ports, formats, registers and ordering rules are given in the Hermon-BFER
 interface description, called the interface description below. This document
@@ -668,6 +669,7 @@ low, and scan insertion connects all 1,421 of them to ``scan_en``. In shift
 mode the clock gates are opened by their test enable and the macros are
 disabled. SLVT cells are at most 32% of all cells, and LVT is unrestricted.
 The ECO of release 1.3 adds one scan flip-flop to chain 2 (section 10.1).
+The 91 spare flip-flops of release 1.4 are on no chain (section 11.1).
 
 7. Timing budgets
 =================
@@ -928,3 +930,98 @@ patched RTL is first compared with its own synthesis, using that synthesis'
 hints, and the ECO netlist is then compared with that synthesis register by
 register, with no hints. Each step was seen to fail on a bad input (run
 record R23).
+
+11. The release 1.4 spare cells
+===============================
+
+Release 1.4 adds spare cells to the database of release 1.3, so that a
+later change of the logic can be made in the metal and via layers alone.
+The layout of release 1.3 stays as released, and the spares are placed in
+free sites where fill stood. The RTL is unchanged and holds no spare. Run
+record R26 gives the sign-off figures of the spare database at
+both grades, and the Hermon-BFER integration guide, section 11, the mix of
+a cluster and how a change uses it.
+
+11.1 Netlist and layout change
+------------------------------
+
+The spares form 91 clusters of 13 cells: a scan flip-flop, gates, a hold
+delay cell, a local buffer and an SLVT branch buffer. Each cluster has a
+TIELOx1 tie cell that drives one net, which holds every input of the
+cluster low, 25 inputs in all, the flip-flop's clock, data, scan input and
+scan enable among them. Every output is open. The cells and nets that the
+spares add, and the fill that they change, are given below.
+
+=============================== ===== ==========
+Item                            Count Area
+=============================== ===== ==========
+Spare cells                     1,183 136.66 um2
+Tie cells                       91    3.98 um2
+Tie nets                        91
+Fill and decap cells taken out  837
+Fill and decap cells put back   889
+Existing cells changed          0
+Existing nets rewired           0
+Clock nets changed              0
+=============================== ===== ==========
+
+The spare cells take 1.50% of the standard-cell area of release 1.3,
+9,132.6 um2. No existing cell is moved, removed or resized, and every
+existing net, the clock nets included, keeps the wiring of release 1.3.
+The spare flip-flops are on no scan chain, so the 16 chains are those of
+release 1.3. Fill is taken out only under the spares and put back only in
+their rows.
+
+The added objects are named as given below. NNN is the cluster's number
+(000 to 090, ordered by the y and then the x of its centre), FUNCTION the
+cell's function in the mix (sdfh, inv, nand2, nor2, aoi21, oai21, xor2,
+hold, buffer or branch) and K its index within that function.
+
+========================= ===================================================
+Name                      Object
+========================= ===================================================
+``spare_cNNN_FUNCTION_K`` spare cell
+``spare_cNNN_tie``        tie cell of the cluster
+``spare_cNNN_low``        tie net of the cluster
+``fill_for_spare_N``      fill or decap cell put back in a spare's row
+========================= ===================================================
+
+Every spare cell, tie cell and tie net matches ``spare_*``, and the fill
+never does. The spare and tie cells and the tie nets are marked
+do-not-touch in the database, so that no repair, sizing or clean-up stage
+removes or changes them. DEF carries no such mark, so the stage that reads
+the routed DEF back marks them again by name.
+
+11.2 Placement and routing
+--------------------------
+
+The sites were chosen from the routed DEF of release 1.3. A spare is placed
+only where no M1, V1, M2 or V2 shape of any net, widened by 45 nm, crosses
+its site, so that no existing net has to be routed again around it. Every
+flip-flop of the design lies within 50 um, measured as wire, of the centre
+of a cluster, and every flip-flop of the control logic (table port, AXI
+slave, checker, disposition and lane arbitration) within 25 um. The worst
+distances are 41.0 um and 25.0 um (run record R25).
+
+The tie nets are routed on a copy of the database in which every other
+net is held as special wiring, so the router lays only the tie nets. Only
+their wiring is then copied into the DEF of the placed spares. The stage
+stops when a clock net's M1 to V2 shapes cross a spare. The project's clock
+wiring check compares every clock net with the DEF of release 1.3 and
+allows none to differ. Sign-off's frozen check compares the layout with
+that of release 1.3, and its goals allow 1,274 cells added and 91 nets
+routed again, the 91 new tie nets and no existing net.
+
+11.3 Equivalence
+----------------
+
+The spares are not in the RTL and drive nothing, so the proof is that of
+release 1.3 with the spares as extra cells. The patched RTL is proved
+against its own synthesis as for release 1.3 (section 10.3), and the spare
+netlist is then proved against that synthesis register by register. Before
+the proof a census of the netlist finds every spare input on its tie net
+and no load on any spare output. After it, the registers left without a
+partner must be exactly the 91 spare flip-flops. The step was seen to fail
+on a copy in which one register input was moved off its net onto a spare
+output. Sign-off's equiv and rtl checks compare the spare netlist with the
+patched synthesis and with the patched RTL.
