@@ -42,6 +42,9 @@ R22   c3280ae    release pass   +5.6     0        +10.9  n/a      0     67,071  
 R23   32db2d1    ECO sign-off   +6.0     0        +10.9  n/a      0     67,073      r23_eco_plan
 R24   3a0221c    own check fail +6.0     0        +10.9  n/a      0     67,073      r24_release
 R24   f311678    release pass   +6.0     0        +10.9  n/a      0     67,073      r24_release
+R25   a8224ff    spare plan     n/a      n/a      n/a    n/a      n/a   67,213      r25_spare_plan
+R26   1fa156e    sign-off fail  +6.0     0        +10.7  n/a      0     67,213      r26_release
+R26   369ea48    release pass   +6.0     0        +10.7  n/a      0     67,213      r26_release
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -67,3 +70,8 @@ routing had no global route of the whole design, so overflow does not
 apply. R24's first row is the first release run, in which sign-off passed
 and two own checks failed on the hand-off comparison's reading of an ECO
 report; its second row is the release run of record, after the fix.
+From R25 on the layout is R24's with the spare clusters added; its area is
+R24's with the spares' and ties' 140.6 um2. R25's row is the plan, whose
+area is the planned one. R26's first row is the first pair of record runs,
+in which grid and ir failed on the new cells' unjoined supply pins, and its
+second the release run of record.
