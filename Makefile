@@ -45,24 +45,51 @@ ECO_BENCH_STAMP = $(ECO_SRC)/bench.sha256
 $(eval $(call digest_rule,eco_rtl,$(wildcard rtl/*.sv) eco/rtl.patch))
 $(eval $(call digest_rule,eco_bench,$(wildcard model/*.sv tb/*.sv tb/*.svh tb/run_bench.sh tb/models/*.v) eco/model.patch eco/tb.patch))
 
-# $(1) stamp, $(2) folders copied, $(3) patches
+# $(1) stamp, $(2) digest, $(3) folders copied, $(4) patches in order,
+# $(5) folder of the copies
 define eco_copy_rule
 $(1): $(2)
-	rm -rf $(addprefix $(ECO_SRC)/,$(3)) $$@
-	mkdir -p $(ECO_SRC)
-	cp -r $(3) $(ECO_SRC)/
+	rm -rf $(addprefix $(5)/,$(3)) $$@
+	mkdir -p $(5)
+	cp -r $(3) $(5)/
 	for patch in $(4); do \
 	  [ -s $$$$patch ] || { echo "missing $$$$patch"; exit 1; }; \
-	  (cd $(ECO_SRC) && patch -p1 --forward --no-backup-if-mismatch --reject-file=- < $(CURDIR)/$$$$patch) \
+	  (cd $(5) && patch -p1 --forward --no-backup-if-mismatch --reject-file=- < $(CURDIR)/$$$$patch) \
 	    || { echo "$$$$patch does not apply"; exit 1; }; \
 	done
 	cp $$< $$@
 endef
-$(eval $(call eco_copy_rule,$(ECO_RTL_STAMP),$(call digest,eco_rtl),rtl,eco/rtl.patch))
-$(eval $(call eco_copy_rule,$(ECO_BENCH_STAMP),$(call digest,eco_bench),model tb,eco/model.patch eco/tb.patch))
+$(eval $(call eco_copy_rule,$(ECO_RTL_STAMP),$(call digest,eco_rtl),rtl,eco/rtl.patch,$(ECO_SRC)))
+$(eval $(call eco_copy_rule,$(ECO_BENCH_STAMP),$(call digest,eco_bench),model tb,eco/model.patch eco/tb.patch,$(ECO_SRC)))
 
 .PHONY: eco-sources
 eco-sources: $(ECO_RTL_STAMP) $(ECO_BENCH_STAMP)
+
+# ============================================================================
+# Metal-only change sources
+# ============================================================================
+
+# Release 1.5 adds CTRL.PROTO_DROP as a metal-only change on the spares of
+# release 1.4. Its patches apply to copies after those of release 1.3,
+# which stay as they are, so the 1.3 sources in build/eco/src and the 1.5
+# sources in build/metal/src are built side by side.
+METAL_SRC           = build/metal/src
+METAL_RTL_STAMP     = $(METAL_SRC)/rtl.sha256
+METAL_BENCH_STAMP   = $(METAL_SRC)/bench.sha256
+METAL_RTL_PATCHES   = eco/rtl.patch eco/proto_drop_rtl.patch
+METAL_BENCH_PATCHES = eco/model.patch eco/tb.patch eco/proto_drop_model.patch eco/proto_drop_tb.patch
+
+$(eval $(call digest_rule,metal_rtl,$(wildcard rtl/*.sv) $(METAL_RTL_PATCHES)))
+$(eval $(call digest_rule,metal_bench,$(wildcard model/*.sv tb/*.sv tb/*.svh tb/run_bench.sh tb/models/*.v) $(METAL_BENCH_PATCHES)))
+$(eval $(call eco_copy_rule,$(METAL_RTL_STAMP),$(call digest,metal_rtl),rtl,$(METAL_RTL_PATCHES),$(METAL_SRC)))
+$(eval $(call eco_copy_rule,$(METAL_BENCH_STAMP),$(call digest,metal_bench),model tb,$(METAL_BENCH_PATCHES),$(METAL_SRC)))
+
+.PHONY: metal-sources metal-bench
+metal-sources: $(METAL_RTL_STAMP) $(METAL_BENCH_STAMP)
+
+# The testbench of release 1.5, with its extended runs, on the patched copies
+metal-bench: $(METAL_RTL_STAMP) $(METAL_BENCH_STAMP)
+	$(METAL_SRC)/tb/run_bench.sh
 
 # ============================================================================
 # Stages
