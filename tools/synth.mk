@@ -50,3 +50,25 @@ $(ECO_SYNTH_NETLIST): $(ECO_RTL_STAMP) $(call digest,synth) $(KIT_STAMP)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# ============================================================================
+# Metal-only change synthesis
+# ============================================================================
+
+# The patched RTL of release 1.5, synthesized by the same script. Its
+# netlist is the reference of the metal-only change's proofs and the
+# sign-off configurations' files.synth; the change itself is read from the
+# RTL patch, not from this netlist, which maps unchanged logic afresh.
+METAL_SYNTH_DIR     = build/metal/synth
+METAL_SYNTH_SOURCES = $(METAL_SRC)/rtl/bfer_pkg.sv $(filter-out %/bfer_pkg.sv,$(addprefix $(METAL_SRC)/,$(SYNTH_SOURCES)))
+METAL_SYNTH_NETLIST = $(METAL_SYNTH_DIR)/bfer.v
+
+$(METAL_SYNTH_NETLIST): $(METAL_RTL_STAMP) $(call digest,synth) $(KIT_STAMP)
+	mkdir -p $(METAL_SYNTH_DIR)
+	$(SYNTH_RUN:$(SYNTH_DIR)/%=$(METAL_SYNTH_DIR)/%) tools/synth.tcl $(METAL_SYNTH_DIR) $(METAL_SYNTH_SOURCES) > $(METAL_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 30 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(METAL_SYNTH_DIR)/synth.log
+	cat $(METAL_SYNTH_DIR)/cell_count.txt
+
+.PHONY: metal-synth
+metal-synth: $(METAL_SYNTH_NETLIST)
