@@ -175,9 +175,9 @@ first later edge that samples it high. Then:
   (section 6.3) is discarded, with no record and no further descriptors.
 * The configuration registers (``CTRL``, ``DEFAULT_VRF``, ``BIFT_*``), the
   statistics registers and ``STATUS`` return to their reset values (a fence
-  or clear in progress is dropped), so ``CTRL.ENABLE`` and
-  ``CTRL.MISS_DROP`` are 0 and the header port stays closed until software
-  sets ``CTRL.ENABLE`` again.
+  or clear in progress is dropped), so ``CTRL.ENABLE``, ``CTRL.MISS_DROP``
+  and ``CTRL.PROTO_DROP`` are 0 and the header port stays closed until
+  software sets ``CTRL.ENABLE`` again.
 * The internal core reset lasts at least two cycles, even for a one-cycle
   pulse at the pin.
 * The AXI slave accepts no transfer (``AWREADY``, ``WREADY`` and ``ARREADY``
@@ -383,7 +383,8 @@ Reason Outcome    Cause
 2      drop       BSL is not 1, 2 or 3, or differs from the BIFT entry's
 3      drop       TTL is 0
 4      drop       No BIFT entry matches, or the own bit is clear
-5      punt       Proto is neither 2 nor 4
+5      punt       Proto is neither 2 nor 4 while ``CTRL.PROTO_DROP`` is 0
+5      drop       Proto is neither 2 nor 4 while ``CTRL.PROTO_DROP`` is 1
 6      drop       Proto 2 and the context lookup misses
 7      punt       The route lookup misses while ``CTRL.MISS_DROP`` is 0
 7      drop       The route lookup misses while ``CTRL.MISS_DROP`` is 1
@@ -392,10 +393,13 @@ Reason Outcome    Cause
 
 The first cause in the order 1 to 8 that applies gives the reason; reason 0
 applies only when none does. ``STAT_DROP``, ``STAT_PUNT`` and
-``STAT_REPLICATE`` count records by outcome, so a route miss is counted by
-``STAT_PUNT`` while ``CTRL.MISS_DROP`` is 0 and by ``STAT_DROP`` while the
-bit is 1. In both cases its reason stays 7, its context's counter is updated
-in the same way (section 5.5) and it sends no descriptor.
+``STAT_REPLICATE`` count records by outcome. A header of reason 5 is
+therefore counted by ``STAT_PUNT`` while ``CTRL.PROTO_DROP`` is 0 and by
+``STAT_DROP`` while that bit is 1, and a route miss is counted in the same
+way according to ``CTRL.MISS_DROP``. Neither bit changes the reason, and
+neither kind of header sends a descriptor. A header of reason 5 changes no
+counter, and a route miss updates its context's counter in the same way for
+both values of the bit (section 5.5).
 
 5.5 Counters
 ------------
@@ -448,7 +452,8 @@ Offset      Name             Dom   Acc  Fields
 =========== ================ ===== ==== =====================================
 0x00000     ID               core  RO   ``0x4246_0701`` (walker count in
                                         bits 15:8)
-0x00004     CTRL             core  RW   [0] ENABLE, [1] MISS_DROP
+0x00004     CTRL             core  RW   [0] ENABLE, [1] MISS_DROP,
+                                        [2] PROTO_DROP
 0x00008     STATUS           core  RO   [0] CLEAR_BUSY, [1] FENCE_BUSY,
                                         [2] IDLE
 0x0000C     COMMAND          core  WO   [0] CLEAR, [1] FENCE; reads as 0
@@ -472,11 +477,17 @@ Offset      Name             Dom   Acc  Fields
 Statistics registers wrap at 2^32. ``STATUS.IDLE`` is 1 when no accepted
 header has a record or a descriptor still to send.
 
-``CTRL.MISS_DROP`` turns the punt of a route miss into a drop (section 5.4)
-and changes nothing else. Other reasons and outcomes, every field and the
-latency of section 5.7 stay as they are. With the bit at 0 every port cycle
-in functional mode is that of release 1.2, so software that writes ``CTRL``
-with 0 or 1 sees no change.
+``CTRL.MISS_DROP`` turns the punt of a route miss (reason 7) into a drop,
+and ``CTRL.PROTO_DROP`` turns the punt of a header whose proto is neither 2
+nor 4 (reason 5) into a drop (section 5.4). The two bits are independent, and
+neither changes anything else. Other reasons and outcomes, every field and
+the latency of section 5.7 stay as they are. Release 1.3 adds ``MISS_DROP``
+and release 1.5 adds ``PROTO_DROP``. With both bits at 0 every port cycle in
+functional mode is that of release 1.2, and with ``PROTO_DROP`` at 0 it is
+that of release 1.4. Software that writes
+``CTRL`` with a value from 0 to 3 therefore sees no change from release 1.4.
+Because every write is a whole word, software that sets bit 2 of ``CTRL``
+now has the headers of reason 5 dropped.
 
 6.2 Table writes
 ----------------
@@ -488,10 +499,13 @@ every copy is written, even if a core reset follows. A header that transfers aft
 response is looked up in the new tables. Headers already accepted may see
 either the old or the new entry, and a walk in progress may read either the
 old or the new node in each copy. A write of ``CTRL`` applies in the same
-way. Every header that transfers after the write response takes its outcome
-from the new ``MISS_DROP``, and a header accepted earlier may take either
-value. To retire a route or list safely, software removes the route, issues
-a fence and waits for it before it reuses the nodes (section 6.3).
+way to both ``MISS_DROP`` and ``PROTO_DROP``. A header whose record has left
+the disposition port before the later of the write's address and data is
+accepted keeps the outcome of the old values. Every header that transfers
+after the write response takes its outcome from the new values, and any other
+header accepted before the response may take the old or the new value of each
+bit. To retire a route or list safely, software removes the route, issues a
+fence and waits for it before it reuses the nodes (section 6.3).
 
 6.3 Fence and table clear
 -------------------------

@@ -21,6 +21,8 @@ kit's SS Liberty (0.63 V, 100 C) with cell delays scaled up by 6%. Release
 1.3 adds one control bit by an ECO on the released layout of release 1.2
 (section 10). Release 1.4 adds spare cells to the database of release 1.3
 for later metal-only changes, with no change to the RTL (section 11).
+Release 1.5 adds the control bit ``CTRL.PROTO_DROP`` (section 4.1) as a
+metal-only change on the spare cells of release 1.4.
 
 Ports, formats, registers and ordering rules are given in the Hermon-BFER
 interface description, called the interface description below. This document
@@ -282,15 +284,21 @@ bfer_disposition  all     route miss, count out of range, lowest code,
                           record, replica count
 ================= ======= ================================================
 
-A route miss is a punt while ``CTRL.MISS_DROP`` is 0 and a drop while it
-is 1, with reason 7 in both cases. The bit is a register of the table port
-(``u_table_port.miss_drop``) beside ``CTRL.ENABLE``. The record select of
-``bfer_disposition`` reads it between the route compare's registers
+A header whose proto is neither 2 nor 4 is a punt while
+``CTRL.PROTO_DROP`` is 0 and a drop while it is 1, with reason 5 in both
+cases. A route miss is a punt while ``CTRL.MISS_DROP`` is 0 and a drop while
+it is 1, with reason 7 in both cases. The two bits are independent. They are
+registers of the table port (``u_table_port.miss_drop`` and
+``u_table_port.proto_drop``) beside ``CTRL.ENABLE``, and the core reset
+clears them with the other configuration registers. The record select of
+``bfer_disposition`` reads both between the route compare's registers
 (``compare_*``) and the record register, in the same cycle as the reason is
-formed (the cycle that ends at t+7). A header reaches the compare stage several
-cycles after it transferred, and the table port writes the register before
-the write response, so every header that transfers after the response takes
-the new value (the interface description, section 6.2).
+formed (the cycle that ends at t+7). It gives punt for reason 5 with
+``PROTO_DROP`` at 0 and for reason 7 with ``MISS_DROP`` at 0, replicate for
+reason 0 and drop in every other case. A header reaches the compare stage
+several cycles after it transferred, and the table port writes both
+registers before the write response, so every header that transfers after
+the response takes the new values (the interface description, section 6.2).
 
 Only a proto 2 header that passes the checks for reasons 1 to 5 reads its
 context. ``bfer_counters`` updates the counter of each such header that hits
@@ -771,6 +779,15 @@ miss_drop_rate  2,400 headers at the full rate with 20% route misses and the
 =============== ================================================================
 
 A fault in which the RTL ignores ``MISS_DROP`` makes both of these runs fail.
+
+In release 1.5 the runs miss_drop and miss_drop_rate also cover
+``CTRL.PROTO_DROP``. They send headers of reasons 5 and 7 under every
+combination of the two bits and compare every ``CTRL`` read-back on bits 2
+to 0. They check the reset value of the bit, which a core reset alone clears
+and an AXI reset alone keeps, and they write ``CTRL`` while headers are in
+flight. A fault that drops either term of the punt select (reason 5 with
+``PROTO_DROP`` at 0, or reason 7 with ``MISS_DROP`` at 0) must make both
+runs fail.
 
 The figures are printed by the runs given below, against the specification's
 bounds.
