@@ -106,6 +106,7 @@ include tools/mutant_proof.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/spares.mk
+include tools/metal.mk
 
 $(eval $(call digest_rule,kit,kit/setup_kit.tcl kit/check_kit.tcl))
 $(eval $(call digest_rule,synth,tools/synth.tcl $(SYNTH_SOURCES) constraints/bfer.sdc))
@@ -381,3 +382,49 @@ spare-map-bad: scripts/spare_map.py
 	if [ $$status -ne 1 ] || ! grep -q "^spare_map: FAIL cluster $$cluster has no tie cell$$" $(SPARE_MAP_BAD)/map.txt; then \
 	  echo "spare-map-bad: the map did not fail on cluster $$cluster without its tie cell (exit $$status)"; exit 1; fi; \
 	echo "spare-map-bad: the map failed on cluster $$cluster, as it must"
+
+# ============================================================================
+# Metal-only change: timing of the new paths
+# ============================================================================
+
+# Every path that the change makes or rewires, timed on the routed layout
+# with its extracted parasitics: setup at SS_eol and hold at FF, each corner
+# and mode in a session of its own.
+METAL_PATH_LIBS_SS = $(FLOW_TRIM_LIBS)
+METAL_PATH_LIBS_FF = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(KIT_DIR)/lib/asap7sc7p5t_$(group)_$(vt)_FF.lib)) \
+                     $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_2048x39,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+METAL_PATH_NETLIST ?= $(METAL_RESULTS)/6_final.v
+METAL_PATH_SPEF    ?= $(METAL_RESULTS)/6_final_rcx.spef
+METAL_PATH_OUT     ?= $(METAL_REPORTS)/paths
+METAL_PATH_FUNC     = register_data       to      spare_c062_sdfh_0/D \
+                      read_word_2         to      u_table_port.read_word[2]$$_DFF_P_/D \
+                      record_punt         to      u_disposition.record[22]$$_DFF_P_/D \
+                      outcome_punt        to      u_disposition.record_outcome[0]$$_DFF_P_/D \
+                      branch              through spare_c007_aoi21_0/A1 \
+                      punt_of_1v3         through spare_c007_inv_0/A \
+                      reason_5            through spare_c007_aoi21_0/B \
+                      read_back           through spare_c036_nand2_0/B \
+                      read_word_2_of_1v4  through spare_c036_inv_0/A \
+                      request_data_2      through spare_c055_buffer_0/A \
+                      from_register       from    spare_c062_sdfh_0/CLK
+METAL_PATH_SHIFT    = scan_into_register  to      spare_c062_sdfh_0/SI \
+                      scan_from_register  to      u_table_port.bift_id[35]$$_DFFE_PP_/SI
+
+# $(1) run name, $(2) libraries, $(3) constraints, $(4) delay, $(5) entries
+define metal_path_run
+ECO_PATH_LIBS="$(strip $(2))" ECO_PATH_NETLIST=$(METAL_PATH_NETLIST) ECO_PATH_SPEF=$(METAL_PATH_SPEF) \
+	  ECO_PATH_SDC=$(3) ECO_PATH_DELAY=$(4) ECO_PATH_ENDS='$(strip $(5))' \
+	  ECO_PATH_OUT=$(METAL_PATH_OUT)/$(1).rpt sta -no_splash -exit scripts/eco_paths.tcl \
+	  > $(METAL_PATH_OUT)/$(1).log 2>&1 || { tail -n 5 $(METAL_PATH_OUT)/$(1).log; echo "metal-paths: $(1) did not run"; exit 1; }
+endef
+
+.PHONY: metal-paths
+metal-paths: scripts/eco_paths.tcl
+	mkdir -p $(METAL_PATH_OUT)
+	( $(call metal_path_run,ss_func_setup,$(METAL_PATH_LIBS_SS),constraints/bfer_func.sdc,max,$(METAL_PATH_FUNC)) ) & \
+	( $(call metal_path_run,ff_func_hold,$(METAL_PATH_LIBS_FF),constraints/bfer_func.sdc,min,$(METAL_PATH_FUNC)) ) & \
+	( $(call metal_path_run,ff_shift_hold,$(METAL_PATH_LIBS_FF),constraints/bfer_shift.sdc,min,$(METAL_PATH_SHIFT) $(METAL_PATH_FUNC)) ) & \
+	( $(call metal_path_run,ss_shift_setup,$(METAL_PATH_LIBS_SS),constraints/bfer_shift.sdc,max,$(METAL_PATH_SHIFT)) ) & \
+	status=0; for job in 1 2 3 4; do wait -n || status=1; done; [ $$status -eq 0 ]
+	for run in ss_func_setup ff_func_hold ff_shift_hold ss_shift_setup; do \
+	  echo "# $$run"; sed -n '/^entry /,$$p' $(METAL_PATH_OUT)/$$run.log; done | tee $(METAL_PATH_OUT)/summary.txt

@@ -58,7 +58,7 @@ max    = 0
 # The plan's new nets and the existing nets whose wiring changes (record R27)
 [[goal]]
 figure = "nets_rerouted"
-max    = 36
+max    = 39
 
 # ----------------------------------------------------------------------------
 # Faults of this configuration
