@@ -428,3 +428,175 @@ metal-paths: scripts/eco_paths.tcl
 	status=0; for job in 1 2 3 4; do wait -n || status=1; done; [ $$status -eq 0 ]
 	for run in ss_func_setup ff_func_hold ff_shift_hold ss_shift_setup; do \
 	  echo "# $$run"; sed -n '/^entry /,$$p' $(METAL_PATH_OUT)/$$run.log; done | tee $(METAL_PATH_OUT)/summary.txt
+
+# ============================================================================
+# Metal-only change: branch hops
+# ============================================================================
+
+# Each hop of the branch from PROTO_DROP to the punt select, measured as
+# routed wire from one buffer's output to the next buffer's input, must be
+# 75 um or less. The bad case sets a limit that the longest hop exceeds.
+METAL_HOP_LIMIT_UM = 75
+METAL_HOP_NETS     = $(foreach hop,0 1 2 3 4 5,metal_net_proto_drop_branch_$(hop))
+METAL_HOPS         = python3 scripts/net_lengths.py --def $(METAL_RESULTS)/6_final.def
+
+.PHONY: metal-hops metal-hops-bad
+metal-hops: scripts/net_lengths.py
+	$(METAL_HOPS) --max-um $(METAL_HOP_LIMIT_UM) --report $(METAL_REPORTS)/hops.txt $(METAL_HOP_NETS)
+
+metal-hops-bad: scripts/net_lengths.py
+	mkdir -p $(METAL_REPORTS)/hops_bad
+	status=0; $(METAL_HOPS) --max-um 50 --report $(METAL_REPORTS)/hops_bad/hops.txt $(METAL_HOP_NETS) > /dev/null || status=$$?; \
+	grep 'FAIL' $(METAL_REPORTS)/hops_bad/hops.txt || true; \
+	if [ $$status -ne 1 ] || ! grep -q '^net_lengths: FAIL metal_net_proto_drop_branch_[0-9] is .* over 50 um' $(METAL_REPORTS)/hops_bad/hops.txt; then \
+	  echo "metal-hops-bad: the hop check did not fail on a 50 um limit (exit $$status)"; exit 1; fi; \
+	echo "metal-hops-bad: the hop check failed on a 50 um limit, as it must"
+
+# ============================================================================
+# Metal-only base layers
+# ============================================================================
+
+# Release 1.5 against the rebuilt 1.4 layout: the cells, special nets, pins,
+# cell definitions and every layer but the signal wiring stay as they were.
+.PHONY: metal-base-layers metal-base-layers-bad
+
+BASE_LAYERS_BASE_DEF ?= $(FLOW_WORK)/results/asap7/bfer/spares/6_final.def
+BASE_LAYERS_BASE_GDS ?= $(FLOW_WORK)/results/asap7/bfer/spares/6_final.gds
+BASE_LAYERS_DEF      ?= $(FLOW_WORK)/results/asap7/bfer/metal/6_final.def
+BASE_LAYERS_GDS      ?= $(FLOW_WORK)/results/asap7/bfer/metal/6_final.gds
+# Signal wiring of the plan
+BASE_LAYERS_ALLOW    ?= M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+BASE_LAYERS_DIR      ?= build/base_layers
+BASE_LAYERS_BAD      ?= $(BASE_LAYERS_DIR)/bad
+BASE_LAYERS_BAD_CELL ?= FILLER_ASAP7_75t_L
+BASE_LAYERS_JOBS      = 3
+BASE_LAYERS           = $(PYTHON_EXE) scripts/base_layers.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+BASE_LAYERS_RUN       = $(BASE_LAYERS) $(addprefix --allow ,$(BASE_LAYERS_ALLOW)) \
+	--base-def $(BASE_LAYERS_BASE_DEF) --base-gds $(BASE_LAYERS_BASE_GDS)
+
+# The layouts are no prerequisites, so that the check never starts the flow.
+# A missing file fails in the script.
+metal-base-layers: scripts/base_layers.py
+	$(BASE_LAYERS_RUN) --def $(BASE_LAYERS_DEF) --gds $(BASE_LAYERS_GDS) --report $(BASE_LAYERS_DIR)/report.txt
+
+# ============================================================================
+# Metal-only base layers, bad copies
+# ============================================================================
+
+# One copy a case, made from the metal-only layout by a single edit, on
+# which the check must fail on that rule alone, or stop when the copy
+# cannot be read. Each copy step writes the text that the report must hold.
+BASE_LAYERS_CASES = components specialnets pins cells layers unparsed unreadable
+BASE_LAYERS_COPY  = $(addprefix metal-base-layers-copy-,$(BASE_LAYERS_CASES))
+
+.PHONY: $(BASE_LAYERS_COPY) $(addprefix metal-base-layers-bad-,$(BASE_LAYERS_CASES))
+
+# Filler cell one site right
+metal-base-layers-copy-components:
+	mkdir -p $(BASE_LAYERS_BAD)/components
+	rm -f $(BASE_LAYERS_BAD)/components/expect.txt
+	awk -v expect=$(BASE_LAYERS_BAD)/components/expect.txt ' \
+	  $$1 == "ROW" && !site { for (i = 1; i < NF; i++) if ($$i == "STEP" && $$(i + 1) > 0) site = $$(i + 1) } \
+	  /^COMPONENTS / { cells = 1 } \
+	  /^END COMPONENTS/ { cells = 0 } \
+	  cells && site && !moved && $$1 == "-" && $$3 ~ /^FILLER/ { \
+	    for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += site; moved = $$2; break } \
+	    if (moved) { $$0 = "    " $$0; print "    " $$2 " " $$3 " moved from " > expect } } \
+	  { print }' $(BASE_LAYERS_DEF) > $(BASE_LAYERS_BAD)/components/bad.def
+	[ -s $(BASE_LAYERS_BAD)/components/expect.txt ] || { echo "metal-base-layers-bad: no filler cell to move in $(BASE_LAYERS_DEF)"; exit 1; }
+
+# Strap 2 nm wider
+metal-base-layers-copy-specialnets:
+	mkdir -p $(BASE_LAYERS_BAD)/specialnets
+	rm -f $(BASE_LAYERS_BAD)/specialnets/expect.txt
+	awk -v expect=$(BASE_LAYERS_BAD)/specialnets/expect.txt ' \
+	  /^SPECIALNETS / { special = 1 } \
+	  /^END SPECIALNETS/ { special = 0 } \
+	  special && $$1 == "-" { net = $$2 } \
+	  special && !changed && NF == 14 && $$1 == "NEW" && $$5 == "SHAPE" && $$6 == "STRIPE" && $$7 == "(" && $$11 == "(" { \
+	    $$3 += 2; $$0 = "      " $$0; changed = net; \
+	    print "    " net ": 1 of its wires and vias only in base, 1 only in layout" > expect } \
+	  { print }' $(BASE_LAYERS_DEF) > $(BASE_LAYERS_BAD)/specialnets/bad.def
+	[ -s $(BASE_LAYERS_BAD)/specialnets/expect.txt ] || { echo "metal-base-layers-bad: no strap to widen in $(BASE_LAYERS_DEF)"; exit 1; }
+
+# Signal pin one track over
+metal-base-layers-copy-pins:
+	mkdir -p $(BASE_LAYERS_BAD)/pins
+	rm -f $(BASE_LAYERS_BAD)/pins/expect.txt
+	awk -v expect=$(BASE_LAYERS_BAD)/pins/expect.txt ' \
+	  $$1 == "TRACKS" && $$2 == "X" { for (i = 3; i < NF; i++) { \
+	    if ($$i == "STEP") step = $$(i + 1); \
+	    if ($$i == "LAYER" && !($$(i + 1) in pitch)) pitch[$$(i + 1)] = step } } \
+	  /^PINS / { pins = 1 } \
+	  /^END PINS/ { pins = 0 } \
+	  pins && $$1 == "-" { pin = $$2; signal = / USE SIGNAL/; layer = "" } \
+	  pins && $$1 == "+" && $$2 == "LAYER" { layer = $$3 } \
+	  pins && !moved && signal && (layer in pitch) && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") && $$3 == "(" { \
+	    $$4 += pitch[layer]; $$0 = "        " $$0; moved = pin; print "    " pin ": " > expect } \
+	  { print }' $(BASE_LAYERS_DEF) > $(BASE_LAYERS_BAD)/pins/bad.def
+	[ -s $(BASE_LAYERS_BAD)/pins/expect.txt ] || { echo "metal-base-layers-bad: no signal pin to move in $(BASE_LAYERS_DEF)"; exit 1; }
+
+# Box inside a standard cell
+metal-base-layers-copy-cells: scripts/base_layers.py
+	$(BASE_LAYERS) --copy $(BASE_LAYERS_GDS) $(BASE_LAYERS_BAD)/cells/bad.gds --add-box M1 --cell $(BASE_LAYERS_BAD_CELL)
+	echo "    $(BASE_LAYERS_BAD_CELL) differs on M1 drawing " > $(BASE_LAYERS_BAD)/cells/expect.txt
+
+# Box on M8, top cell
+metal-base-layers-copy-layers: scripts/base_layers.py
+	$(BASE_LAYERS) --copy $(BASE_LAYERS_GDS) $(BASE_LAYERS_BAD)/layers/bad.gds --add-box M8
+	echo "1 kept differ (M8 drawing " > $(BASE_LAYERS_BAD)/layers/expect.txt
+
+# Placement without its bracket
+metal-base-layers-copy-unparsed:
+	mkdir -p $(BASE_LAYERS_BAD)/unparsed
+	rm -f $(BASE_LAYERS_BAD)/unparsed/expect.txt
+	awk -v expect=$(BASE_LAYERS_BAD)/unparsed/expect.txt -v copy=$(BASE_LAYERS_BAD)/unparsed/bad.def ' \
+	  /^COMPONENTS / { cells = 1 } \
+	  cells && !broken && $$1 == "-" && sub(/ \( /, " ") { broken = NR; print copy ":" NR ": unparsed COMPONENTS statement" > expect } \
+	  { print }' $(BASE_LAYERS_DEF) > $(BASE_LAYERS_BAD)/unparsed/bad.def
+	[ -s $(BASE_LAYERS_BAD)/unparsed/expect.txt ] || { echo "metal-base-layers-bad: no placed component in $(BASE_LAYERS_DEF)"; exit 1; }
+
+# First half of the GDS
+metal-base-layers-copy-unreadable:
+	mkdir -p $(BASE_LAYERS_BAD)/unreadable
+	[ -s $(BASE_LAYERS_GDS) ] || { echo "metal-base-layers-bad: $(BASE_LAYERS_GDS) not found"; exit 1; }
+	head -c $$(( $$(stat -c %s $(BASE_LAYERS_GDS)) / 2 )) $(BASE_LAYERS_GDS) > $(BASE_LAYERS_BAD)/unreadable/bad.gds
+	echo "ERROR $(BASE_LAYERS_BAD)/unreadable/bad.gds: " > $(BASE_LAYERS_BAD)/unreadable/expect.txt
+
+# Input replaced, exit status, rule line and last line by case
+BASE_LAYERS_INPUT_components  = --def $(BASE_LAYERS_BAD)/components/bad.def --gds $(BASE_LAYERS_GDS)
+BASE_LAYERS_INPUT_specialnets = --def $(BASE_LAYERS_BAD)/specialnets/bad.def --gds $(BASE_LAYERS_GDS)
+BASE_LAYERS_INPUT_pins        = --def $(BASE_LAYERS_BAD)/pins/bad.def --gds $(BASE_LAYERS_GDS)
+BASE_LAYERS_INPUT_cells       = --def $(BASE_LAYERS_DEF) --gds $(BASE_LAYERS_BAD)/cells/bad.gds
+BASE_LAYERS_INPUT_layers      = --def $(BASE_LAYERS_DEF) --gds $(BASE_LAYERS_BAD)/layers/bad.gds
+BASE_LAYERS_INPUT_unparsed    = --def $(BASE_LAYERS_BAD)/unparsed/bad.def --gds $(BASE_LAYERS_GDS)
+BASE_LAYERS_INPUT_unreadable  = --def $(BASE_LAYERS_DEF) --gds $(BASE_LAYERS_BAD)/unreadable/bad.gds
+BASE_LAYERS_EXIT_unparsed     = 2
+BASE_LAYERS_EXIT_unreadable   = 2
+BASE_LAYERS_FAIL_components   = FAIL components +[0-9]+ compared \([0-9]+ fill and decap\), 1 moved, 0 resized, 0 reoriented, 0 missing, 0 added$$
+BASE_LAYERS_FAIL_specialnets  = FAIL specialnets +[0-9]+ nets compared, [0-9]+ wires and vias, 1 differ, 0 missing, 0 added$$
+BASE_LAYERS_FAIL_pins         = FAIL pins +[0-9]+ compared, 1 differ, 0 missing, 0 added$$
+BASE_LAYERS_FAIL_cells        = FAIL cells +[0-9]+ compared, 1 differ, 0 only in base, 0 only in layout, 0 of them refused$$
+BASE_LAYERS_FAIL_layers       = layer M8 drawing [0-9]+/[0-9]+ +kept +DIFF .* only base +0 only layout +1$$
+BASE_LAYERS_FAIL_unparsed     = ERROR .*: unparsed COMPONENTS statement$$
+BASE_LAYERS_FAIL_unreadable   = ERROR .*/bad\.gds: .+$$
+BASE_LAYERS_LAST              = FAIL 1 of [0-9]+ rules \($*\),
+BASE_LAYERS_LAST_unparsed     = ERROR
+BASE_LAYERS_LAST_unreadable   = ERROR
+
+$(addprefix metal-base-layers-bad-,$(BASE_LAYERS_CASES)): metal-base-layers-bad-%: metal-base-layers-copy-% scripts/base_layers.py
+	report=$(BASE_LAYERS_BAD)/$*/report.txt; \
+	status=0; $(BASE_LAYERS_RUN) $(BASE_LAYERS_INPUT_$*) --report $$report > /dev/null || status=$$?; \
+	grep -E '^base_layers: (FAIL|ERROR)|^base_layers: layer .* kept +DIFF |^    ' $$report || true; \
+	if [ $$status -ne $(or $(BASE_LAYERS_EXIT_$*),1) ] || ! grep -qE '^base_layers: $(BASE_LAYERS_FAIL_$*)' $$report \
+	  || ! [ -s $(BASE_LAYERS_BAD)/$*/expect.txt ] \
+	  || ! grep -qF -- "$$(cat $(BASE_LAYERS_BAD)/$*/expect.txt)" $$report \
+	  || ! tail -n 1 $$report | grep -qE '^base_layers: $(or $(BASE_LAYERS_LAST_$*),$(BASE_LAYERS_LAST))'; then \
+	  echo "metal-base-layers-bad: the check did not fail on case $* alone (exit $$status)"; exit 1; fi; \
+	echo "metal-base-layers-bad: the check failed on case $*, as it must (exit $$status)"
+
+# The copies are checked side by side, BASE_LAYERS_JOBS processes at most
+metal-base-layers-bad:
+	$(MAKE) --no-print-directory --output-sync=target -j $(BASE_LAYERS_JOBS) \
+	  $(addprefix metal-base-layers-bad-,$(BASE_LAYERS_CASES))
+	echo "metal-base-layers-bad: the check failed on each of the $(words $(BASE_LAYERS_CASES)) bad copies as it must"
