@@ -9,7 +9,8 @@
 #     --libs "FILES" --sources "FILES"
 #   tools/equivalence.sh --reference netlist --work DIR --netlist FILE
 #     --synth FILE [--threads N] [--wall SECONDS] [--invert PORT] --libs "FILES"
-#     [--spares required [--spare-load first-register]]
+#     [--spares required [--spare-load first-register]
+#      [--used "SPARES" [--pair "SPARE=REGISTER ..."] [--spare-tie CELL/PIN]]]
 #
 # Exits 0 only on a proof. With --invert the copy of the netlist has that
 # output inverted, and the run exits 0 only if eqcheck finds the difference.
@@ -17,13 +18,18 @@
 # compared register by register without hints, for a layout changed by hand.
 # With --spares the netlist must hold spare cells that are tied and drive
 # nothing, and --spare-load moves one register input onto a spare output.
+# --used names the spares that a metal change takes into use, which are
+# left out of that rule, and --pair gives each spare flip-flop among them
+# the name of its register in the reference. --spare-tie puts one input of
+# a spare in use back on its tie net, and the run exits 0 only if eqcheck
+# finds the difference.
 set -uo pipefail
 
 top=bfer
 scan_outputs=scan_out
 clocks="core_clk, axi_clk"
 work= netlist= synth= hints= from= threads=8 wall=1800 invert= libs= sources=
-reference=rtl spares= spare_load=
+reference=rtl spares= spare_load= used= pairs= spare_tie=
 
 fail() {
     echo "equivalence: $*" >&2
@@ -45,6 +51,9 @@ while [ $# -gt 0 ]; do
         --reference) reference=$2 ;;
         --spares) spares=$2 ;;
         --spare-load) spare_load=$2 ;;
+        --used) used=$2 ;;
+        --pair) pairs=$2 ;;
+        --spare-tie) spare_tie=$2 ;;
         *) fail "unknown option $1" ;;
     esac
     shift 2 || fail "option $1 needs a value"
@@ -80,6 +89,14 @@ if [ -n "$spare_load" ]; then
     [ "$spare_load" = first-register ] || fail "spare-load must be first-register, not $spare_load"
     [ -n "$spares" ] && [ -z "$invert" ] || fail "--spare-load needs --spares and goes without --invert"
 fi
+if [ -n "$used" ] || [ -n "$pairs" ]; then
+    [ -n "$spares" ] || fail "--used and --pair go with --spares"
+fi
+if [ -n "$spare_tie" ]; then
+    [[ $spare_tie == */* ]] || fail "spare-tie must be CELL/PIN, not $spare_tie"
+    [ -n "$used" ] && [ -z "$invert" ] && [ -z "$spare_load" ] \
+        || fail "--spare-tie needs --used and goes without --invert and --spare-load"
+fi
 
 for file in "$netlist" "$synth" ${hints:+"$hints/hints.lec"} $libs $sources; do
     [ -s "$file" ] || fail "missing input $file"
@@ -110,7 +127,7 @@ mkdir -p "$work" || fail "cannot make $work"
 work=$(realpath "$work")
 rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" \
     "$work/eqcheck.out" "$work/difference.vcd" "$work/ref.log" "$work/verdict.txt" \
-    "$work/spares_moved.txt"
+    "$work/spares_moved.txt" "$work/spares_tied.txt"
 mkdir -p "$work/in"
 
 # ============================================================================
@@ -119,11 +136,28 @@ mkdir -p "$work/in"
 
 spare_census=$(dirname "$0")/../scripts/spare_cells.py
 spare_registers=
+used_args=()
+[ -z "$used" ] || used_args=(--used "$used")
 if [ -n "$spares" ]; then
-    python3 "$spare_census" census "$netlist" --libs "${real_libs[*]}" | tee "$work/verdict.txt" \
+    python3 "$spare_census" census "$netlist" --libs "${real_libs[*]}" "${used_args[@]}" | tee "$work/verdict.txt" \
         || fail "the spare cells of $netlist are missing, open or in use"
     spare_registers=$(sed -n 's/^spares: flip-flops *//p' "$work/verdict.txt")
     [[ $spare_registers =~ ^[0-9]+$ ]] || fail "the census gave no count of spare flip-flops"
+fi
+
+# Each spare flip-flop in use pairs with exactly one register. Register
+# names hold brackets, so the list is split without globbing.
+read -r -a pair_list <<< "$pairs"
+pair_args=()
+for pair in "${pair_list[@]}"; do
+    [[ $pair =~ ^[^=]+=[^=]+$ ]] || fail "pair must be SPARE=REGISTER, not $pair"
+    pair_args+=(--pair "$pair")
+done
+if [ -n "$spares" ]; then
+    in_use=$(sed -n 's/^spares:   flip-flop  *//p' "$work/verdict.txt" | sort)
+    paired=$(for pair in "${pair_list[@]}"; do echo "${pair%%=*}"; done | sort)
+    [ "$in_use" = "$paired" ] \
+        || fail "spare flip-flops in use: ${in_use:-none}; paired: ${paired:-none}"
 fi
 
 # ============================================================================
@@ -185,6 +219,29 @@ if [ -n "$spare_load" ]; then
     grep -q '^spares: FAIL .* drives net ' "$work/spares_moved.txt" \
         || { cat "$work/spares_moved.txt"; fail "the census failed the copy for another cause"; }
     sed 's/^spares: FAIL /spares: copy refused, /' "$work/spares_moved.txt" | tee -a "$work/verdict.txt"
+fi
+
+# The census must refuse the copy once an input of a spare in use is tied
+if [ -n "$spare_tie" ]; then
+    python3 "$spare_census" tie "$work/in/net.v" "$work/in/net.v" --libs "${real_libs[*]}" --pin "$spare_tie" \
+        | tee -a "$work/verdict.txt" || fail "$spare_tie was not put back on its tie net"
+    if python3 "$spare_census" census "$work/in/net.v" --libs "${real_libs[*]}" "${used_args[@]}" > "$work/spares_tied.txt"; then
+        fail "the census passed the copy with $spare_tie on its tie net"
+    fi
+    grep -qF "spares: FAIL ${spare_tie%/*} is in use with input ${spare_tie##*/} on " "$work/spares_tied.txt" \
+        || { cat "$work/spares_tied.txt"; fail "the census failed the copy for another cause"; }
+    sed 's/^spares: FAIL /spares: copy refused, /' "$work/spares_tied.txt" | tee -a "$work/verdict.txt"
+fi
+
+# eqcheck pairs registers by name before it tries behaviour
+if [ -n "$pairs" ]; then
+    python3 "$spare_census" rename "$work/in/net.v" "$work/in/net.v" --libs "${real_libs[*]}" \
+        "${pair_args[@]}" --reference "$synth" | tee -a "$work/verdict.txt" \
+        || fail "the spare flip-flops in use were not renamed"
+    for pair in "${pair_list[@]}"; do
+        echo "equivalence: the copy names ${pair%%=*} as ${pair#*=}, so that eqcheck pairs the two by name" \
+            | tee -a "$work/verdict.txt"
+    done
 fi
 if [ "$reference" = rtl ]; then
     cp -r "$hints" "$work/in/hints" || fail "the hints were not copied"
@@ -278,6 +335,12 @@ if [ -n "$spare_load" ]; then
     echo "equivalence: the load on a spare output was found, as it should"
     exit 0
 fi
+if [ -n "$spare_tie" ]; then
+    [ "$code" -eq 1 ] || fail "the netlist with $spare_tie on its tie net was not refuted (exit $code)"
+    grep -q '"verdict": *"NOT-EQUIVALENT"' "$work/report.json" || fail "no refutation in the report"
+    echo "equivalence: $spare_tie on its tie net was found, as it should"
+    exit 0
+fi
 
 case $code in
     0) ;;
@@ -295,5 +358,28 @@ if [ -n "$spares" ]; then
     unpaired=$(sed -n 's/^equivalence: \(-\?[0-9]*\) registers unpaired beyond.*/\1/p' "$work/verdict.txt")
     [ "$unpaired" = "$spare_registers" ] \
         || fail "${unpaired:-no count of} registers unpaired beyond the reference, against $spare_registers spare flip-flops"
+fi
+
+# A register of the reference and the spare flip-flop in use, both left
+# without partner, would not change that count, so every register of the
+# reference but the clock gates taken as enables must have its partner.
+if [ -n "$pairs" ]; then
+    python3 - "$work/report.json" "${pair_list[@]}" <<'EOF' | tee -a "$work/verdict.txt" || fail "a register of the reference has no partner"
+import json, sys
+report = json.load(open(sys.argv[1]))
+registers = report.get("registers") or {}
+unpaired = (registers.get("unpaired") or [None])[0]
+opened = (report.get("opened_count") or [None])[0]
+if unpaired is None or unpaired != opened:
+    print(f"equivalence: {unpaired} registers of the reference unpaired, against {opened} clock gates taken as enables")
+    sys.exit(1)
+by_behaviour = {golden for golden, candidate in registers.get("renamed", [])}
+for pair in sys.argv[2:]:
+    spare, register = pair.split("=", 1)
+    if register in by_behaviour:
+        print(f"equivalence: {register} was paired by behaviour, not with {spare} by name")
+        sys.exit(1)
+    print(f"equivalence: {register} paired by name with {spare}")
+EOF
 fi
 echo "equivalence: proved"
