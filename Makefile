@@ -600,3 +600,454 @@ metal-base-layers-bad:
 	$(MAKE) --no-print-directory --output-sync=target -j $(BASE_LAYERS_JOBS) \
 	  $(addprefix metal-base-layers-bad-,$(BASE_LAYERS_CASES))
 	echo "metal-base-layers-bad: the check failed on each of the $(words $(BASE_LAYERS_CASES)) bad copies as it must"
+
+# ============================================================================
+# Metal-only change: deck draws
+# ============================================================================
+
+# Sign-off's own draw and seeded draws of the drc check on the metal-only
+# layout, side by side at two threads each, and the used spares and new
+# nets that their judged windows reach. The seeds are those of record R28,
+# chosen from the clips of candidate draws (METAL_DECK_CANDIDATES, stopped
+# once their clips are written) so that the windows reach every object.
+METAL_DECK_CONFIG     = signoff/bfer_1g5_metal_eco.toml
+METAL_DECK_SEEDS     ?=
+METAL_DECK_RUNS       = build/signoff/metal_drc_own $(foreach seed,$(METAL_DECK_SEEDS),build/signoff/metal_drc_seed$(seed))
+METAL_DECK_CELLS      = $(METAL_REPORTS)/deck_cells.txt
+METAL_DECK_NETS       = $(METAL_REPORTS)/deck_nets.txt
+METAL_DECK_COVER      = $(PYTHON_EXE) scripts/deck_eco_cover.py --def $(METAL_RESULTS)/6_final.def \
+	--cells $(METAL_DECK_CELLS) --nets $(METAL_DECK_NETS)
+
+.PHONY: metal-deck-objects metal-deck-draws metal-deck-cover metal-deck-choose
+metal-deck-objects:
+	mkdir -p $(METAL_REPORTS)
+	awk '$$1 == "used" { $$1 = "added"; print }' $(METAL_RESULTS)/metal_cells.txt > $(METAL_DECK_CELLS)
+	awk -F '\t' '$$1 == "new" { print $$2 }' $(METAL_RESULTS)/metal_nets.txt > $(METAL_DECK_NETS)
+	[ -s $(METAL_DECK_CELLS) ] && [ -s $(METAL_DECK_NETS) ] || { echo "metal-deck-objects: no used spare or new net"; exit 1; }
+
+metal-deck-draws:
+	signoff run $(METAL_DECK_CONFIG) --only drc --out build/signoff/metal_drc_own -j 2 > build/signoff/metal_drc_own.log 2>&1 & \
+	for seed in $(METAL_DECK_SEEDS); do \
+	  signoff run $(METAL_DECK_CONFIG) --only drc --seed $$seed --out build/signoff/metal_drc_seed$$seed -j 2 \
+	    > build/signoff/metal_drc_seed$$seed.log 2>&1 & \
+	done; wait
+	tail -n 4 $(addsuffix .log,$(METAL_DECK_RUNS))
+
+metal-deck-cover: metal-deck-objects
+	$(METAL_DECK_COVER) $(METAL_DECK_RUNS)
+
+# ============================================================================
+# Clock leaf of CTRL.PROTO_DROP
+# ============================================================================
+
+.PHONY: metal-leaf metal-leaf-bad
+
+# Release 1.5 turns the spare flip-flop spare_c062_sdfh_0 into CTRL.PROTO_DROP
+# and joins its clock pin to the leaf of TABLE_PORT's read_word[3]. The leaf
+# must carry core_clk, pass no clock gate on its way from the port, since a
+# gated leaf would load the bit only when that group of the table port is
+# written, and clock no port register, since those stand at the skew bar.
+METAL_LEAF_DIR       = build/leaf
+METAL_LEAF_CLOCK     = core_clk
+METAL_LEAF_NETLIST  ?= $(SPARE_RESULTS)/6_final.v
+METAL_LEAF_RUN = LEAF_LIBS="$(strip $(FLOW_TRIM_LIBS))" \
+	LEAF_NETLIST=$(METAL_LEAF_NETLIST) \
+	LEAF_SDC=constraints/bfer_func.sdc \
+	LEAF_CLOCK=$(METAL_LEAF_CLOCK) \
+	sta -no_splash -exit -threads 1 scripts/leaf_check.tcl
+
+# The layout is no prerequisite, so that the check never starts the flow.
+# A missing netlist fails in the script.
+metal-leaf: scripts/leaf_check.tcl scripts/script_inputs.tcl
+	mkdir -p $(METAL_LEAF_DIR)
+	LEAF_REGISTER='$(METAL_LEAF_REGISTER)' $(METAL_LEAF_RUN) > $(METAL_LEAF_DIR)/leaf.log 2>&1 \
+	  || { grep '^leaf_check:' $(METAL_LEAF_DIR)/leaf.log || tail -n 5 $(METAL_LEAF_DIR)/leaf.log; exit 1; }
+	grep '^leaf_check:' $(METAL_LEAF_DIR)/leaf.log > $(METAL_LEAF_DIR)/leaf.txt
+	cat $(METAL_LEAF_DIR)/leaf.txt
+
+# One register a rule of the check, on which it must fail on that rule:
+# a table port register behind a clock gate, an AXI register, and
+# CTRL.ENABLE, whose leaf clocks header input registers.
+METAL_LEAF_CASES          = gated clock ports
+METAL_LEAF_BAD_gated      = u_table_port.stat[0][0]$$_DFFE_PP_
+METAL_LEAF_BAD_clock      = u_axi_slave.request_data[2]$$_DFFE_PP_
+METAL_LEAF_BAD_ports      = u_table_port.enable$$_DFFE_PP_
+METAL_LEAF_FAIL_gated     = FAIL .* is gated by .* \(ICG[A-Za-z0-9_]*\)$$
+METAL_LEAF_FAIL_clock     = FAIL .* carries axi_clk from port axi_clk, not core_clk$$
+METAL_LEAF_FAIL_ports     = FAIL .* clocks [1-9][0-9]* port registers$$
+
+.PHONY: $(addprefix metal-leaf-bad-,$(METAL_LEAF_CASES))
+$(addprefix metal-leaf-bad-,$(METAL_LEAF_CASES)): metal-leaf-bad-%: scripts/leaf_check.tcl scripts/script_inputs.tcl
+	mkdir -p $(METAL_LEAF_DIR)
+	status=0; LEAF_REGISTER='$(METAL_LEAF_BAD_$*)' $(METAL_LEAF_RUN) > $(METAL_LEAF_DIR)/leaf_bad_$*.txt 2>&1 || status=$$?; \
+	grep '^leaf_check: FAIL' $(METAL_LEAF_DIR)/leaf_bad_$*.txt || true; \
+	if [ $$status -ne 1 ] || ! grep -qE '^leaf_check: $(METAL_LEAF_FAIL_$*)' $(METAL_LEAF_DIR)/leaf_bad_$*.txt \
+	  || [ $$(grep -c '^leaf_check: FAIL' $(METAL_LEAF_DIR)/leaf_bad_$*.txt) -ne 1 ]; then \
+	  echo 'metal-leaf-bad: the check did not fail on rule $* alone for $(METAL_LEAF_BAD_$*)'" (exit $$status)"; exit 1; fi; \
+	echo 'metal-leaf-bad: the check failed on rule $* for $(METAL_LEAF_BAD_$*), as it must'
+
+metal-leaf-bad: $(addprefix metal-leaf-bad-,$(METAL_LEAF_CASES))
+	echo "metal-leaf-bad: the check failed on each of the $(words $(METAL_LEAF_CASES)) bad registers on its rule"
+
+# ============================================================================
+# Sinks of CTRL.PROTO_DROP's leaf
+# ============================================================================
+
+.PHONY: metal-leaf-sinks metal-leaf-sinks-bad
+
+# The leaf's other sinks may move by at most 1 ps of early or late clock
+# arrival at SS_eol and at FF. Each table is timed in a session of one
+# corner, with the hand-off's libraries of that corner. The layouts are no
+# prerequisites, so that the check never starts the flow; the tables are
+# timed again on every run, so that none is left from other layouts.
+METAL_SINKS_LEAF          = clknet_leaf_129_core_clk
+METAL_SINKS_LIMIT_PS      = 1
+METAL_SINKS_CORNERS       = SS_eol FF
+METAL_SINKS_LIBS_SS_eol   = $(HANDOFF_SLOW_LIBS)
+METAL_SINKS_LIBS_FF       = $(HANDOFF_FAST_LIBS)
+METAL_SINKS_BASE_NETLIST ?= $(SPARE_RESULTS)/6_final.v
+METAL_SINKS_BASE_SPEF    ?= $(SPARE_RESULTS)/6_final_rcx.spef
+METAL_SINKS_NEW_NETLIST  ?= $(METAL_RESULTS)/6_final.v
+METAL_SINKS_NEW_SPEF     ?= $(METAL_RESULTS)/6_final_rcx.spef
+METAL_SINKS_BAD_SPEF      = $(METAL_LEAF_DIR)/bad/6_final_rcx.spef
+METAL_SINKS_COMPARE       = python3 scripts/leaf_sinks_compare.py --limit $(METAL_SINKS_LIMIT_PS)
+
+# $(1) layout, $(2) corner, $(3) netlist, $(4) SPEF, $(5) other prerequisites
+define metal_sinks_rule
+$(METAL_LEAF_DIR)/sinks_$(1)_$(2).txt: FORCE scripts/leaf_sinks.tcl scripts/script_inputs.tcl $(5)
+	mkdir -p $$(@D)
+	SINKS_LIBS="$(strip $(METAL_SINKS_LIBS_$(2)))" \
+	SINKS_NETLIST=$(3) \
+	SINKS_SPEF=$(4) \
+	SINKS_SDC=constraints/bfer_func.sdc \
+	SINKS_LEAF=$(METAL_SINKS_LEAF) \
+	SINKS_CORNER=$(2) \
+	SINKS_OUT=$$@ \
+	  sta -no_splash -exit -threads 1 scripts/leaf_sinks.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -n 20 $$(basename $$@).log; exit 1; }
+	grep '^leaf_sinks:' $$(basename $$@).log
+endef
+$(foreach corner,$(METAL_SINKS_CORNERS),$(eval $(call metal_sinks_rule,base,$(corner),$(METAL_SINKS_BASE_NETLIST),$(METAL_SINKS_BASE_SPEF))))
+$(foreach corner,$(METAL_SINKS_CORNERS),$(eval $(call metal_sinks_rule,new,$(corner),$(METAL_SINKS_NEW_NETLIST),$(METAL_SINKS_NEW_SPEF))))
+$(foreach corner,$(METAL_SINKS_CORNERS),$(eval $(call metal_sinks_rule,bad,$(corner),$(METAL_SINKS_BASE_NETLIST),$(METAL_SINKS_BAD_SPEF),$(METAL_SINKS_BAD_SPEF))))
+
+metal_sinks_tables = $(foreach corner,$(METAL_SINKS_CORNERS),$(METAL_LEAF_DIR)/sinks_$(1)_$(corner).txt)
+
+# Both corners are compared before the target fails, so that each is seen
+metal-leaf-sinks: $(call metal_sinks_tables,base) $(call metal_sinks_tables,new) scripts/leaf_sinks_compare.py
+	status=0; for corner in $(METAL_SINKS_CORNERS); do \
+	  $(METAL_SINKS_COMPARE) --base $(METAL_LEAF_DIR)/sinks_base_$$corner.txt --new $(METAL_LEAF_DIR)/sinks_new_$$corner.txt \
+	    > $(METAL_LEAF_DIR)/compare_$$corner.txt || status=1; \
+	  grep '^leaf_sinks_compare:' $(METAL_LEAF_DIR)/compare_$$corner.txt || true; \
+	done; \
+	exit $$status
+
+# A copy of the base SPEF with 10 fF more at the leaf's driver, on which
+# the compare must fail at both corners on every sink of the leaf.
+METAL_SINKS_BAD_CAP_PF = 0.01
+
+$(METAL_SINKS_BAD_SPEF): FORCE
+	mkdir -p $(@D)
+	index=$$(awk '$$1 ~ /^\*[0-9]+$$/ && $$2 == "$(METAL_SINKS_LEAF)" { print $$1; exit }' $(METAL_SINKS_BASE_SPEF)); \
+	[ -n "$$index" ] || { echo "metal-leaf-sinks-bad: no $(METAL_SINKS_LEAF) in the name map of $(METAL_SINKS_BASE_SPEF)"; exit 1; }; \
+	awk -v net="$$index" -v cap=$(METAL_SINKS_BAD_CAP_PF) ' \
+	  $$1 == "*D_NET" { inside = ($$2 == net); if (inside) { $$3 += cap; nets++ } } \
+	  inside && $$1 == "*I" && $$3 == "O" { driver = $$2 } \
+	  { print } \
+	  inside && $$1 == "*CAP" && driver != "" { print "0 " driver " " cap; added++; inside = 0 } \
+	  END { exit !(nets == 1 && added == 1) }' $(METAL_SINKS_BASE_SPEF) > $@.new \
+	  || { echo "metal-leaf-sinks-bad: no capacitance added to $(METAL_SINKS_LEAF) ($$index)"; exit 1; }
+	mv $@.new $@
+
+metal-leaf-sinks-bad: $(call metal_sinks_tables,base) $(call metal_sinks_tables,bad) scripts/leaf_sinks_compare.py
+	for corner in $(METAL_SINKS_CORNERS); do \
+	  report=$(METAL_LEAF_DIR)/bad/compare_$$corner.txt; \
+	  sinks=$$(awk '$$1 == "sinks" { print $$2 }' $(METAL_LEAF_DIR)/sinks_base_$$corner.txt); \
+	  status=0; $(METAL_SINKS_COMPARE) --base $(METAL_LEAF_DIR)/sinks_base_$$corner.txt --new $(METAL_LEAF_DIR)/sinks_bad_$$corner.txt \
+	    > $$report || status=$$?; \
+	  grep '^leaf_sinks_compare:' $$report || true; \
+	  if [ $$status -ne 1 ] || [ $$(grep -c '^leaf_sinks_compare: FAIL' $$report) -ne 1 ] \
+	    || ! grep -q "^leaf_sinks_compare: FAIL $$sinks of $$sinks sinks of $(METAL_SINKS_LEAF) moved by more than $(METAL_SINKS_LIMIT_PS) ps at $$corner$$" $$report; then \
+	    echo "metal-leaf-sinks-bad: the compare did not fail on every sink of $(METAL_SINKS_LEAF) at $$corner (exit $$status)"; exit 1; fi; \
+	  echo "metal-leaf-sinks-bad: the compare failed on all $$sinks sinks of $(METAL_SINKS_LEAF) at $$corner, as it must"; \
+	done
+
+# ============================================================================
+# Spare check of the metal-only change
+# ============================================================================
+
+.PHONY: metal-spare-check metal-spare-check-copies metal-spare-check-bad
+
+# Release 1.5 is checked against the 1.4 layout, with the spares that the
+# metal plan uses. The spares, ties and fill of 1.4 stay, and the existing
+# nets with other wiring are those that the plan touches.
+METAL_SPARE_CHECK_DEF    ?= $(FLOW_WORK)/results/asap7/bfer/metal/6_final.def
+METAL_SPARE_CHECK_BASE   ?= $(FLOW_WORK)/results/asap7/bfer/spares/6_final.def
+METAL_SPARE_CHECK_PLAN   ?= $(FLOW_WORK)/results/asap7/bfer/spares/spare_plan.tsv
+METAL_SPARE_CHECK_USED   ?= flow/metal_plan.tsv
+METAL_SPARE_CHECK_CHAINS ?= $(FLOW_WORK)/results/asap7/bfer/metal/scan_chains.tsv
+METAL_SPARE_CHECK_REPORT ?= $(FLOW_WORK)/reports/asap7/bfer/metal/spare_check.txt
+METAL_SPARE_CHECK_BAD    ?= $(FLOW_WORK)/reports/asap7/bfer/metal/check_bad
+
+# Counts of the plan for 1.5. The touched nets are the nets read from the
+# plan's INSTANCE/PIN connections, the nets that its moved pins leave and
+# the tie nets of the clusters whose spares it uses.
+METAL_PLAN_CLUSTERS     = $(SPARE_PLAN_CLUSTERS)
+METAL_PLAN_SPARE_CELLS  = $(SPARE_PLAN_SPARE_CELLS)
+METAL_PLAN_TIE_CELLS    = $(SPARE_PLAN_TIE_CELLS)
+METAL_PLAN_FILL_REMOVED = 0
+METAL_PLAN_FILL_ADDED   = 0
+METAL_PLAN_TIE_NETS     = $(SPARE_PLAN_TIE_NETS)
+METAL_PLAN_NETS_CHANGED = 21
+
+METAL_SPARE_CHECK = python3 scripts/spare_check.py --base $(METAL_SPARE_CHECK_BASE) \
+	--mix flow/spare_mix.tsv --lef $(FLOW_HOME)/platforms/asap7/lef \
+	--distance-um=$(SPARE_DISTANCE_UM) --control-distance-um=$(SPARE_CONTROL_DISTANCE_UM) \
+	--control='$(SPARE_CONTROL_MODULES)' \
+	--clusters=$(METAL_PLAN_CLUSTERS) --spare-cells=$(METAL_PLAN_SPARE_CELLS) \
+	--tie-cells=$(METAL_PLAN_TIE_CELLS) --fill-removed=$(METAL_PLAN_FILL_REMOVED) \
+	--fill-added=$(METAL_PLAN_FILL_ADDED) --tie-nets=$(METAL_PLAN_TIE_NETS) \
+	--nets-changed=$(METAL_PLAN_NETS_CHANGED)
+
+# The layouts are no prerequisites, so that the check never starts the flow.
+# A missing file fails in the script.
+metal-spare-check: scripts/spare_check.py
+	$(METAL_SPARE_CHECK) --def $(METAL_SPARE_CHECK_DEF) --plan $(METAL_SPARE_CHECK_PLAN) \
+	  --used $(METAL_SPARE_CHECK_USED) --chains $(METAL_SPARE_CHECK_CHAINS) --report $(METAL_SPARE_CHECK_REPORT)
+
+# The seven bad copies of 1.4, made from the 1.5 layout, and one copy for
+# each part of the used rule and of the scan and wiring rules with a plan.
+# A case is named after its rule, or its rule and the part. The copies of
+# the counts and wiring rules fail on other figures than in 1.4.
+METAL_SPARE_CHECK_CASES = $(SPARE_CHECK_CASES) used-tied used-rewired used-unmoved used-unlisted \
+	scan-unchained scan-reordered wiring-extra wiring-unrouted wiring-unwired
+METAL_SPARE_CHECK_FAIL_names           = $(SPARE_CHECK_FAIL_names)
+METAL_SPARE_CHECK_FAIL_ties            = $(SPARE_CHECK_FAIL_ties)
+METAL_SPARE_CHECK_FAIL_outputs         = $(SPARE_CHECK_FAIL_outputs)
+METAL_SPARE_CHECK_FAIL_scan            = $(SPARE_CHECK_FAIL_scan)
+METAL_SPARE_CHECK_FAIL_distance        = $(SPARE_CHECK_FAIL_distance)
+METAL_SPARE_CHECK_FAIL_counts          = FAIL counts +fill removed [0-9]+ \(plan [0-9]+\)$$
+METAL_SPARE_CHECK_FAIL_wiring          = FAIL wiring +.*, 1 outside the [0-9]+ touched nets of the plan,
+METAL_SPARE_CHECK_FAIL_used-tied       = FAIL used +1 pin of the used spares off the planned net \(1 on the tie net\)
+METAL_SPARE_CHECK_FAIL_used-rewired    = FAIL used +1 pin of the used spares off the planned net \(0 on the tie net\)
+METAL_SPARE_CHECK_FAIL_used-unmoved    = FAIL used +0 pins .*, 1 moved pin off the planned net,
+METAL_SPARE_CHECK_FAIL_used-unlisted   = FAIL used +0 pins .*, 1 unlisted,
+METAL_SPARE_CHECK_FAIL_scan-unchained  = FAIL scan +0 spares .*, 1 used flip-flop missing, 0 out of place$$
+METAL_SPARE_CHECK_FAIL_scan-reordered  = FAIL scan +0 spares .*, 0 used flip-flops missing, 1 out of place$$
+METAL_SPARE_CHECK_FAIL_wiring-extra    = FAIL wiring +.* new nets, 1 not in the plan,
+METAL_SPARE_CHECK_FAIL_wiring-unrouted = FAIL wiring +.* touched nets of the plan, [1-9][0-9]* of these unchanged;
+METAL_SPARE_CHECK_FAIL_wiring-unwired  = FAIL wiring +.*, [1-9][0-9]* unwired;
+METAL_SPARE_CHECK_RULES_distance       = $(SPARE_CHECK_RULES_distance)
+metal_spare_check_rules                = $(or $(METAL_SPARE_CHECK_RULES_$(1)),$(firstword $(subst -, ,$(1))))
+
+metal-spare-check-copies: scripts/spare_check.py
+	$(METAL_SPARE_CHECK) --def $(METAL_SPARE_CHECK_DEF) --plan $(METAL_SPARE_CHECK_PLAN) \
+	  --used $(METAL_SPARE_CHECK_USED) --chains $(METAL_SPARE_CHECK_CHAINS) \
+	  --bad-copies $(METAL_SPARE_CHECK_BAD) --report $(METAL_SPARE_CHECK_BAD)/copies.txt
+
+.PHONY: $(addprefix metal-spare-check-bad-,$(METAL_SPARE_CHECK_CASES))
+$(addprefix metal-spare-check-bad-,$(METAL_SPARE_CHECK_CASES)): metal-spare-check-bad-%: metal-spare-check-copies
+	status=0; $(METAL_SPARE_CHECK) --def $(METAL_SPARE_CHECK_BAD)/$*/spare.def --plan $(METAL_SPARE_CHECK_BAD)/$*/plan.tsv \
+	  --used $(METAL_SPARE_CHECK_BAD)/$*/used.tsv --chains $(METAL_SPARE_CHECK_BAD)/$*/scan_chains.tsv \
+	  --report $(METAL_SPARE_CHECK_BAD)/$*/report.txt > /dev/null || status=$$?; \
+	grep -E '^spare_check: (FAIL|ERROR)' $(METAL_SPARE_CHECK_BAD)/$*/report.txt || true; \
+	if [ $$status -ne 1 ] || ! grep -qE '^spare_check: $(METAL_SPARE_CHECK_FAIL_$*)' $(METAL_SPARE_CHECK_BAD)/$*/report.txt \
+	  || ! grep -qE '^spare_check: FAIL [0-9]+ of [0-9]+ rules \($(call metal_spare_check_rules,$*)\)' $(METAL_SPARE_CHECK_BAD)/$*/report.txt; then \
+	  echo "metal-spare-check-bad: the check did not fail on rule $(call metal_spare_check_rules,$*) alone, with $$(cat $(METAL_SPARE_CHECK_BAD)/$*/edit.txt) (exit $$status)"; exit 1; fi; \
+	echo "metal-spare-check-bad: the check failed on rule $(call metal_spare_check_rules,$*), as it must, with $$(cat $(METAL_SPARE_CHECK_BAD)/$*/edit.txt)"
+
+# The copies are checked side by side under make -j
+metal-spare-check-bad: $(addprefix metal-spare-check-bad-,$(METAL_SPARE_CHECK_CASES))
+	echo "metal-spare-check-bad: the check failed on each of the $(words $(METAL_SPARE_CHECK_CASES)) bad copies on its rule"
+
+# ============================================================================
+# Spare map of the metal-only change
+# ============================================================================
+
+.PHONY: metal-spare-map metal-spare-map-bad metal-spare-map-bad-tie metal-spare-map-bad-open metal-spare-map-bad-unlisted
+
+# The 1.5 map takes the place of the 1.4 map beside the hand-off views. Its
+# last column gives each spare's use: free, or the net it drives.
+METAL_SPARE_MAP_DEF  ?= $(FLOW_WORK)/results/asap7/bfer/metal/6_final.def
+METAL_SPARE_MAP_USED ?= flow/metal_plan.tsv
+METAL_SPARE_MAP_BAD  ?= $(FLOW_WORK)/reports/asap7/bfer/metal/spare_map_bad
+METAL_SPARE_MAP_RUN   = $(SPARE_MAP_RUN) --used
+
+metal-spare-map: scripts/spare_map.py
+	$(METAL_SPARE_MAP_RUN) $(METAL_SPARE_MAP_USED) --def $(METAL_SPARE_MAP_DEF) --out $(SPARE_MAP)
+
+# The 1.4 bad case on the 1.5 layout: the first tie cell removed
+metal-spare-map-bad-tie: scripts/spare_map.py
+	mkdir -p $(METAL_SPARE_MAP_BAD)/tie
+	rm -f $(METAL_SPARE_MAP_BAD)/tie/cell.txt
+	awk -v found=$(METAL_SPARE_MAP_BAD)/tie/cell.txt ' \
+	  /^COMPONENTS [0-9]+ ;/ { $$2 -= 1 } \
+	  /^NETS / { nets = 1 } \
+	  !tie && !nets && $$1 == "-" && $$2 ~ /^spare_c[0-9]+_tie$$/ { tie = $$2; print tie > found; next } \
+	  nets && tie && index($$0, "( " tie " ") { gsub("\\( " tie " [A-Za-z0-9_]+ \\) ?", "") } \
+	  { print }' $(METAL_SPARE_MAP_DEF) > $(METAL_SPARE_MAP_BAD)/tie/bad.def
+	[ -s $(METAL_SPARE_MAP_BAD)/tie/cell.txt ] || { echo "metal-spare-map-bad: no spare tie cell in $(METAL_SPARE_MAP_DEF) to remove"; exit 1; }
+	cluster=$$(sed 's/^spare_\(c[0-9]*\)_tie$$/\1/' $(METAL_SPARE_MAP_BAD)/tie/cell.txt); \
+	status=0; $(METAL_SPARE_MAP_RUN) $(METAL_SPARE_MAP_USED) --def $(METAL_SPARE_MAP_BAD)/tie/bad.def \
+	  --out $(METAL_SPARE_MAP_BAD)/tie/spare_map.tsv > $(METAL_SPARE_MAP_BAD)/tie/map.txt || status=$$?; \
+	cat $(METAL_SPARE_MAP_BAD)/tie/map.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^spare_map: FAIL cluster $$cluster has no tie cell$$" $(METAL_SPARE_MAP_BAD)/tie/map.txt; then \
+	  echo "metal-spare-map-bad: the map did not fail on cluster $$cluster without its tie cell (exit $$status)"; exit 1; fi; \
+	echo "metal-spare-map-bad: the map failed on cluster $$cluster, as it must"
+
+# The first used spare of the plan taken off every net
+metal-spare-map-bad-open: scripts/spare_map.py
+	mkdir -p $(METAL_SPARE_MAP_BAD)/open
+	awk -F '\t' '$$1 ~ /^spare_/ { print $$1; exit }' $(METAL_SPARE_MAP_USED) > $(METAL_SPARE_MAP_BAD)/open/cell.txt
+	[ -s $(METAL_SPARE_MAP_BAD)/open/cell.txt ] || { echo "metal-spare-map-bad: no used spare in $(METAL_SPARE_MAP_USED)"; exit 1; }
+	cell=$$(cat $(METAL_SPARE_MAP_BAD)/open/cell.txt); \
+	awk -v cell=$$cell ' \
+	  /^NETS / { nets = 1 } \
+	  nets && index($$0, "( " cell " ") { gsub("\\( " cell " [A-Za-z0-9_]+ \\) ?", "") } \
+	  { print }' $(METAL_SPARE_MAP_DEF) > $(METAL_SPARE_MAP_BAD)/open/bad.def; \
+	status=0; $(METAL_SPARE_MAP_RUN) $(METAL_SPARE_MAP_USED) --def $(METAL_SPARE_MAP_BAD)/open/bad.def \
+	  --out $(METAL_SPARE_MAP_BAD)/open/spare_map.tsv > $(METAL_SPARE_MAP_BAD)/open/map.txt || status=$$?; \
+	cat $(METAL_SPARE_MAP_BAD)/open/map.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^spare_map: FAIL used spare $$cell drives no net$$" $(METAL_SPARE_MAP_BAD)/open/map.txt; then \
+	  echo "metal-spare-map-bad: the map did not fail on $$cell without its nets (exit $$status)"; exit 1; fi; \
+	echo "metal-spare-map-bad: the map failed on $$cell without its nets, as it must"
+
+# The rows of the first used spare dropped from the plan
+metal-spare-map-bad-unlisted: scripts/spare_map.py
+	mkdir -p $(METAL_SPARE_MAP_BAD)/unlisted
+	awk -F '\t' -v found=$(METAL_SPARE_MAP_BAD)/unlisted/cell.txt ' \
+	  !cell && $$1 ~ /^spare_/ { cell = $$1; print cell > found } \
+	  cell && $$1 == cell { next } \
+	  { print }' $(METAL_SPARE_MAP_USED) > $(METAL_SPARE_MAP_BAD)/unlisted/used.tsv
+	[ -s $(METAL_SPARE_MAP_BAD)/unlisted/cell.txt ] || { echo "metal-spare-map-bad: no used spare in $(METAL_SPARE_MAP_USED)"; exit 1; }
+	cell=$$(cat $(METAL_SPARE_MAP_BAD)/unlisted/cell.txt); \
+	status=0; $(METAL_SPARE_MAP_RUN) $(METAL_SPARE_MAP_BAD)/unlisted/used.tsv --def $(METAL_SPARE_MAP_DEF) \
+	  --out $(METAL_SPARE_MAP_BAD)/unlisted/spare_map.tsv > $(METAL_SPARE_MAP_BAD)/unlisted/map.txt || status=$$?; \
+	cat $(METAL_SPARE_MAP_BAD)/unlisted/map.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^spare_map: FAIL $$cell drives [^ ]* but is not in the list of used spares$$" $(METAL_SPARE_MAP_BAD)/unlisted/map.txt; then \
+	  echo "metal-spare-map-bad: the map did not fail on $$cell left out of the plan (exit $$status)"; exit 1; fi; \
+	echo "metal-spare-map-bad: the map failed on $$cell left out of the plan, as it must"
+
+metal-spare-map-bad: metal-spare-map-bad-tie metal-spare-map-bad-open metal-spare-map-bad-unlisted
+	echo "metal-spare-map-bad: the map failed on each of its 3 bad copies"
+
+# ============================================================================
+# Hold census of the metal-only layout
+# ============================================================================
+
+# The census of release 1.4, with the spares that the plan takes into use
+# counted apart from the free ones. The census fails on a name in the list
+# that is no spare of the layout.
+METAL_HOLD_DEF      ?= $(FLOW_WORK)/results/asap7/bfer/metal/6_final.def
+METAL_HOLD_NETLIST  ?= $(FLOW_WORK)/results/asap7/bfer/base/1_2_yosys.v
+METAL_HOLD_REPORT   ?= $(FLOW_WORK)/reports/asap7/bfer/metal/hold_cells.rpt
+METAL_HOLD_BAD      ?= $(FLOW_WORK)/reports/asap7/bfer/metal/hold_bad_used
+METAL_FLOW_OPENROAD  = $(FLOW_OPENROAD) FLOW_VARIANT=metal
+
+# A cell of the plan that is no spare, named in use by the bad case
+METAL_HOLD_BAD_CELL ?= eco_outcome_punt
+
+# $(1) log name, $(2) report, $(3) spares in use
+define metal_hold_run
+$(METAL_FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/hold_cells.tcl \
+	  RUN_LOG_NAME_STEM=$(1) \
+	  HOLD_DEF=$(abspath $(METAL_HOLD_DEF)) \
+	  HOLD_NETLIST=$(abspath $(METAL_HOLD_NETLIST)) \
+	  HOLD_REPORT=$(abspath $(2)) \
+	  HOLD_CELLS=$(abspath $(2:.rpt=.tsv)) \
+	  HOLD_SPARES='$(HOLD_SPARES)' \
+	  HOLD_SPARES_USED='$(3)'
+endef
+
+.PHONY: metal-hold-buffers metal-hold-buffers-bad-used
+
+metal-hold-buffers:
+	[ -n '$(METAL_SPARES_USED)' ] || { echo "metal-hold-buffers: $(METAL_PLAN) names no spare"; exit 1; }
+	mkdir -p $(dir $(abspath $(METAL_HOLD_REPORT)))
+	$(call metal_hold_run,hold_cells,$(METAL_HOLD_REPORT),$(METAL_SPARES_USED)) > $(METAL_HOLD_REPORT:.rpt=.log) 2>&1 \
+	  || { tail -n 20 $(METAL_HOLD_REPORT:.rpt=.log); exit 1; }
+	cat $(METAL_HOLD_REPORT)
+
+metal-hold-buffers-bad-used:
+	mkdir -p $(METAL_HOLD_BAD)
+	status=0; $(call metal_hold_run,hold_cells_bad_used,$(METAL_HOLD_BAD)/hold_cells.rpt,$(METAL_SPARES_USED) $(METAL_HOLD_BAD_CELL)) \
+	  > $(METAL_HOLD_BAD)/census.log 2>&1 || status=$$?; \
+	grep 'hold_cells: FAIL' $(METAL_HOLD_BAD)/census.log || true; \
+	if [ $$status -eq 0 ] || ! grep -qF 'hold_cells: FAIL $(METAL_HOLD_BAD_CELL) in HOLD_SPARES_USED is not a spare' $(METAL_HOLD_BAD)/census.log; then \
+	  echo "metal-hold-buffers-bad-used: the census did not fail on $(METAL_HOLD_BAD_CELL) named in use (exit $$status)"; exit 1; fi; \
+	echo "metal-hold-buffers-bad-used: the census failed on $(METAL_HOLD_BAD_CELL) named in use, as it must"
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+# The pictures read the layouts as they stand: a missing DEF stops them, and
+# they never start the layout flow. The base pictures of 1.3 and 1.4 go to
+# PICTURE_DIR, so that doc/bfer_layout.png stays the README's picture.
+PICTURE_DIR = build/pictures
+PICTURE_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+# $(1) flow variant, $(2) DEF, $(3) picture
+define layout_picture
+test -s $(2) || { echo "pictures: no layout $(2)"; exit 1; }
+mkdir -p $(PICTURE_DIR)
+QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) FLOW_VARIANT=$(1) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=$(basename $(notdir $(3))) \
+	  LOG_DIR=$(CURDIR)/$(PICTURE_DIR) \
+	  FLOW_DEF=$(2) \
+	  FLOW_PICTURE_WIDTH=1000 \
+	  FLOW_PICTURE=$(abspath $(3)) > /dev/null \
+	  || { tail -n 20 $(PICTURE_DIR)/$(basename $(notdir $(3))).log; exit 1; }
+endef
+
+.PHONY: spare-clusters-picture eco-cells-picture
+
+# The spare clusters of release 1.4
+spare-clusters-picture:
+	$(call layout_picture,spares,$(SPARE_RESULTS)/6_final.def,$(PICTURE_DIR)/spare_layout.png)
+	$(PYTHON_EXE) scripts/spare_marks.py $(PICTURE_DIR)/spare_layout.png $(SPARE_RESULTS)/6_final.def \
+	  $(SPARE_RESULTS)/spare_cells.txt doc/bfer_spare_clusters.png
+
+# The ECO's cells of release 1.3
+eco-cells-picture:
+	$(call layout_picture,eco,$(ECO_RESULTS)/6_final.def,$(PICTURE_DIR)/eco_layout.png)
+	$(PYTHON_EXE) scripts/eco_marks.py $(PICTURE_DIR)/eco_layout.png $(ECO_RESULTS)/6_final.def \
+	  $(ECO_RESULTS)/eco_cells.txt doc/bfer_eco_cells.png
+
+# ==============================================================================
+# Metal-only change of release 1.5
+# ==============================================================================
+
+METAL_PICTURE_DEF = $(FLOW_WORK)/results/asap7/bfer/metal/6_final.def
+
+# $(1) flow variant, $(2) DEF, $(3) base picture, $(4) picture, $(5) options
+define metal_picture
+$(call layout_picture,$(1),$(2),$(3))
+$(PYTHON_EXE) scripts/metal_marks.py --lef $(PICTURE_LEF) $(5) $(3) $(2) flow/metal_plan.tsv $(4)
+endef
+
+.PHONY: metal-picture metal-picture-bad metal-picture-stand-in
+
+# Used spares, new nets and the existing nets joined to the spares
+metal-picture:
+	$(call metal_picture,metal,$(METAL_PICTURE_DEF),doc/bfer_layout.png,doc/bfer_metal_change.png,--existing)
+
+# The 1.4 nets that the plan's connections name stand in for the new wiring
+# on the 1.4 layout, to check the registration of the drawing.
+METAL_STAND_IN_NETS = _04102_ net17276 _22120_ _31520_ _21796_ net17754 net19417 eco_net_outcome_proto _23961_
+
+metal-picture-stand-in:
+	$(call metal_picture,spares,$(SPARE_RESULTS)/6_final.def,$(PICTURE_DIR)/spare_layout.png,$(PICTURE_DIR)/metal_stand_in.png,$(addprefix --stand-in ,$(METAL_STAND_IN_NETS)))
+
+# The 1.4 layout has the used spares but none of the new nets, so the marks
+# must fail on it, naming those nets.
+metal-picture-bad:
+	$(call layout_picture,spares,$(SPARE_RESULTS)/6_final.def,$(PICTURE_DIR)/spare_layout.png)
+	status=0; $(PYTHON_EXE) scripts/metal_marks.py --lef $(PICTURE_LEF) --existing $(PICTURE_DIR)/spare_layout.png \
+	  $(SPARE_RESULTS)/6_final.def flow/metal_plan.tsv $(PICTURE_DIR)/metal_bad.png > $(PICTURE_DIR)/metal_bad.txt 2>&1 || status=$$?; \
+	cat $(PICTURE_DIR)/metal_bad.txt; \
+	if [ $$status -eq 0 ] || ! grep -q 'metal_marks: FAIL .* new nets are not in .*: metal_net_' $(PICTURE_DIR)/metal_bad.txt; then \
+	  echo "metal-picture-bad: the marks did not fail on the missing new nets (exit $$status)"; exit 1; fi; \
+	echo "metal-picture-bad: the marks failed on the missing new nets, as they must"

@@ -270,10 +270,13 @@ if {$count != [dict size $start_cells]} {
   fail "[expr {[dict size $start_cells] - $count}] cells were removed"
 }
 
-# Changed nets lose their wires; the routing stage lays them again
+# Changed nets lose their wires and the routing stage lays them again,
+# except the leaf of the new register, which keeps its 1.4 wiring for the
+# router to extend to the new clock pin. Laid again from nothing, the leaf
+# moved its other sinks by up to 3 ps at SS_eol.
 dict for {name net} $touched {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && $name ne $leaf_name} {
     odb::dbWire_destroy $wire
   }
 }
@@ -299,7 +302,14 @@ report_checks -path_delay max -through [get_pins spare_c007_aoi21_0/A1] -format 
 
 set channel [open [setting METAL_NETS_OUT] w]
 foreach name [lsort [dict keys $touched]] {
-  puts $channel [expr {[dict exists $new_nets $name] ? "new" : "existing"}]\t$name
+  if {[dict exists $new_nets $name]} {
+    set kind new
+  } elseif {$name eq $leaf_name} {
+    set kind extended
+  } else {
+    set kind existing
+  }
+  puts $channel $kind\t$name
 }
 close $channel
 

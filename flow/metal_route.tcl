@@ -25,10 +25,13 @@ set changed [dict create]
 foreach line [split [read -nonewline $channel] \n] {
   lassign [split $line \t] kind name
   set net [$block findNet $name]
-  if {$net eq "NULL" || $kind ni {new existing}} {
+  if {$net eq "NULL" || $kind ni {new existing extended}} {
     fail "no net $name ($kind)"
   }
-  if {[$net getWire] ne "NULL"} {
+  if {$kind eq "extended" && [$net getWire] eq "NULL"} {
+    fail "extended net $name has lost its wire"
+  }
+  if {$kind ne "extended" && [$net getWire] ne "NULL"} {
     fail "changed net $name still has a wire"
   }
   dict set changed $name $net

@@ -16,6 +16,12 @@ set report_file  [setting HOLD_REPORT]
 set cells_file   [setting HOLD_CELLS]
 set spare_names  [setting HOLD_SPARES]
 
+# Spares that a metal change wired into the logic, none by default
+set used_names {}
+if {[info exists ::env(HOLD_SPARES_USED)]} {
+  set used_names $::env(HOLD_SPARES_USED)
+}
+
 if {[catch {
   foreach lef $lefs {
     read_lef $lef
@@ -80,6 +86,10 @@ proc is_spare {inst} {
   return [string match $::spare_names [plain_name $inst]]
 }
 
+proc is_used_spare {inst} {
+  return [dict exists $::used_spares [plain_name $inst]]
+}
+
 proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -110,6 +120,35 @@ proc output_nets {inst} {
 }
 
 # ==============================================================================
+# Spares in use
+# ==============================================================================
+
+# Each name must be an added cell of the layout that the spare pattern matches
+set used_spares [dict create]
+foreach name $used_names {
+  if {[dict exists $used_spares $name]} {
+    fail "$name is named twice in HOLD_SPARES_USED"
+  }
+  dict set used_spares $name 0
+}
+if {[dict size $used_spares]} {
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[dict exists $used_spares $name]} {
+      if {![is_spare $inst] || [dict exists $synthesized $name]} {
+        fail "$name in HOLD_SPARES_USED is not a spare"
+      }
+      dict set used_spares $name 1
+    }
+  }
+}
+dict for {name found} $used_spares {
+  if {!$found} {
+    fail "$name in HOLD_SPARES_USED is no instance of $def_file"
+  }
+}
+
+# ==============================================================================
 # Clock side
 # ==============================================================================
 
@@ -125,13 +164,13 @@ proc is_clock_sink {iterm} {
 }
 
 # Every cell that drives a clock pin through buffers, inverters and clock
-# gates is on the clock side, whatever its name. The clock pins of spare
-# flip-flops are left out, because they sit on their cluster's tie net.
+# gates is on the clock side, whatever its name. The clock pins of free
+# spare flip-flops are left out, because they sit on their cluster's tie net.
 set clock_cells [dict create]
 set clock_nets  [dict create]
 set pending {}
 foreach inst [$block getInsts] {
-  if {[is_spare $inst]} {
+  if {[is_spare $inst] && ![is_used_spare $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -279,7 +318,8 @@ proc data_class {inst} {
 # On the clock side only the tree builder's own buffers are left out. The
 # hooks' buffers (axi_clk_delay, macro_clock_leaf) count as hold whatever their
 # purpose, because a clock-side delay moves skew and can replace hold buffers
-# on the data side unseen.
+# on the data side unseen. Given the spares in use, the spare row is split
+# into used and free.
 set repair_names {^(rebuffer|split|load_slew|max_cap|max_length|wire|fanout|remap|clone)[0-9]+$}
 set port_names   {^(input|output)[0-9]+$}
 set scan_names   {^scan_(en|out_end|out_buffer)_}
@@ -291,7 +331,12 @@ proc kind_of {inst} {
   set master [$inst getMaster]
   set type   [$master getType]
   if {[is_spare $inst]} {
-    return {spare 0}
+    if {[dict size $::used_spares] == 0} {
+      return {spare 0}
+    } elseif {[is_used_spare $inst]} {
+      return {spare_used 0}
+    }
+    return {spare_free 0}
   } elseif {$type eq "CORE_SPACER"} {
     return {filler 0}
   } elseif {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}} {
@@ -326,6 +371,10 @@ proc kind_of {inst} {
 # ==============================================================================
 
 set kinds   {hold_buffer delay_cell named_delay unnamed_buffer clock_delay clock_tree repair port_buffer scan_hook tie other_logic spare filler tap}
+if {[dict size $used_spares]} {
+  set at    [lsearch $kinds spare]
+  set kinds [lreplace $kinds $at $at spare_used spare_free]
+}
 set classes {header_inputs other_inputs scan_links macro_inputs gate_enables outputs others clock_side}
 foreach kind $kinds {
   set kind_count($kind) 0
@@ -343,6 +392,7 @@ set cell_area  0.0
 set rows {}
 set masters [dict create]
 set spare_masters [dict create]
+set used_masters  [dict create]
 foreach inst [$block getInsts] {
   incr instances
   set master [$inst getMaster]
@@ -358,7 +408,9 @@ foreach inst [$block getInsts] {
   lassign [kind_of $inst] kind hold
   incr kind_count($kind)
   set kind_area($kind) [expr {$kind_area($kind) + $area}]
-  if {$kind eq "spare"} {
+  if {$kind eq "spare_used"} {
+    dict incr used_masters [$master getName]
+  } elseif {$kind in {spare spare_free}} {
     dict incr spare_masters [$master getName]
   }
   if {!$hold} {
@@ -407,6 +459,9 @@ set out [open $report_file.new w]
 puts $out "layout       $def_file"
 puts $out "synthesized  $netlist_file"
 puts $out "spare names  $spare_names"
+if {[dict size $used_spares]} {
+  puts $out [format "spares used  %7d named" [dict size $used_spares]]
+}
 puts $out [format "instances    %7d in the layout, %d of them synthesized, %d added" $instances $matched $added]
 puts $out [format "absent       %7d synthesized instances not in the layout" [expr {[dict size $synthesized] - $matched}]]
 puts $out [format "clock nets   %7d" [dict size $clock_nets]]
@@ -424,7 +479,10 @@ foreach class $classes {
 puts $out [format "%-16s %6d %12.2f" total $hold_count $hold_area]
 puts $out ""
 put_masters $out "hold master" $masters
-if {[dict size $spare_masters]} {
+if {[dict size $used_spares]} {
+  put_masters $out "used spare master" $used_masters
+  put_masters $out "free spare master" $spare_masters
+} elseif {[dict size $spare_masters]} {
   put_masters $out "spare master" $spare_masters
 }
 puts $out [format "standard cells %6d, %.2f um2 (fillers, taps and macros left out)" $cell_count $cell_area]

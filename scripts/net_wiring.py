@@ -7,8 +7,9 @@
 usage: net_wiring.py --base START.def --new CHANGED.def --changed NETS.txt
                      [--report FILE]
 
-NETS.txt lists 'new NAME' or 'existing NAME' a line, as the metal-only edit
-writes it. Every cell of the start must stand in the changed layout with
+NETS.txt lists 'new NAME', 'existing NAME' or 'extended NAME' a line, as
+the metal-only edit writes it; an extended net keeps its wiring and gains
+some, and is compared as an existing one. Every cell of the start must stand in the changed layout with
 the same entry (master, status, place, orientation), and no cell may be
 added. Every net of the start that is not listed must have exactly the
 same connections and wiring; every net of the changed layout that the start
@@ -79,9 +80,9 @@ def read_changed(path):
         raise ReadError(f"cannot read {path}: {error}")
     for number, line in enumerate(lines, 1):
         words = line.split("\t")
-        if len(words) != 2 or words[0] not in ("new", "existing"):
+        if len(words) != 2 or words[0] not in ("new", "existing", "extended"):
             raise ReadError(f"{path} line {number}: unparsed line {line[:80]}")
-        changed[words[1].replace("\\", "")] = words[0]
+        changed[words[1].replace("\\", "")] = "new" if words[0] == "new" else "existing"
     if not changed:
         raise ReadError(f"{path} names no net")
     return changed

@@ -113,7 +113,7 @@ def library_cell(cells, instance):
 # Census
 # ============================================================================
 
-def census(instances, cells):
+def census(instances, cells, used=()):
     spares = [instance for instance in instances if instance.spare]
     if not spares:
         raise CensusError("no spare_* cell in the netlist")
@@ -131,6 +131,29 @@ def census(instances, cells):
     for spare in spares:
         if spare.cluster is None:
             problems.append(f"{spare.name} is not named spare_CLUSTER_NAME")
+
+    # Spares in use, off their tie nets
+    by_name = {gate.name: gate for gate in gates}
+    in_use = []
+    for name in used:
+        if name not in by_name:
+            problems.append(f"{name} is in use, but no spare gate of the netlist has that name")
+        elif by_name[name] in in_use:
+            problems.append(f"{name} is named in use twice")
+        else:
+            in_use.append(by_name[name])
+    for gate in in_use:
+        cell = library_cell(cells, gate)
+        if not any(gate.pins.get(pin) for pin in cell.outputs):
+            problems.append(f"{gate.name} is in use with no output on a net")
+        for pin in cell.inputs:
+            net = gate.pins.get(pin)
+            if not net:
+                problems.append(f"{gate.name} is in use with input {pin} open")
+            elif net in tie_nets:
+                problems.append(f"{gate.name} is in use with input {pin} on {net}, the tie net of cluster {tie_nets[net]}")
+    gates = [gate for gate in gates if gate not in in_use]
+
     for gate in gates:
         cell = library_cell(cells, gate)
         for pin in cell.outputs:
@@ -160,6 +183,14 @@ def census(instances, cells):
     for cell, number in sorted(Counter(gate.cell for gate in gates).items()):
         lines.append(f"  {cell:<28} {number}")
     lines.append("outputs unconnected, inputs on the tie net of their own cluster")
+    if in_use:
+        lines.append(f"in use          {len(in_use)}")
+        for gate in in_use:
+            if library_cell(cells, gate).register:
+                lines.append(f"  flip-flop      {gate.name}")
+        for cell, number in sorted(Counter(gate.cell for gate in in_use).items()):
+            lines.append(f"  {cell:<28} {number}")
+        lines.append("in use: outputs on nets, inputs off the tie nets")
     return lines
 
 
@@ -198,26 +229,98 @@ def move_load(text, instances, cells):
     return text, note
 
 
+# ============================================================================
+# Input of a spare in use put back on its tie net
+# ============================================================================
+
+def tie_input(text, instances, cells, target):
+    cell_name, _, pin = target.rpartition("/")
+    gate = next((instance for instance in instances if instance.name == cell_name), None)
+    if gate is None or not gate.spare or gate.cluster is None:
+        raise CensusError(f"{cell_name} is no spare cell of the netlist")
+    if pin not in library_cell(cells, gate).inputs:
+        raise CensusError(f"{gate.cell} has no input {pin}")
+    ties = [instance for instance in instances if instance.cluster == gate.cluster and instance.spare
+            and not library_cell(cells, instance).inputs and library_cell(cells, instance).outputs]
+    nets = [tie.pins[output] for tie in ties for output in library_cell(cells, tie).outputs if tie.pins.get(output)]
+    if not nets:
+        raise CensusError(f"cluster {gate.cluster} has no tie net")
+    net = nets[0]
+    if gate.pins.get(pin) == net:
+        raise CensusError(f"{gate.name} pin {pin} is on {net} already")
+
+    start, end = gate.span
+    text = text[:start] + gate.render({**gate.pins, pin: net}) + text[end:]
+    note = f"{gate.name} pin {pin} moved from {gate.pins.get(pin) or 'no net'} back to {net}, the tie net of cluster {gate.cluster}"
+    return text, note
+
+
+# ============================================================================
+# Spare flip-flop renamed as a register of the reference
+# ============================================================================
+
+# The checker pairs registers by name before it tries behaviour, so a spare
+# flip-flop that a metal change takes into use gets the reference's name.
+def rename_registers(text, instances, cells, pairs, reference):
+    _, reference_instances = read_netlist(reference)
+    registers = {instance.name for instance in reference_instances if library_cell(cells, instance).register}
+    names = {instance.name for instance in instances}
+    notes = []
+    edits = []
+    for pair in pairs:
+        spare_name, _, register = pair.partition("=")
+        spare = next((instance for instance in instances if instance.name == spare_name), None)
+        if spare is None or not spare.spare or not library_cell(cells, spare).register:
+            raise CensusError(f"{spare_name} is no spare flip-flop of the netlist")
+        if register not in registers:
+            raise CensusError(f"{register} is no register of {reference}")
+        if register in names:
+            raise CensusError(f"{register} is in the netlist already")
+        names.add(register)
+        spare.written_name = register if re.fullmatch(r"[A-Za-z_][\w$]*", register) else f"\\{register}"
+        edits.append((spare.span, spare.render(spare.pins)))
+        notes.append(f"{spare_name} renamed {register}")
+    for (start, end), replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    return text, notes
+
+
 def main():
     parser = argparse.ArgumentParser(description="Census of the spare_* cells of a flat netlist.")
-    parser.add_argument("action", choices=["census", "move"])
+    parser.add_argument("action", choices=["census", "move", "tie", "rename"])
     parser.add_argument("netlist")
-    parser.add_argument("target", nargs="?", help="copy written by move")
+    parser.add_argument("target", nargs="?", help="copy written by move, tie or rename")
     parser.add_argument("--libs", required=True, help="Liberty files, separated by spaces")
+    parser.add_argument("--used", default="", help="spare gates in use, separated by spaces")
+    parser.add_argument("--pin", help="CELL/PIN that tie puts back on its tie net")
+    parser.add_argument("--pair", action="append", default=[], help="SPARE=REGISTER for rename")
+    parser.add_argument("--reference", help="netlist that holds the registers of rename")
     arguments = parser.parse_args()
-    if (arguments.action == "move") != bool(arguments.target):
-        parser.error("move takes a target, census none")
+    if (arguments.action != "census") != bool(arguments.target):
+        parser.error("move, tie and rename take a target, census none")
+    if (arguments.action == "tie") != bool(arguments.pin):
+        parser.error("--pin goes with tie alone")
+    if (arguments.action == "rename") != bool(arguments.pair and arguments.reference):
+        parser.error("--pair and --reference go with rename alone")
+    if arguments.used and arguments.action != "census":
+        parser.error("--used goes with census alone")
 
     try:
         cells = read_cells(arguments.libs.split())
         text, instances = read_netlist(arguments.netlist)
         if arguments.action == "census":
-            lines = census(instances, cells)
+            lines = census(instances, cells, arguments.used.split())
         else:
-            text, note = move_load(text, instances, cells)
+            if arguments.action == "move":
+                text, note = move_load(text, instances, cells)
+                lines = [note]
+            elif arguments.action == "tie":
+                text, note = tie_input(text, instances, cells, arguments.pin)
+                lines = [note]
+            else:
+                text, lines = rename_registers(text, instances, cells, arguments.pair, arguments.reference)
             with open(arguments.target, "w") as handle:
                 handle.write(text)
-            lines = [note]
     except (OSError, CensusError) as error:
         for line in str(error).splitlines():
             print(f"spares: FAIL {line}")

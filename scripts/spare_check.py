@@ -16,12 +16,20 @@ import clock_wiring  # noqa: E402
 from clock_wiring import ReadError  # noqa: E402
 
 RULES          = ("names", "ties", "outputs", "scan", "distance", "counts", "wiring")
+USED_RULES     = ("names", "ties", "used", "outputs", "scan", "distance", "counts", "wiring")
 FILL_PREFIXES  = ("FILLER", "DECAP")
 FLOP_PREFIXES  = ("SDFH",)
 SPARE_PREFIX   = "spare_"
 SPARE_NAME     = re.compile(r"spare_(c\d+)_(?:(tie)|([a-z0-9]+)_(\d+))$")
 PLAN_HEADER    = ["cluster", "instance", "master", "function", "x_um", "y_um", "orient", "region"]
 CHAIN_HEADER   = ["chain", "clock", "position", "instance"]
+USED_HEADER    = ["cell", "pin", "connection", "purpose"]
+NEW_NET        = "new:"
+TIE_NET        = re.compile(r"spare_c\d+_low$")
+SCAN_INPUT     = "SI"
+WIRING_START   = re.compile(r"^\s*\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\s")
+WIRING_WORD    = re.compile(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\s")
+UNPLANNED_NET  = "metal_net_unplanned"
 WIRING_STATUS  = {"ROUTED", "FIXED", "COVER", "SHIELD"}
 TURNED         = {"E", "W", "FE", "FW"}
 EXAMPLES       = 3
@@ -207,6 +215,104 @@ def read_chains(path):
     return rows
 
 
+def read_used(path):
+    if not os.path.isfile(path):
+        raise ReadError(f"{path} not found")
+    rows = []
+    seen = set()
+    header = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if not header:
+                if fields != USED_HEADER:
+                    raise ReadError(f"{path}:{number}: the header is not {' '.join(USED_HEADER)}")
+                header = True
+                continue
+            if len(fields) != len(USED_HEADER) or not all(fields[:3]):
+                raise ReadError(f"{path}:{number}: expected {len(USED_HEADER)} fields")
+            cell, pin, connection, _ = fields
+            if (cell, pin) in seen:
+                raise ReadError(f"{path}:{number}: {cell}/{pin} listed twice")
+            if not connection.startswith(NEW_NET) and "/" not in connection:
+                raise ReadError(f"{path}:{number}: connection {connection} is neither INSTANCE/PIN nor {NEW_NET}NAME")
+            seen.add((cell, pin))
+            rows.append((cell, pin, connection))
+    if not header:
+        raise ReadError(f"{path}: no header {' '.join(USED_HEADER)}")
+    if not any(cell.startswith(SPARE_PREFIX) for cell, _, _ in rows):
+        raise ReadError(f"{path} uses no spare")
+    return rows
+
+
+def pins_on_nets(layout, wanted):
+    found = defaultdict(list)
+    for name, net in layout.nets.items():
+        for conn in net.conns:
+            if conn in wanted:
+                found[conn].append(name)
+    return found
+
+
+class Change:
+    """A metal plan resolved on the base layout, with cells by DEF name."""
+
+    def __init__(self, rows, base_layout, library):
+        names = {plain(name): name for name in base_layout.components}
+        self.rows = []
+        self.masters = {}
+        for cell, pin, connection in rows:
+            if cell not in names:
+                raise ReadError(f"{cell} of the metal plan is no cell of the base layout")
+            master = base_layout.components[names[cell]]
+            if pin not in library.master(master):
+                raise ReadError(f"{cell} has no pin {pin}")
+            self.rows.append((names[cell], pin, connection))
+            self.masters[names[cell]] = master
+
+        # INSTANCE/PIN is the net on that pin before the change
+        references = {}
+        for _, _, connection in self.rows:
+            if not connection.startswith(NEW_NET):
+                cell, pin = connection.rsplit("/", 1)
+                if cell not in names:
+                    raise ReadError(f"connection {connection}: {cell} is no cell of the base layout")
+                references[connection] = (names[cell], pin)
+        self.moved = {(cell, pin) for cell, pin, _ in self.rows if not cell.startswith(SPARE_PREFIX)}
+        base_nets = pins_on_nets(base_layout, set(references.values()) | self.moved)
+
+        self.targets = {}
+        self.new_nets = set()
+        self.touched = set()
+        for cell, pin, connection in self.rows:
+            if connection.startswith(NEW_NET):
+                net = connection[len(NEW_NET):]
+                if not net or net in base_layout.nets:
+                    raise ReadError(f"new net {net} of {plain(cell)}/{pin} is a net of the base layout")
+                self.new_nets.add(net)
+            else:
+                nets = base_nets.get(references[connection], [])
+                if len(nets) != 1:
+                    raise ReadError(f"connection {connection} is on {len(nets)} nets of the base layout")
+                net = nets[0]
+                self.touched.add(net)
+            self.targets[(cell, pin)] = net
+
+        self.left = {}
+        for conn in sorted(self.moved):
+            nets = base_nets.get(conn, [])
+            if len(nets) > 1:
+                raise ReadError(f"{plain(conn[0])}/{conn[1]} is on {len(nets)} nets of the base layout")
+            self.left[conn] = nets[0] if nets else None
+        self.touched |= {net for net in self.left.values() if net}
+
+        self.used = sorted({cell for cell, _, _ in self.rows if cell.startswith(SPARE_PREFIX)})
+        self.touched |= {f"spare_{cluster_of(name)[0]}_low" for name in self.used}
+        self.flops = [name for name in self.used if self.masters[name].startswith(FLOP_PREFIXES)]
+
+
 # ==============================================================================
 # Geometry
 # ==============================================================================
@@ -301,7 +407,8 @@ def rule_names(spare, plan, placement, units):
     return ok, text, details
 
 
-def rule_ties(spare, layout, library):
+# Pins of used spares are left to the used rule.
+def rule_ties(spare, layout, library, used=()):
     pin_nets = defaultdict(list)
     for net_name, net in layout.nets.items():
         for instance, pin in net.conns:
@@ -323,7 +430,7 @@ def rule_ties(spare, layout, library):
         tie_net = f"spare_{cluster}_low"
         expected = set()
         for name in sorted(clusters[cluster]):
-            if name == tie:
+            if name == tie or name in used:
                 continue
             cells += 1
             for pin in library.inputs(spare[name]):
@@ -340,12 +447,12 @@ def rule_ties(spare, layout, library):
         if net is None or len(drivers) != 1 or drivers[0] not in net.conns:
             undriven.append(tie_net)
         if net is not None:
-            others = sorted(set(net.conns) - expected - set(drivers))
+            others = sorted(conn for conn in set(net.conns) - expected - set(drivers) if conn[0] not in used)
             foreign += [f"{plain(instance)}/{pin} on {tie_net}" for instance, pin in others]
 
     ok = not (wrong or open_inputs or foreign or undriven)
     if ok:
-        text = (f"{tied} inputs of {cells} spare cells on their cluster's tie net, "
+        text = (f"{tied} inputs of {cells} {'free ' if used else ''}spare cells on their cluster's tie net, "
                 f"{len(clusters)} tie nets each driven by its tie cell and holding no other pin")
     else:
         text = (f"{counted(len(wrong), 'input')} on another net, {len(open_inputs)} open, "
@@ -359,11 +466,51 @@ def rule_ties(spare, layout, library):
     return ok, text, details, pin_nets
 
 
-def rule_outputs(spare, library, pin_nets):
+def rule_used(change, spare, layout, library):
+    missing = [name for name in change.used if name not in spare]
+    unlisted = [f"{name}/{pin}" for name in change.used if name in spare
+                for pin in library.inputs(spare[name]) + library.outputs(spare[name])
+                if (name, pin) not in change.targets]
+
+    nets = pins_on_nets(layout, set(change.targets))
+    off = []
+    tied = 0
+    moved_off = []
+    for (cell, pin), net in sorted(change.targets.items()):
+        found = nets.get((cell, pin), [])
+        if found == [net]:
+            continue
+        where = plain(found[0]) if found else "no net"
+        text = f"{plain(cell)}/{pin} on {where} for {plain(net)}"
+        if (cell, pin) in change.moved:
+            moved_off.append(text)
+        else:
+            off.append(text)
+            tied += found == [f"spare_{cluster_of(cell)[0]}_low"]
+
+    spare_pins = len(change.targets) - len(change.moved)
+    ok = not (missing or unlisted or off or moved_off)
+    if ok:
+        text = (f"{spare_pins} pins of {len(change.used)} used spares and "
+                f"{counted(len(change.moved), 'moved pin')} of existing cells on their planned nets; "
+                f"every signal pin of the used spares listed")
+    else:
+        text = (f"{counted(len(off), 'pin')} of the used spares off the planned net ({tied} on the tie net), "
+                f"{len(unlisted)} unlisted, {counted(len(moved_off), 'moved pin')} off the planned net, "
+                f"{counted(len(missing), 'used spare')} not in the layout")
+    details = []
+    for label, items in (("off the planned net", off), ("unlisted", unlisted),
+                         ("moved pins off the planned net", moved_off), ("not in the layout", missing)):
+        if items:
+            details.append(f"{label}: {listed(items)}")
+    return ok, text, details
+
+
+def rule_outputs(spare, library, pin_nets, used=()):
     count = 0
     connected = []
     for name in sorted(spare):
-        if cluster_of(name)[1] == "tie":
+        if cluster_of(name)[1] == "tie" or name in used:
             continue
         for pin in library.outputs(spare[name]):
             count += 1
@@ -371,7 +518,7 @@ def rule_outputs(spare, library, pin_nets):
                 connected.append(f"{name}/{pin} on {plain(pin_nets[(name, pin)][0])}")
     if connected:
         return False, f"{counted(len(connected), 'output')} of {count} on a net", [f"connected: {listed(connected)}"]
-    return True, f"{count} outputs of the spare cells open", []
+    return True, f"{count} outputs of the {'free ' if used else ''}spare cells open", []
 
 
 def rule_scan(spare, chains):
@@ -384,6 +531,53 @@ def rule_scan(spare, chains):
             [f"in a chain: {listed(found)}"]
     return True, (f"no spare among the {len(chains)} registers of {chain_count} chains; no spare pin reaches "
                   f"a scan input, since the tie and output rules keep spare pins off every other net"), []
+
+
+# A used flip-flop stands in its chain just before the register whose scan
+# input the plan puts on the flip-flop's output, or last when there is none.
+def rule_scan_used(change, chains, library):
+    used = {plain(name) for name in change.flops}
+    found = [f"{instance} (chain {chain})" for chain, _, _, instance in chains
+             if instance.startswith(SPARE_PREFIX) and instance not in used]
+
+    order = defaultdict(list)
+    for chain, _, position, instance in chains:
+        order[chain].append((int(position), instance))
+    following = {}
+    places = Counter()
+    for chain, entries in order.items():
+        entries.sort()
+        for index, (_, instance) in enumerate(entries):
+            places[instance] += 1
+            following[instance] = (chain, entries[index + 1][1] if index + 1 < len(entries) else None)
+
+    missing = []
+    misplaced = []
+    for name in change.flops:
+        if places[plain(name)] == 0:
+            missing.append(plain(name))
+            continue
+        outputs = {change.targets[(name, pin)] for pin in library.outputs(change.masters[name])
+                   if (name, pin) in change.targets}
+        fed = sorted(plain(cell) for cell, pin, _ in change.rows
+                     if pin == SCAN_INPUT and change.targets[(cell, pin)] in outputs)
+        chain, after = following[plain(name)]
+        if places[plain(name)] > 1:
+            misplaced.append(f"{plain(name)} in the chain table {places[plain(name)]} times")
+        elif len(fed) > 1 or (fed[0] if fed else None) != after:
+            misplaced.append(f"{plain(name)} (chain {chain}) before {after or 'the chain end'}, "
+                             f"plan {' '.join(fed) or 'the chain end'}")
+
+    chain_count = len(order)
+    if found or missing or misplaced:
+        text = (f"{counted(len(found), 'spare')} in the chain table of {len(chains)} registers but not used, "
+                f"{counted(len(missing), 'used flip-flop')} missing, {len(misplaced)} out of place")
+        details = [f"{label}: {listed(items)}" for label, items in
+                   (("not used", found), ("missing", missing), ("out of place", misplaced)) if items]
+        return False, text, details
+    return True, (f"{counted(len(change.flops), 'used flip-flop')} among the {len(chains)} registers of "
+                  f"{chain_count} chains, each just before the register that the plan feeds from it; "
+                  f"no free spare in a chain"), []
 
 
 def rule_distance(placement, mix, sizes, units, options, control):
@@ -417,20 +611,25 @@ def rule_distance(placement, mix, sizes, units, options, control):
     return not over, text, details, worst
 
 
-def rule_counts(spare, layout, base_layout, placement, base_placement, options):
+# A change on the spares adds no tie net, so its tie nets are those that
+# the layout still holds.
+def rule_counts(spare, layout, base_layout, placement, base_placement, options, change=None):
     clusters = {cluster_of(name)[0] for name in spare}
     ties = sum(1 for name in spare if cluster_of(name)[1] == "tie")
     removed = [name for name, cell in base_placement.cells.items()
                if is_fill(cell[0]) and name not in placement.cells]
     added = [name for name, cell in placement.cells.items()
              if is_fill(cell[0]) and name not in base_placement.cells]
-    new_nets = [name for name in layout.nets if name not in base_layout.nets]
+    if change:
+        tie_nets = [name for name in layout.nets if TIE_NET.match(name)]
+    else:
+        tie_nets = [name for name in layout.nets if name not in base_layout.nets]
     figures = (("clusters", len(clusters), options.clusters),
                ("spare cells", len(spare) - ties, options.spare_cells),
                ("tie cells", ties, options.tie_cells),
                ("fill removed", len(removed), options.fill_removed),
                ("fill added", len(added), options.fill_added),
-               ("tie nets", len(new_nets), options.tie_nets))
+               ("tie nets", len(tie_nets), options.tie_nets))
     wrong = [f"{label} {found} (plan {planned})" for label, found, planned in figures if found != planned]
     if wrong:
         return False, ", ".join(wrong), []
@@ -439,24 +638,30 @@ def rule_counts(spare, layout, base_layout, placement, base_placement, options):
 
 # The nets of 1.3 are compared shape by shape. Pins of spare cells are
 # left out of the pin comparison, because the tie and output rules judge
-# them.
-def rule_wiring(layout, base_layout, library, placement, base_placement, plan, sizes, options):
+# them. With a metal plan, the moved pins are left to the used rule, and
+# spare cells, fill and tie nets of the base to the names and counts rules.
+def rule_wiring(layout, base_layout, library, placement, base_placement, plan, sizes, options, change=None):
     units = layout.units
+    moved_pins = change.moved if change else set()
     other_wiring = []
     other_pins = []
     removed_nets = []
     for name, base_net in base_layout.nets.items():
         net = layout.nets.get(name)
         if net is None:
-            removed_nets.append(plain(name))
+            if not (change and TIE_NET.match(name)):
+                removed_nets.append(plain(name))
             continue
         before = clock_wiring.wiring_shapes(base_layout, library, name)
         after = clock_wiring.wiring_shapes(layout, library, name)
         if before != after or base_net.rule != net.rule:
             text, examples = clock_wiring.difference(before, after, units, 1)
             other_wiring.append((plain(name), text, examples))
-        pins = {conn for conn in net.conns if not conn[0].startswith(SPARE_PREFIX)}
-        if pins != set(base_net.conns):
+        pins = {conn for conn in net.conns if not conn[0].startswith(SPARE_PREFIX) and conn not in moved_pins}
+        base_pins = set(base_net.conns)
+        if change:
+            base_pins = {conn for conn in base_pins if not conn[0].startswith(SPARE_PREFIX) and conn not in moved_pins}
+        if pins != base_pins:
             other_pins.append(plain(name))
 
     special = []
@@ -477,8 +682,12 @@ def rule_wiring(layout, base_layout, library, placement, base_placement, plan, s
     other_master = []
     removed_cells = []
     for name, cell in base_placement.cells.items():
+        if change and name.startswith(SPARE_PREFIX):
+            continue
         now = placement.cells.get(name)
         if now is None:
+            if change and is_fill(cell[0]):
+                continue
             if is_fill(cell[0]) and cell[1] != "UNPLACED":
                 x1, y1, x2, y2 = box(cell, sizes, units)
                 if any(b[0] < x2 and x1 < b[2] and b[1] < y2 and y1 < b[3] for b in spare_boxes.get(y1, [])):
@@ -491,29 +700,54 @@ def rule_wiring(layout, base_layout, library, placement, base_placement, plan, s
     added_cells = [plain(name) for name, cell in placement.cells.items()
                    if name not in base_placement.cells and not name.startswith(SPARE_PREFIX) and not is_fill(cell[0])]
 
-    problems = (("1.3 nets removed", removed_nets), ("nets with other pins", other_pins),
+    base_label = "base" if change else "1.3"
+    problems = ((f"{base_label} nets removed", removed_nets), ("nets with other pins", other_pins),
                 ("special nets with other wiring", special), ("cells moved", moved),
                 ("cells of another master", other_master), ("cells removed", removed_cells),
                 ("cells added", added_cells))
-    ok = len(other_wiring) == options.nets_changed and not any(items for _, items in problems)
-    text = (f"{counted(len(other_wiring), 'existing net')} with other wiring (plan {options.nets_changed}) of "
-            f"{len(base_layout.nets)} compared; {len(new_nets)} new nets apart, {wired} of them wired; ")
     faults = [f"{len(items)} {label}" for label, items in problems if items]
-    if faults:
-        text += ", ".join(faults)
-    else:
-        text += (f"{len(base_placement.special)} special nets and the pins of every net as in 1.3; "
-                 f"no 1.3 cell moved, resized or removed but fill under spares")
+    text = (f"{counted(len(other_wiring), 'existing net')} with other wiring (plan {options.nets_changed}) of "
+            f"{len(base_layout.nets)} compared")
 
     # clock_wiring calls the two layouts base and eco
     def named(text):
+        if change:
+            return text.replace("only in eco", "only in layout")
         return text.replace("only in base", "only in 1.3").replace("only in eco", "only in spares")
 
+    if change:
+        changed = {name for name, _, _ in other_wiring}
+        touched = {plain(net) for net in change.touched}
+        outside = [entry for entry in other_wiring if entry[0] not in touched]
+        unchanged = sorted(touched - changed)
+        unplanned = [plain(name) for name in new_nets if name not in change.new_nets]
+        missing = sorted(plain(name) for name in change.new_nets if name not in layout.nets)
+        unwired = sorted(plain(name) for name in change.new_nets if name in layout.nets and not layout.nets[name].wiring)
+        planned = (("unchanged touched nets", unchanged), ("new nets not in the plan", unplanned),
+                   ("new nets of the plan missing", missing), ("new nets unwired", unwired))
+        ok = (len(other_wiring) == options.nets_changed and not outside
+              and not any(items for _, items in problems + planned))
+        text += (f", {len(outside)} outside the {len(change.touched)} touched nets of the plan, "
+                 f"{len(unchanged)} of these unchanged; {len(new_nets)} new nets, {len(unplanned)} not in the plan, "
+                 f"{len(missing)} of the plan missing, {len(unwired)} unwired; ")
+        text += ", ".join(faults) if faults else (
+            f"{len(base_placement.special)} special nets and the pins of every net as in the base but the "
+            f"moved pins; no cell moved, resized, removed or added")
+        shown = outside
+    else:
+        planned = ()
+        ok = len(other_wiring) == options.nets_changed and not any(items for _, items in problems)
+        text += f"; {len(new_nets)} new nets apart, {wired} of them wired; "
+        text += ", ".join(faults) if faults else (
+            f"{len(base_placement.special)} special nets and the pins of every net as in 1.3; "
+            f"no 1.3 cell moved, resized or removed but fill under spares")
+        shown = other_wiring
+
     details = []
-    for name, difference, examples in other_wiring[:EXAMPLES]:
+    for name, difference, examples in shown[:EXAMPLES]:
         details.append(f"other wiring: {name} {named(difference)}")
         details += [f"  {named(line.strip())}" for line in examples]
-    details += [f"{label}: {listed(items)}" for label, items in problems if items]
+    details += [f"{label}: {listed(items)}" for label, items in problems + planned if items]
     return ok, text, details
 
 
@@ -546,26 +780,38 @@ def check(options, say):
     control = tuple(prefix + "." for prefix in options.control.split())
     if not control:
         raise ReadError("no control modules given")
+    change = Change(read_used(options.used), base_layout, library) if options.used else None
+    rules = USED_RULES if change else RULES
     say(f"spare_check: layout {options.def_file}, {len(layout.components)} cells, {len(layout.nets)} nets")
-    say(f"spare_check: 1.3    {options.base}, {len(base_layout.components)} cells, {len(base_layout.nets)} nets")
+    say(f"spare_check: {'base' if change else '1.3 '}   {options.base}, "
+        f"{len(base_layout.components)} cells, {len(base_layout.nets)} nets")
+    if change:
+        say(f"spare_check: used   {options.used}, {len(change.used)} spares used, "
+            f"{counted(len(change.moved), 'pin')} of existing cells moved, {len(change.new_nets)} new nets")
 
     spare = {name: master for name, master in layout.components.items() if name.startswith(SPARE_PREFIX)}
     for master in set(spare.values()):
         library.master(master)
+    used = set(change.used) if change else set()
 
     results = {}
     results["names"] = rule_names(spare, plan, placement, units)
-    ok, text, details, pin_nets = rule_ties(spare, layout, library)
+    ok, text, details, pin_nets = rule_ties(spare, layout, library, used)
     results["ties"] = (ok, text, details)
-    results["outputs"] = rule_outputs(spare, library, pin_nets)
-    results["scan"] = rule_scan(spare, chains)
+    if change:
+        results["used"] = rule_used(change, spare, layout, library)
+        results["scan"] = rule_scan_used(change, chains, library)
+    else:
+        results["scan"] = rule_scan(spare, chains)
+    results["outputs"] = rule_outputs(spare, library, pin_nets, used)
     ok, text, details, worst = rule_distance(placement, mix, sizes, units, options, control)
     results["distance"] = (ok, text, details)
-    results["counts"] = rule_counts(spare, layout, base_layout, placement, base_placement, options)
-    results["wiring"] = rule_wiring(layout, base_layout, library, placement, base_placement, plan, sizes, options)
+    results["counts"] = rule_counts(spare, layout, base_layout, placement, base_placement, options, change)
+    results["wiring"] = rule_wiring(layout, base_layout, library, placement, base_placement, plan, sizes,
+                                    options, change)
 
     say("")
-    for rule in RULES:
+    for rule in rules:
         ok, text, details = results[rule]
         say(f"spare_check: {'PASS' if ok else 'FAIL'} {rule:<8} {text}")
         for line in details:
@@ -590,14 +836,53 @@ def check(options, say):
         if is_control in worst:
             distance, name, _ = worst[is_control]
             say(f"spare_check: {label} {distance / units:6.3f} um, limit {limit:g} um, at {name}")
+    if change:
+        for line in spare_use(spare, used, mix):
+            say(line)
 
-    failed = [rule for rule in RULES if not results[rule][0]]
+    failed = [rule for rule in rules if not results[rule][0]]
     seconds = time.time() - started
     if failed:
-        say(f"spare_check: FAIL {len(failed)} of {len(RULES)} rules ({', '.join(failed)}), {seconds:.0f} s")
+        say(f"spare_check: FAIL {len(failed)} of {len(rules)} rules ({', '.join(failed)}), {seconds:.0f} s")
         return 1
-    say(f"spare_check: PASS all {len(RULES)} rules, {seconds:.0f} s")
+    say(f"spare_check: PASS all {len(rules)} rules, {seconds:.0f} s")
     return 0
+
+
+# Clusters that still hold their whole mix free are counted, not listed.
+def spare_use(spare, used, mix):
+    functions = list(dict.fromkeys(function for function, _ in mix if function != "tie"))
+    whole = Counter()
+    for (function, _), count in mix.items():
+        whole[function] += count
+    free = defaultdict(Counter)
+    taken = Counter()
+    for name in spare:
+        cluster, function = cluster_of(name)
+        if function == "tie":
+            continue
+        counts = free[cluster]
+        if name in used:
+            taken[function] += 1
+        else:
+            counts[function] += 1
+    free_total = Counter()
+    for counts in free.values():
+        free_total.update(counts)
+
+    def by_function(counts):
+        return ", ".join(f"{function} {counts[function]}" for function in functions if counts[function])
+
+    lines = [f"spare_check: used spares {sum(taken.values())}: {by_function(taken) or 'none'}",
+             f"spare_check: free spares {sum(free_total.values())}: {by_function(free_total)}"]
+    partial = sorted(cluster for cluster, counts in free.items()
+                     if any(counts[function] != whole[function] for function in functions))
+    lines.append(f"spare_check: free spares by cluster, {len(free) - len(partial)} clusters with the whole "
+                 f"mix of {sum(whole[function] for function in functions)} free and these:")
+    lines.append("    cluster " + " ".join(f"{function:>6}" for function in functions))
+    lines += [f"    {cluster:<7} " + " ".join(f"{free[cluster][function]:6d}" for function in functions)
+              for cluster in partial]
+    return lines
 
 
 # ==============================================================================
@@ -655,6 +940,41 @@ def link(target, path):
     os.symlink(os.path.abspath(target), path)
 
 
+def move_pin(text, edits, conn, source, target):
+    start, end = text.nets[source]
+    for index in range(start, end + 1):
+        line = edits.get(index, text.lines[index])
+        if conn in line:
+            edits[index] = line.replace(conn + " ", "").replace(conn, "")
+            break
+    else:
+        raise ReadError(f"{conn} is not on {source}")
+    start, _ = text.nets[target]
+    line = edits.get(start, text.lines[start])
+    head, rest = line.split(f"- {target}", 1)
+    edits[start] = f"{head}- {target} {conn}{rest}"
+
+
+# A net statement as its connection lines and its wiring lines, which in
+# the flow's DEF start on a line of their own
+def net_parts(text, name):
+    start, end = text.nets[name]
+    lines = text.lines[start:end + 1]
+    split = next((index for index, line in enumerate(lines) if WIRING_START.match(line)), len(lines))
+    if split == len(lines) and any(WIRING_WORD.search(line) for line in lines):
+        raise ReadError(f"net {plain(name)}: wiring not on a line of its own")
+    return start, end, lines[:split], lines[split:]
+
+
+def set_wiring(text, edits, name, wiring):
+    start, end, head, _ = net_parts(text, name)
+    last = re.sub(r"\s*;\s*$", "", head[-1].rstrip("\n"))
+    lines = head[:-1] + ([last + "\n"] + wiring if wiring else [last + " ;\n"])
+    edits[start] = "".join(lines)
+    for index in range(start + 1, end + 1):
+        edits[index] = ""
+
+
 # Each copy carries one small edit aimed at one rule. The distance copy
 # drops the complete cluster that alone serves the most flip-flops, and
 # where no cluster serves any flip-flop alone it drops, one at a time, the
@@ -668,10 +988,16 @@ def write_bad_copies(options, say):
     mix = read_mix(options.mix)
     units = text.units
     control = tuple(prefix + "." for prefix in options.control.split())
+    change = None
+    if options.used:
+        base_layout = clock_wiring.read_def(options.base)
+        change = Change(read_used(options.used), base_layout, library)
+    used = set(change.used) if change else set()
     cases = {}
 
     first = sorted(plan, key=lambda name: (plan[name][0], name))
-    flop = next(name for name in first if plan[name][2] != "tie" and plan[name][1].startswith(FLOP_PREFIXES))
+    flop = next(name for name in first if plan[name][2] != "tie" and plan[name][1].startswith(FLOP_PREFIXES)
+                and name not in used)
     cluster = plan[flop][0]
     other_cluster = sorted({entry[0] for entry in plan.values()} - {cluster})[0]
 
@@ -714,9 +1040,10 @@ def write_bad_copies(options, say):
 
     # wiring: the first horizontal M2 segment of an existing net one track up
     segment = re.compile(r"^(\s+(?:NEW|\+ ROUTED) M2 \( -?\d+ )(-?\d+)( \) \( -?\d+ \* \)\s*)$")
+    planned_nets = (change.touched | change.new_nets) if change else set()
     edits = {}
     for name, (start, end) in text.nets.items():
-        if name.startswith(SPARE_PREFIX):
+        if name.startswith(SPARE_PREFIX) or name in planned_nets:
             continue
         for index in range(start, end + 1):
             match = segment.match(text.lines[index])
@@ -733,17 +1060,21 @@ def write_bad_copies(options, say):
     centres, _ = cluster_centres(placement.cells, mix, sizes, units)
     flops = flip_flops(placement.cells, sizes, units, control, options.distance_um, options.control_distance_um)
     dropped = []
+    kept = {cluster_of(name)[0] for name in used}
     while centres:
         alone = Counter()
         for _, x, y, limit, _ in flops:
             near = [key for key, (cx, cy) in centres.items() if abs(x - cx) + abs(y - cy) <= limit]
-            if len(near) == 1:
+            if len(near) == 1 and near[0] not in kept:
                 alone[near[0]] += 1
         if alone:
             dropped.append(min(alone, key=lambda key: (-alone[key], key)))
             break
         distances = nearest(flops, centres)
-        margin = max(range(len(flops)), key=lambda index: (distances[index][0] / flops[index][3], flops[index][0]))
+        free = [index for index in range(len(flops)) if distances[index][1] not in kept]
+        if not free:
+            raise ReadError("every cluster that is nearest a flip-flop holds a used spare")
+        margin = max(free, key=lambda index: (distances[index][0] / flops[index][3], flops[index][0]))
         dropped.append(distances[margin][1])
         del centres[distances[margin][1]]
     edits = {}
@@ -758,11 +1089,18 @@ def write_bad_copies(options, say):
             edits[index] = ""
     cases["distance"] = (edits, cells_dropped, len(dropped), f"clusters {' '.join(dropped)} dropped, {cells_dropped} cells")
 
+    tables = {}
+    lists = {}
+    if change:
+        used_cases(options, text, change, library, cases, tables, lists)
+
     # Folders of the copies
-    for rule in RULES:
-        folder = os.path.join(options.bad_copies, rule)
+    names = list(RULES) + [case for case in list(cases) + list(tables) + list(lists) if case not in RULES]
+    names = list(dict.fromkeys(names))
+    for case in names:
+        folder = os.path.join(options.bad_copies, case)
         os.makedirs(folder, exist_ok=True)
-        for name in ("spare.def", "plan.tsv", "scan_chains.tsv"):
+        for name in ("spare.def", "plan.tsv", "scan_chains.tsv", "used.tsv"):
             path = os.path.join(folder, name)
             if os.path.lexists(path):
                 os.remove(path)
@@ -778,17 +1116,127 @@ def write_bad_copies(options, say):
     link(options.plan, os.path.join(folder, "plan.tsv"))
     notes = {"scan": f"{flop} appended to chain {chain}"}
 
-    for rule, (edits, components_dropped, nets_dropped, note) in cases.items():
-        folder = os.path.join(options.bad_copies, rule)
+    for case, (lines, note) in list(tables.items()) + list(lists.items()):
+        folder = os.path.join(options.bad_copies, case)
+        name = "scan_chains.tsv" if case in tables else "used.tsv"
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.writelines(lines)
+        link(options.def_file, os.path.join(folder, "spare.def"))
+        notes[case] = note
+    for case, (edits, components_dropped, nets_dropped, note) in cases.items():
+        folder = os.path.join(options.bad_copies, case)
         text.write(os.path.join(folder, "spare.def"), edits, components_dropped, nets_dropped)
-        link(options.plan, os.path.join(folder, "plan.tsv"))
-        link(options.chains, os.path.join(folder, "scan_chains.tsv"))
-        notes[rule] = note
-    for rule in RULES:
-        with open(os.path.join(options.bad_copies, rule, "edit.txt"), "w") as handle:
-            handle.write(notes[rule] + "\n")
-        say(f"spare_check: bad copy {rule:<8} {notes[rule]}")
+        notes[case] = note
+    width = max(8, *(len(case) for case in names))
+    for case in names:
+        folder = os.path.join(options.bad_copies, case)
+        for name, source in (("plan.tsv", options.plan), ("scan_chains.tsv", options.chains),
+                             ("used.tsv", options.used)):
+            if source and not os.path.lexists(os.path.join(folder, name)):
+                link(source, os.path.join(folder, name))
+        with open(os.path.join(folder, "edit.txt"), "w") as handle:
+            handle.write(notes[case] + "\n")
+        say(f"spare_check: bad copy {case:<{width}} {notes[case]}")
     return 0
+
+
+# The copies for a metal plan, each with one edit aimed at one part of the
+# used, scan or wiring rule. The unrouted and unwired copies are edits of
+# routed wiring, which a layout without it already lacks.
+def used_cases(options, text, change, library, cases, tables, lists):
+    inputs = [(cell, pin) for cell, pin, _ in change.rows
+              if cell in change.used and pin in library.inputs(change.masters[cell])]
+    if not inputs:
+        raise ReadError(f"{options.used} wires no input of a used spare")
+
+    # used-tied: a used spare input left on its cluster's tie net
+    cell, pin = inputs[0]
+    tie_net = f"spare_{cluster_of(cell)[0]}_low"
+    edits = {}
+    move_pin(text, edits, f"( {cell} {pin} )", change.targets[(cell, pin)], tie_net)
+    cases["used-tied"] = (edits, 0, 0, f"{cell}/{pin} left on {tie_net}")
+
+    # used-rewired: a used spare input put on the net of another input of its cell
+    wrong = [(cell, pin, change.targets[(cell, other)]) for cell, pin in inputs for other in
+             library.inputs(change.masters[cell])
+             if (cell, other) in change.targets and change.targets[(cell, other)] != change.targets[(cell, pin)]]
+    if not wrong:
+        raise ReadError(f"{options.used} puts no two inputs of a used spare on different nets")
+    cell, pin, net = wrong[0]
+    edits = {}
+    move_pin(text, edits, f"( {cell} {pin} )", change.targets[(cell, pin)], net)
+    cases["used-rewired"] = (edits, 0, 0, f"{cell}/{pin} put on {plain(net)} for {plain(change.targets[(cell, pin)])}")
+
+    # used-unmoved: the first moved pin of an existing cell left on its base net
+    moved = [(cell, pin) for cell, pin, _ in change.rows if (cell, pin) in change.moved and change.left[(cell, pin)]]
+    if not moved:
+        raise ReadError(f"{options.used} moves no pin of an existing cell off a net")
+    cell, pin = moved[0]
+    edits = {}
+    move_pin(text, edits, f"( {cell} {pin} )", change.targets[(cell, pin)], change.left[(cell, pin)])
+    cases["used-unmoved"] = (edits, 0, 0, f"{plain(cell)}/{pin} left on {plain(change.left[(cell, pin)])}")
+
+    # used-unlisted: the row of a used spare input dropped from the plan,
+    # one on a new net that another row names, so that no net leaves the plan
+    named = Counter(connection for _, _, connection in change.rows)
+    row = next((row for row in change.rows if (row[0], row[1]) in inputs and row[2].startswith(NEW_NET)
+                and named[row[2]] > 1 and sum(1 for other in change.rows if other[0] == row[0]) > 1), None)
+    if row is None:
+        raise ReadError(f"{options.used} has no used spare input on a new net that another row names")
+    with open(options.used) as handle:
+        lines = handle.readlines()
+    key = "\t".join(row) + "\t"
+    kept = [line for line in lines if not line.startswith(key)]
+    if len(kept) != len(lines) - 1:
+        raise ReadError(f"{options.used}: no single row {key.strip()}")
+    lists["used-unlisted"] = (kept, f"row {row[0]} {row[1]} dropped from the plan")
+
+    # scan-unchained and scan-reordered: the used flip-flop dropped from the
+    # chain table, and swapped with the register after it
+    if not change.flops:
+        raise ReadError(f"{options.used} uses no spare flip-flop")
+    flop = plain(change.flops[0])
+    with open(options.chains) as handle:
+        lines = handle.readlines()
+    index = next((index for index, line in enumerate(lines) if line.rstrip("\n").split("\t")[-1] == flop), None)
+    if index is None:
+        raise ReadError(f"{options.chains}: the used flip-flop {flop} is in no chain")
+    tables["scan-unchained"] = (lines[:index] + lines[index + 1:], f"{flop} dropped from the chain table")
+    here = lines[index].rstrip("\n").split("\t")
+    after = next((number for number in range(index + 1, len(lines)) if lines[number].split("\t")[0] == here[0]), None)
+    if after is None:
+        raise ReadError(f"{options.chains}: no register after {flop} in chain {here[0]}")
+    there = lines[after].rstrip("\n").split("\t")
+    swapped = list(lines)
+    swapped[index] = "\t".join(here[:3] + there[3:]) + "\n"
+    swapped[after] = "\t".join(there[:3] + here[3:]) + "\n"
+    tables["scan-reordered"] = (swapped, f"{flop} swapped with {there[3]}")
+
+    # wiring-extra: a net that the plan does not name, without pins
+    if UNPLANNED_NET in text.nets or UNPLANNED_NET in change.new_nets:
+        raise ReadError(f"{UNPLANNED_NET} is a net of the layout or the plan")
+    last = max(end for _, end in text.nets.values())
+    cases["wiring-extra"] = ({last: text.lines[last] + f"    - {UNPLANNED_NET} ;\n"}, 0, -1,
+                             f"net {UNPLANNED_NET} added")
+
+    # wiring-unrouted: the first touched net of the plan given its base wiring
+    net = next(change.targets[(cell, pin)] for cell, pin, connection in change.rows
+               if not connection.startswith(NEW_NET))
+    base_text = Text(options.base)
+    wiring = net_parts(base_text, net)[3]
+    if not wiring:
+        raise ReadError(f"{options.base}: net {plain(net)} has no wiring")
+    edits = {}
+    set_wiring(text, edits, net, wiring)
+    cases["wiring-unrouted"] = (edits, 0, 0, f"net {plain(net)} given its base wiring")
+
+    # wiring-unwired: the first new net of the plan without wiring
+    net = next(connection[len(NEW_NET):] for _, _, connection in change.rows if connection.startswith(NEW_NET))
+    if net not in text.nets:
+        raise ReadError(f"{options.def_file}: no new net {net}")
+    edits = {}
+    set_wiring(text, edits, net, [])
+    cases["wiring-unwired"] = (edits, 0, 0, f"wiring of the new net {net} dropped")
 
 
 # ==============================================================================
@@ -798,7 +1246,7 @@ def write_bad_copies(options, say):
 def main():
     parser = argparse.ArgumentParser(description="Check the spare clusters of a layout against their plan.")
     parser.add_argument("--def", dest="def_file", required=True, help="layout with spares")
-    parser.add_argument("--base", required=True, help="layout of release 1.3")
+    parser.add_argument("--base", required=True, help="layout before the change, 1.3 for the spares")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--mix", required=True)
     parser.add_argument("--chains", required=True, help="scan chain table")
@@ -809,6 +1257,8 @@ def main():
     parser.add_argument("--control", required=True, help="control module prefixes")
     for name in ("clusters", "spare-cells", "tie-cells", "fill-removed", "fill-added", "tie-nets", "nets-changed"):
         parser.add_argument(f"--{name}", type=int, required=True, help="planned count")
+    parser.add_argument("--used", metavar="PLAN", help="metal plan of the spares that a change uses: "
+                        "cell, pin, connection, purpose; INSTANCE/PIN connections are read in the base layout")
     parser.add_argument("--bad-copies", metavar="FOLDER", help="write a bad copy for each rule instead")
     options = parser.parse_args()
 

@@ -46,6 +46,8 @@ ATTRIBUTES = {"SOURCE": 1, "WEIGHT": 1, "REGION": 1, "EEQMASTER": 1, "MASKSHIFT"
               "HALO": 4, "ROUTEHALO": 3, "UNPLACED": 0}
 ORIENTS    = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 COLUMNS    = ("instance", "master", "function", "cluster", "x_um", "y_um", "orient", "tie_cell", "tie_net")
+USE_COLUMN = "use"
+PLAN_HEAD  = ["cell", "pin", "connection", "purpose"]
 
 
 class MapError(Exception):
@@ -247,12 +249,48 @@ def connections(words, net, spares, pin_nets, path, line):
 
 
 # ==============================================================================
+# Used spares
+# ==============================================================================
+
+# The spares that a metal plan names, of its rows cell, pin, connection and
+# purpose. Other cells of the plan are existing cells whose pins it moves.
+def read_used(path):
+    if not os.path.isfile(path):
+        raise MapError(f"cannot read {path}")
+    used = set()
+    header = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if not header:
+                if fields != PLAN_HEAD:
+                    raise MapError(f"{path}:{number}: the header is not {' '.join(PLAN_HEAD)}")
+                header = True
+            elif len(fields) != len(PLAN_HEAD) or not all(fields[:3]):
+                raise MapError(f"{path}:{number}: expected {len(PLAN_HEAD)} fields")
+            elif fields[0].startswith("spare_"):
+                used.add(fields[0])
+    if not used:
+        raise MapError(f"{path} uses no spare")
+    return used
+
+
+# ==============================================================================
 # Map
 # ==============================================================================
 
-def build_map(units, spares, pin_nets, sizes, pins):
+# With a list of used spares, each row gains its use: free, the net that a
+# used spare drives, or a tie cell's tie net. Inputs of used spares are no
+# longer counted against the tie net.
+def build_map(units, spares, pin_nets, sizes, pins, used=None):
     if not spares:
         raise MapError("no spare cell (spare_*) in the layout")
+    if used:
+        absent = sorted(used - set(spares))
+        if absent:
+            raise MapError(f"used spare {absent[0]} is not in the layout")
 
     clusters = defaultdict(lambda: {"spares": [], "ties": []})
     for name, (master, _) in spares.items():
@@ -296,9 +334,12 @@ def build_map(units, spares, pin_nets, sizes, pins):
 
         for name in sorted(members["spares"], key=spare_order) + [tie]:
             master, (x, y, orient) = spares[name]
-            rows.append((name, master, function_of(master), cluster,
-                         f"{x / units:.3f}", f"{y / units:.3f}", orient, tie, tie_net))
-            if name == tie:
+            row = (name, master, function_of(master), cluster,
+                   f"{x / units:.3f}", f"{y / units:.3f}", orient, tie, tie_net)
+            if used is not None:
+                row += (tie_net if name == tie else use_of(name, master, used, pin_nets, pins),)
+            rows.append(row)
+            if name == tie or (used and name in used):
                 continue
             for pin in signal_pins(pins[master], "INPUT"):
                 inputs += 1
@@ -309,25 +350,49 @@ def build_map(units, spares, pin_nets, sizes, pins):
     return rows, clusters, inputs, tied, loose
 
 
+def use_of(name, master, used, pin_nets, pins):
+    driven = [pin_nets[(name, pin)] for pin in signal_pins(pins[master], "OUTPUT") if (name, pin) in pin_nets]
+    if name in used:
+        if not driven:
+            raise MapError(f"used spare {name} drives no net")
+        return " ".join(driven)
+    if driven:
+        raise MapError(f"{name} drives {driven[0]} but is not in the list of used spares")
+    return "free"
+
+
 def spare_order(name):
     match = SPARE_NAME.match(name)
     return match.group(2), int(match.group(3))
 
 
-def summary(path, rows, clusters, inputs, tied, loose, sizes):
+def summary(path, rows, clusters, inputs, tied, loose, sizes, used_path=None):
     spare_rows = [row for row in rows if not row[2].startswith("tie")]
     tie_rows = [row for row in rows if row[2].startswith("tie")]
     functions = Counter(row[2] for row in spare_rows)
-    lines = [
-        f"layout           {path}",
+    free = Counter(row[2] for row in spare_rows if used_path and row[-1] == "free")
+    lines = [f"layout           {path}"]
+    if used_path:
+        lines.append(f"metal plan       {used_path}")
+    lines += [
         f"clusters         {len(clusters):6d}",
         f"spare cells      {len(spare_rows):6d}  {sum(sizes[row[1]] for row in spare_rows):10.2f} um2",
-        f"tie cells        {len(tie_rows):6d}  {sum(sizes[row[1]] for row in tie_rows):10.2f} um2",
-        f"inputs tied      {tied:6d}  of {inputs} spare inputs on their cluster's tie net",
-        "",
-        f"{'function':<16} {'cells':>6}",
     ]
-    lines += [f"{function:<16} {functions[function]:6d}" for function in sorted(functions)]
+    if used_path:
+        lines += [f"  used           {len(spare_rows) - sum(free.values()):6d}",
+                  f"  free           {sum(free.values()):6d}"]
+    lines += [
+        f"tie cells        {len(tie_rows):6d}  {sum(sizes[row[1]] for row in tie_rows):10.2f} um2",
+        f"inputs tied      {tied:6d}  of {inputs} {'free ' if used_path else ''}spare inputs on their cluster's tie net",
+        "",
+    ]
+    if used_path:
+        lines.append(f"{'function':<16} {'cells':>6} {'used':>6} {'free':>6}")
+        lines += [f"{function:<16} {functions[function]:6d} {functions[function] - free[function]:6d} "
+                  f"{free[function]:6d}" for function in sorted(functions)]
+    else:
+        lines.append(f"{'function':<16} {'cells':>6}")
+        lines += [f"{function:<16} {functions[function]:6d}" for function in sorted(functions)]
     if loose:
         lines += ["", "inputs off their tie net"] + [f"  {pin}" for pin in loose]
     return lines
@@ -344,6 +409,7 @@ def main():
                                                       "platforms", "asap7", "lef"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary")
+    parser.add_argument("--used", metavar="PLAN", help="metal plan whose spare rows are the used spares")
     arguments = parser.parse_args()
     summary_file = arguments.summary or re.sub(r"(\.tsv)?$", "_summary.txt", arguments.out, count=1)
 
@@ -351,8 +417,9 @@ def main():
         if not os.path.isfile(arguments.def_file):
             raise MapError(f"cannot read {arguments.def_file}")
         sizes, pins = read_lef(arguments.lef)
+        used = read_used(arguments.used) if arguments.used else None
         units, spares, pin_nets = read_def(arguments.def_file)
-        rows, clusters, inputs, tied, loose = build_map(units, spares, pin_nets, sizes, pins)
+        rows, clusters, inputs, tied, loose = build_map(units, spares, pin_nets, sizes, pins, used)
     except (MapError, OSError, UnicodeDecodeError) as error:
         print(f"spare_map: FAIL {error}")
         # An older map would otherwise stand as if it were of this layout.
@@ -361,10 +428,11 @@ def main():
                 os.remove(path)
         return 1
 
-    lines = summary(arguments.def_file, rows, clusters, inputs, tied, loose, sizes)
+    lines = summary(arguments.def_file, rows, clusters, inputs, tied, loose, sizes, arguments.used)
+    columns = COLUMNS + (USE_COLUMN,) if used is not None else COLUMNS
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out + ".new", "w") as handle:
-        handle.write("\t".join(COLUMNS) + "\n")
+        handle.write("\t".join(columns) + "\n")
         handle.writelines("\t".join(row) + "\n" for row in rows)
     with open(summary_file + ".new", "w") as handle:
         handle.write("\n".join(lines) + "\n")

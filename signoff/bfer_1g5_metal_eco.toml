@@ -37,6 +37,7 @@ workload = "test=workload"
 start  = "build/flow/results/asap7/bfer/spares/6_final.def"
 keep   = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["spare_c062_sdfh_0"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "The spare flip-flop spare_c062_sdfh_0 becomes the CTRL.PROTO_DROP register. Its clock pin moves from its cluster's tie net onto the core_clk leaf clknet_leaf_129_core_clk, so the clock tree gains one sink; no clock cell is added, moved or resized."
 
 [[goal]]
