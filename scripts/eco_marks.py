@@ -32,6 +32,25 @@ def die_area(def_path):
     fail(f"no die area in {def_path}")
 
 
+def place_picture(image, die):
+    """Place the layout picture of a DEF over its die; the area it spans, in um."""
+    # OpenROAD fits the bounding box of the block's pins, cells and wires,
+    # with a margin of a twentieth of its shorter side all round, to the
+    # picture's width, and cuts the height to whole pixels at the bottom.
+    # The pins stand on all four edges of the die, so that box is the die.
+    x0, y0, x1, y1 = die
+    margin = 0.05 * min(x1 - x0, y1 - y0)
+    scale = (x1 - x0 + 2 * margin) / image.width()
+    height = (y1 - y0 + 2 * margin) / scale
+    if abs(height - image.height()) > 1:
+        raise ValueError(f"a picture of {image.width()} x {image.height()} pixels does not span "
+                         f"the die {x1 - x0:.3f} x {y1 - y0:.3f} um with the renderer's margin, "
+                         f"which takes {height:.0f} pixels")
+    top = y1 + margin
+    image.trans = db.DCplxTrans(scale, 0, False, db.DVector(x0 - margin, top - image.height() * scale))
+    return image.box()
+
+
 def main():
     if len(sys.argv) != 5:
         sys.exit(__doc__)
@@ -68,10 +87,11 @@ def main():
         top.shapes(names).insert(db.DText(label, db.DTrans(db.DVector(x + size, y))))
     view.select_cell(top.cell_index(), index)
 
-    # The routed layout's picture spans the die, one pixel to a fixed width.
     image = lay.Image(picture)
-    scale = (x1 - x0) / image.width()
-    image.trans = db.DCplxTrans(scale, 0, False, db.DVector(x0, y0))
+    try:
+        area = place_picture(image, (x0, y0, x1, y1))
+    except ValueError as error:
+        fail(f"{picture}: {error}")
     view.insert_image(image)
 
     view.add_missing_layers()
@@ -94,9 +114,9 @@ def main():
     view.set_config("background-color", "#000000")
     view.set_config("text-font", "0")
     view.max_hier()
-    view.zoom_box(db.DBox(x0 - 2, y0 - 2, x1 + 2, y1 + 2))
+    view.zoom_box(area)
     width = 1600
-    view.save_image(out_path, width, int(width * (y1 - y0 + 4) / (x1 - x0 + 4)))
+    view.save_image(out_path, width, round(width * area.height() / area.width()))
     print(f"eco_marks: {len(cells)} cells marked in {out_path}")
 
 

@@ -15,7 +15,7 @@ from collections import defaultdict
 import klayout.db as db
 import klayout.lay as lay
 
-from eco_marks import die_area
+from eco_marks import die_area, place_picture
 
 MARK_UM = 5.0
 
@@ -58,10 +58,11 @@ def main():
         top.shapes(names).insert(db.DText(name, db.DTrans(db.DVector(x + MARK_UM / 2, y))))
     view.select_cell(top.cell_index(), index)
 
-    # The routed layout's picture spans the die, one pixel to a fixed width.
     image = lay.Image(picture)
-    scale = (x1 - x0) / image.width()
-    image.trans = db.DCplxTrans(scale, 0, False, db.DVector(x0, y0))
+    try:
+        area = place_picture(image, (x0, y0, x1, y1))
+    except ValueError as error:
+        fail(f"{picture}: {error}")
     view.insert_image(image)
 
     view.add_missing_layers()
@@ -84,9 +85,9 @@ def main():
     view.set_config("background-color", "#000000")
     view.set_config("text-font", "0")
     view.max_hier()
-    view.zoom_box(db.DBox(x0 - 2, y0 - 2, x1 + 2, y1 + 2))
+    view.zoom_box(area)
     width = 1600
-    view.save_image(out_path, width, int(width * (y1 - y0 + 4) / (x1 - x0 + 4)))
+    view.save_image(out_path, width, round(width * area.height() / area.width()))
     print(f"spare_marks: {len(clusters)} clusters marked in {out_path}")
 
 
