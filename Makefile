@@ -220,6 +220,11 @@ signoff-base:
 signoff-eco:
 	scripts/signoff_eco.sh
 
+# Sign-off of the release 1.4 layout, as released
+.PHONY: signoff-spares
+signoff-spares:
+	scripts/signoff_spares.sh
+
 # The testbench of release 1.3, with the new runs, on the patched copies
 .PHONY: eco-bench
 eco-bench: $(ECO_RTL_STAMP) $(ECO_BENCH_STAMP)
@@ -428,6 +433,26 @@ metal-paths: scripts/eco_paths.tcl
 	status=0; for job in 1 2 3 4; do wait -n || status=1; done; [ $$status -eq 0 ]
 	for run in ss_func_setup ff_func_hold ff_shift_hold ss_shift_setup; do \
 	  echo "# $$run"; sed -n '/^entry /,$$p' $(METAL_PATH_OUT)/$$run.log; done | tee $(METAL_PATH_OUT)/summary.txt
+	$(call METAL_PATH_AIM,$(METAL_PATH_AIM_PS))
+
+# Every new or rewired path must keep the aim of setup at 666 ps and of hold
+# at FF in both modes. The bad case asks for more than any path has.
+METAL_PATH_AIM_PS = 10
+METAL_PATH_AIM    = awk -v aim=$(1) ' \
+	  /^\# / { run = $$2 } \
+	  run != "ss_shift_setup" && NF >= 4 && $$3 ~ /^-?[0-9.]+$$/ { \
+	    count++; if ($$3 < aim) { low++; print "metal-paths: " run " " $$1 " " $$3 " ps under the aim of " aim " ps" } } \
+	  END { if (count == 0) { print "metal-paths: no path in the summary"; exit 2 } \
+	    if (low) { print "metal-paths: FAIL " low " of " count " paths under " aim " ps"; exit 1 } \
+	    print "metal-paths: PASS " count " paths at " aim " ps or more" }' $(METAL_PATH_OUT)/summary.txt
+
+.PHONY: metal-paths-bad
+metal-paths-bad:
+	status=0; $(call METAL_PATH_AIM,100) > $(METAL_PATH_OUT)/aim_bad.txt || status=$$?; \
+	tail -n 1 $(METAL_PATH_OUT)/aim_bad.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^metal-paths: FAIL [0-9]* of [0-9]* paths under 100 ps' $(METAL_PATH_OUT)/aim_bad.txt; then \
+	  echo "metal-paths-bad: the aim check did not fail at 100 ps (exit $$status)"; exit 1; fi; \
+	echo "metal-paths-bad: the aim check failed at 100 ps, as it must"
 
 # ============================================================================
 # Metal-only change: branch hops
@@ -611,7 +636,7 @@ metal-base-layers-bad:
 # chosen from the clips of candidate draws (METAL_DECK_CANDIDATES, stopped
 # once their clips are written) so that the windows reach every object.
 METAL_DECK_CONFIG     = signoff/bfer_1g5_metal_eco.toml
-METAL_DECK_SEEDS     ?=
+METAL_DECK_SEEDS     ?= 1 3
 METAL_DECK_RUNS       = build/signoff/metal_drc_own $(foreach seed,$(METAL_DECK_SEEDS),build/signoff/metal_drc_seed$(seed))
 METAL_DECK_CELLS      = $(METAL_REPORTS)/deck_cells.txt
 METAL_DECK_NETS       = $(METAL_REPORTS)/deck_nets.txt
@@ -1051,3 +1076,61 @@ metal-picture-bad:
 	if [ $$status -eq 0 ] || ! grep -q 'metal_marks: FAIL .* new nets are not in .*: metal_net_' $(PICTURE_DIR)/metal_bad.txt; then \
 	  echo "metal-picture-bad: the marks did not fail on the missing new nets (exit $$status)"; exit 1; fi; \
 	echo "metal-picture-bad: the marks failed on the missing new nets, as they must"
+
+# ============================================================================
+# Metal-only change: clock wiring, outline and figures
+# ============================================================================
+
+# Every clock net keeps its 1.4 wiring but the leaf of the new register
+.PHONY: metal-clock-wiring metal-clock-wiring-bad metal-outline metal-outline-bad metal-figures metal-figures-bad
+metal-clock-wiring: scripts/clock_wiring.py
+	$(CLOCK_WIRING) --base $(SPARE_RESULTS)/6_final.def --eco $(METAL_RESULTS)/6_final.def \
+	  --allow $(METAL_LEAF) --report build/metal/clock_wiring/report.txt
+
+# The ECO check's bad case, on a copy of the 1.4 layout
+metal-clock-wiring-bad:
+	$(MAKE) eco-clock-wiring-bad CLOCK_BASE_DEF=$(SPARE_RESULTS)/6_final.def CLOCK_WIRING_DIR=build/metal/clock_wiring
+
+# Outline and starting utilization of the 1.2 floorplan, and the SLVT share
+# of the metal-only netlist
+metal-outline: $(ECO_BASE_RESULTS)/2_floorplan.def
+	$(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/outline_check.tcl \
+	  FLOOR_DEF=$(ECO_BASE_RESULTS)/2_floorplan.def \
+	  FLOW_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v \
+	  FINAL_NETLIST=$(METAL_RESULTS)/6_final.v
+
+metal-outline-bad: $(ECO_BASE_RESULTS)/2_floorplan.def
+	mkdir -p build/metal
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(METAL_RESULTS)/6_final.v > build/metal/outline_bad.v
+	status=0; $(FLOW_OPENROAD) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/outline_check.tcl \
+	  FLOOR_DEF=$(ECO_BASE_RESULTS)/2_floorplan.def \
+	  FLOW_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v \
+	  FINAL_NETLIST=build/metal/outline_bad.v > build/metal/outline_bad.txt 2>&1 || status=$$?; \
+	grep '^outline_check:' build/metal/outline_bad.txt; \
+	if [ $$status -eq 0 ] || ! grep -q '^outline_check: FAIL SLVT share' build/metal/outline_bad.txt; then \
+	  echo "metal-outline-bad: the outline check did not fail on an all-SLVT netlist (exit $$status)"; exit 1; fi; \
+	echo "metal-outline-bad: the outline check failed on the SLVT share, as it must"
+
+# Power at 714 ps within 1% of release 1.4's, and the worst setup and hold
+# slack within 0.5 ps of 1.4's at both grades (record R26). The bad case
+# takes 1.4's power 2% higher.
+METAL_FIGURES_714   = power_mw=133.17:1% setup_slack_ns=54.0:0.5 hold_slack_ns=10.75:0.5
+METAL_FIGURES_666   = setup_slack_ns=6.0:0.5 hold_slack_ns=10.75:0.5
+METAL_FIGURE_SCALES = --scale setup_slack_ns=1000 --scale hold_slack_ns=1000
+METAL_REPORT_714   ?= build/signoff/bfer_metal_eco/report.json
+METAL_REPORT_666   ?= build/signoff/bfer_1g5_metal_eco/report.json
+metal-figures: scripts/figure_band.py
+	status=0; \
+	python3 scripts/figure_band.py --report $(METAL_REPORT_714) $(METAL_FIGURE_SCALES) $(METAL_FIGURES_714) || status=1; \
+	python3 scripts/figure_band.py --report $(METAL_REPORT_666) $(METAL_FIGURE_SCALES) $(METAL_FIGURES_666) || status=1; \
+	exit $$status
+
+metal-figures-bad: scripts/figure_band.py
+	mkdir -p build/metal
+	status=0; python3 scripts/figure_band.py --report $(METAL_REPORT_714) power_mw=135.83:1% > build/metal/figures_bad.txt || status=$$?; \
+	cat build/metal/figures_bad.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^figure_band: FAIL 1 of 1 figures outside their band' build/metal/figures_bad.txt; then \
+	  echo "metal-figures-bad: the comparison did not fail on a reference 2% higher (exit $$status)"; exit 1; fi; \
+	echo "metal-figures-bad: the comparison failed on a reference 2% higher, as it must"

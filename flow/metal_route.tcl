@@ -51,6 +51,7 @@ if {[dict size $changed] == 0} {
 # goes back into the layout; this database is thrown away.
 set held 0
 set shapes 0
+set widened 0
 set unrouted {}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
@@ -66,6 +67,10 @@ foreach net [$block getNets] {
     $net setSpecial
     continue
   }
+  # A held net loses its non-default rule, so its wires are drawn wider by
+  # the rule's extra spacing, or the new wires would pass the clock trunks
+  # at the LEF's spacing. These shapes never leave this session.
+  set rule [$net getNonDefaultRule]
   set special [odb::dbSWire_create $net ROUTED]
   $iterator begin $wire
   while {[$iterator next $shape]} {
@@ -77,7 +82,19 @@ foreach net [$block getNets] {
       }
       odb::dbSBox_create $special $via $x $y NONE
     } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      set extra 0
+      if {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+          set extra [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+        }
+      }
+      if {$extra > 0} {
+        incr widened
+      }
+      odb::dbSBox_create $special $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+        [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
     }
     incr shapes
   }
@@ -88,7 +105,7 @@ foreach net [$block getNets] {
 if {[llength $unrouted] > 0} {
   fail "[llength $unrouted] nets with several pins had no wire, such as [lindex $unrouted 0]"
 }
-puts "metal_route: $held nets held with $shapes shapes, [dict size $changed] nets to route"
+puts "metal_route: $held nets held with $shapes shapes, $widened of them widened by a non-default rule, [dict size $changed] nets to route"
 
 # ==============================================================================
 # Routing
@@ -116,9 +133,35 @@ dict for {name net} $changed {
 if {![file exists $drc_report]} {
   fail "the router wrote no violation report"
 }
-if {[file size $drc_report] > 0} {
-  fail "the router left violations, listed in $drc_report"
+# Held nets of a non-default rule, drawn wider, can meet other held nets in
+# this session only; a violation counts when a changed net is among its
+# sources.
+set channel [open $drc_report]
+set report [read $channel]
+close $channel
+set violations 0
+set held_only 0
+foreach block [lrange [split [string map [list "violation type:" "\x01"] $report] "\x01"] 1 end] {
+  if {![regexp {srcs:([^\n]*)} $block -> sources]} {
+    fail "unparsed violation in $drc_report: [string range $block 0 80]"
+  }
+  set ours 0
+  foreach source $sources {
+    if {[string match net:* $source] && [dict exists $changed [string range $source 4 end]]} {
+      set ours 1
+    }
+  }
+  if {$ours} {
+    incr violations
+  } else {
+    incr held_only
+  }
 }
+if {$violations > 0} {
+  fail "the router left $violations violations on the changed nets, listed in $drc_report"
+}
+puts "metal_route: 0 violations on the changed nets, $held_only between held nets widened in this session"
+
 
 set channel [open [setting METAL_NETS_OUT] w]
 puts $channel [join [lsort [dict keys $changed]] \n]

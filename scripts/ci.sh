@@ -85,6 +85,23 @@ step spare-slack  signoff run signoff/bfer_1g5_spares.toml --only slack \
     --out build/signoff/ci_slack_1g5_spares -j "$NUM_CORES"
 step spare-equiv  make spare-equivalence-layout spare-equivalence-layout-bad EQUIV_THREADS="$NUM_CORES"
 
+# ============================================================================
+# Release 1.5: the PROTO_DROP metal-only change on the 1.4 database
+# ============================================================================
+
+# The 1.5 sources have a design file of their own. The metal-only stages
+# fail on a cell added, removed, moved or resized, on an untouched net
+# whose wiring differs from 1.4's, and on router violations or opens; the
+# base layers are compared with 1.4 and slack is judged at 1.5 GHz.
+step metal-sources  make metal-sources metal-synth
+step metal-function signoff run signoff/bfer_metal_eco.toml --only lock,design,bench \
+    --out build/signoff/ci_function_metal -j "$NUM_CORES"
+step metal-route    make metal-spares metal-final NUM_CORES="$NUM_CORES"
+step metal-base     make metal-base-layers metal-spare-check
+step metal-equiv    make metal-equivalence EQUIV_THREADS="$NUM_CORES"
+step metal-slack    signoff run signoff/bfer_1g5_metal_eco.toml --only slack \
+    --out build/signoff/ci_slack_1g5_metal -j "$NUM_CORES"
+
 wait $views_group
 
 # ============================================================================
