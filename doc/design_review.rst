@@ -526,3 +526,159 @@ below. F6 to F10 are the lesser points of the same review.
      - minor
      - The deck record lists the clusters that no draw judged.
      - deck coverage in record R26
+
+7. Review of the release 1.5 work
+=================================
+
+The work for release 1.5 (the control bit ``CTRL.PROTO_DROP`` built from the
+spares of release 1.4 as a metal-only change, signed off at both grades) was
+reviewed against the released block, its scripts, its testbench and the
+sign-off command's rules, in the same way, and corrected before it began.
+The findings are listed below. G10 to G15 are the lesser points of the same
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - Sign-off allows twelve bench runs and the 1.3 design files already
+       hold twelve (the ten of release 1.2, ``miss_drop`` and
+       ``miss_drop_rate``), so a thirteenth run for ``PROTO_DROP`` fails
+       the design check at both grades.
+     - major
+     - The 1.5 bench patch extends the two runs of release 1.3, keeps
+       their names and keeps the twelve runs under 40 s together.
+     - sign-off's design and bench checks of both metal-only
+       configurations (record R28)
+   * - G2
+     - Reading the change from the 1.5 synthesis against 1.3's names some
+       200 cells of unchanged logic that synthesis maps afresh (R23), and
+       the 1.4 select is 1.3's hand-placed logic on 1.2's netlist, so the
+       difference names cells and pins that the layout lacks.
+     - major
+     - The change is read from the 1.5 RTL patch against 1.3's patched
+       RTL and mapped onto the fan-in cones of the new register,
+       ``read_word[2]``, ``record[22]`` and ``record_outcome[0]``, found by
+       query in the 1.4 routed netlist. The 1.5 synthesis is only the
+       proofs' reference.
+     - record R27, sections 2 and 3 (``scripts/metal_cones.py``); the
+       equivalence proofs (``make metal-equivalence``)
+   * - G3
+     - A leaf check that counts only port registers accepts a gated
+       ``core_clk`` leaf or an ``axi_clk`` leaf; on a gated leaf a ``CTRL``
+       write leaves the bit at 0 while the checks pass.
+     - major
+     - The leaf is a ``core_clk`` leaf with no clock gate on its path to
+       the root. The plan names a register of the design on it, and the
+       leaf check prints the clock and every cell on the path and fails on
+       another clock, a gate or a port register.
+     - ``make metal-leaf`` and ``make metal-leaf-bad`` (gated leaf,
+       ``axi_clk`` leaf, port register); sign-off's equiv clocks item
+   * - G4
+     - The 1.3 fault patch edits a line of the 1.3 RTL patch that the 1.5
+       patch changes too, so the 1.5 patch no longer applies and the fault
+       item fails as a crash.
+     - major
+     - Each metal-only configuration carries two faults written as changes
+       of the 1.5 patch, one dropping the ``PROTO_DROP`` term and one the
+       ``MISS_DROP`` term. The 1.3 fault stays with the 1.3 and 1.4
+       configurations.
+     - sign-off's fault items of both metal-only configurations
+   * - G5
+     - Every reset of the bench resets both domains together and every 1.3
+       read of ``CTRL`` masks bits 1 to 0, so a lost reset of the new
+       register survives.
+     - major
+     - The bench sets the bit, applies a core reset alone in traffic and
+       finds the bit clear, applies an AXI reset alone and finds it set,
+       and compares bits 2 to 0 on every read-back.
+     - bench runs ``miss_drop`` and ``miss_drop_rate``; sign-off's
+       mutants
+   * - G6
+     - Putting every miss in ``signoff/pending`` as ``NAME:CHECK:ITEM``
+       fails where the target is judged by an own script: sign-off refuses
+       a row under which none of its items fails.
+     - major
+     - A sign-off miss stands as ``NAME:CHECK:ITEM`` and that
+       configuration runs without ``--release``; a miss of an own target
+       stands under a key without a colon, the release run stays under
+       ``--release``, and its record gives the verdict with that row.
+     - ``make signoff`` (own steps named in ``signoff/pending`` print
+       MISS), record R28
+   * - G7
+     - The spare check, census and equivalence script of release 1.4 fail
+       on any used spare: an input off its tie net, an output on a net, 90
+       unpaired flip-flops where 91 are required.
+     - major
+     - The scripts that rebuild 1.2 to 1.4 stay. The spare check, map,
+       census and equivalence script take the plan's list of used spares,
+       empty by default, and the proof compares the unpaired registers with
+       the free spare flip-flops.
+     - spare check, census and proofs on the 1.4 and 1.5 databases
+       (``make spare-check``, ``make metal-spare-check``,
+       ``make metal-hold-buffers``, ``make metal-equivalence``)
+   * - G8
+     - Continuous integration that runs only the second proof and the
+       stage's own rules lands a 1.5 synthesis from a wrong patch, or a
+       branch with negative slack at 666 ps, green.
+     - major
+     - Continuous integration runs both proofs on the 1.5 sources and
+       netlist and sign-off's slack check of ``bfer_1g5_metal_eco``.
+     - continuous integration (``scripts/ci.sh``)
+   * - G9
+     - Routing in the live database moves neighbours and clock trunks, and
+       its remedy for a pin without access releases more nets, which the
+       clock wiring rule forbids.
+     - major
+     - The touched nets are routed by the held-wire method of releases 1.3
+       and 1.4, from the 1.4 DEF with only their new wiring spliced back; a
+       stop on a pin without access is a failed attempt.
+     - the clock wiring check with one leaf allowed
+       (``make metal-clock-wiring`` and its bad case); the stage's rule on
+       untouched nets (``make metal-route-bad``)
+   * - G10
+     - The interface's note that software writing ``CTRL`` with 0 or 1
+       sees no change is wrong once bit 2 exists.
+     - minor
+     - The note says 0 to 3.
+     - the interface description, ``CTRL``
+   * - G11
+     - New cases that write ``CTRL`` with single bits leave the other bit
+       at an old value and hide a bit that is not independent.
+     - minor
+     - New cases write ``CTRL`` through a task that sets all its bits, and
+       the model gives bit 2 the state and write rule of bit 1.
+     - bench runs ``miss_drop`` and ``miss_drop_rate``
+   * - G12
+     - The four-state check sends no reason-5 header and writes no ``CTRL``
+       bit above 0.
+     - minor
+     - No fix; the record says that the check does not cover the bit.
+     - record R28
+   * - G13
+     - A write in flight tested only for the new outcome misses a bit that
+       applies early.
+     - minor
+     - The in-flight case keeps both checks of 1.3's rate test: the old
+       outcome for headers offered well before the write, the new one from
+       the slot after the response.
+     - bench run ``miss_drop_rate``
+   * - G14
+     - A branch hop measured between cluster centres understates the wire
+       by up to the span of a cluster (7.9 um).
+     - minor
+     - Each hop is measured as routed wire from one buffer's output to the
+       next buffer's input.
+     - ``make metal-hops`` and its bad case; record R28
+   * - G15
+     - Rails and straps share layers with the change, so a layer-by-layer
+       compare of signal wiring alone misses a changed strap.
+     - minor
+     - The base-layer check compares the special nets too.
+     - ``make metal-base-layers`` and its bad case for a changed strap

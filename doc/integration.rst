@@ -318,9 +318,11 @@ it enables the block (the interface description, section 3.3).
 5.2 Scan chains
 ---------------
 
-The 13,753 flip-flops of release 1.3 form 16 chains, each on one clock. The
-chains were counted from the routed netlist of the ECO database and shifted
-in simulation on that netlist (``make scan-shift``), as given below.
+The 13,754 flip-flops of release 1.5 (the 13,753 of release 1.3 and the
+spare flip-flop of ``CTRL.PROTO_DROP``) form 16 chains, each on one clock. The
+chains were counted from the routed netlist of the metal-only database and
+shifted in simulation on that netlist (``make scan-shift FLOW_VARIANT=metal``),
+as given below.
 Polarity tells whether a bit shifted in at ``scan_in[i]`` appears at
 ``scan_out[i]`` as it was (true) or inverted after as many shifts as the
 chain is long.
@@ -328,15 +330,18 @@ chain is long.
 ============= ======== ====== ========= ========
 Chains        Clock    Length Registers Polarity
 ============= ======== ====== ========= ========
-0, 1, 3 to 13 core_clk 893    11,609    inverted
+0, 3 to 13    core_clk 893    10,716    inverted
+1             core_clk 894    894       true
 2             core_clk 894    894       true
 14            core_clk 888    888       true
 15            axi_clk  362    362       true
 ============= ======== ====== ========= ========
 
 Chain 2 holds the register added in release 1.3. In release 1.2 it was 893
-long and inverted (section 10). The 91 spare flip-flops of release 1.4 are on
-no chain (section 11.5).
+long and inverted (section 10). Chain 1 holds the spare flip-flop that
+release 1.5 brought into use for ``CTRL.PROTO_DROP``; in releases 1.0 to 1.4
+it was 893 long and inverted (section 13.4). The 90 other spare flip-flops
+are on no chain (section 11.5).
 
 5.3 Shift
 ---------
@@ -709,6 +714,8 @@ x_um, y_um lower-left corner of the cell in um, block coordinates at R0
 orient     orientation of the cell
 tie_cell   the cluster's tie cell
 tie_net    the net that the tie cell drives, ``spare_cNNN_low``
+use        from release 1.5: ``free``, or the net that a used spare drives
+           (``make metal-spare-map``)
 ========== ===================================================================
 
 The map gives both buffers of a cluster as buffer, and the branch buffer is
@@ -792,10 +799,11 @@ these cells and nets. Fill put back beside the spares is named
 11.7 Test
 ---------
 
-The scan test does not cover the spares. They are on no chain and their
-inputs are tied, so the test neither sets nor observes them. Any spare that
-a change brings into use therefore needs a test of its own, as well as a
-scan shift simulation of any chain that it joins.
+The scan test does not cover the free spares. They are on no chain and
+their inputs are tied, so the test neither sets nor observes them. Any spare
+that a change brings into use therefore needs a test of its own, as well as
+a scan shift simulation of any chain that it joins. Section 13 gives the
+spares that release 1.5 uses and the chain that it changes.
 
 12. Changes from release 1.3
 ============================
@@ -840,3 +848,89 @@ Standard cells                       54,235         55,509
 Standard-cell area                   9,132.6 um2    9,273.2 um2
 Power, workload at 714 ps            133.16 mW      133.17 mW
 ==================================== ============== ======================
+
+13. Changes from release 1.4
+============================
+
+Release 1.5 adds the control bit ``CTRL.PROTO_DROP`` (interface
+description, ``CTRL`` and the reason table). It is built from the spares of
+section 11 by a metal-only change: no cell of release 1.4 was added,
+removed, moved or resized, fill and decap included, and the base layers,
+the outline, the 1,447 signal pins, the 80 supply shapes on M9 and the power
+grid are those of release 1.4. The plan is record R27 and the release run
+record R28.
+
+13.1 Spares used and left
+-------------------------
+
+The change uses 18 spares of 10 clusters, named in the spare map's
+``use`` column by the net that each now drives. The new register is the
+flip-flop of cluster c062, beside the table port's read word; its next
+state, read-back and the head of the branch are in c062, c080, c051, c055
+and c036, and the branch to the punt select of the disposition record runs
+through the branch buffers of c062, c055, c034, c022, c013 and c005 to the
+select gates in c007. No hold delay cell was used.
+
+======== ========================================= ====
+Cluster  Spares used                               Used
+======== ========================================= ====
+c005     branch buffer                             1
+c007     inverter, AOI21                           2
+c013     branch buffer                             1
+c022     branch buffer                             1
+c034     branch buffer                             1
+c036     inverter, NAND2                           2
+c051     buffer                                    1
+c055     branch buffer, buffer                     2
+c062     flip-flop, inverter, NAND2, OAI21, branch 5
+         buffer
+c080     NAND2, NOR2                               2
+======== ========================================= ====
+
+The spares left are counted below by function; every one of them is still
+tied as in release 1.4, and the 81 clusters not named above are complete.
+
+========== ====== ==== ====
+Function   In 1.4 Used Left
+========== ====== ==== ====
+flip-flop  91     1    90
+inverter   182    3    179
+NAND2      182    3    179
+NOR2       182    1    181
+AOI21      91     1    90
+OAI21      91     1    90
+XOR2       91     0    91
+hold delay 91     0    91
+buffer     91     2    89
+branch     91     6    85
+All        1,183  18   1,165
+========== ====== ==== ====
+
+13.2 Masks changed
+------------------
+
+The change alters signal wiring on M1 to M7 and the vias V1 to V6, the
+layers that section 11.4 allows. Every layer below M1, M8, M9, the vias V7
+and V8, the power grid and the pins are equal to those of release 1.4,
+shape by shape (``make metal-base-layers``). A chip team that orders masks
+for release 1.5 from release 1.4 orders M1 to M7 and V1 to V6 only.
+
+13.3 Clock
+----------
+
+The register is clocked from ``clknet_leaf_129_core_clk``, an ungated
+``core_clk`` leaf that also clocks ``u_table_port.read_word[3]`` and
+``MISS_DROP`` and no port register. Every other clock net keeps the wiring
+of release 1.4. The leaf's other sinks moved by up to 2.2 ps at ``SS_eol``
+and 1.2 ps at FF (record R28); the insertion delays of section 3.2 are
+within 0.1 ps of release 1.4's.
+
+13.4 Scan
+---------
+
+The register joins chain 1 at position 566, between
+``u_table_port.read_word[3]`` and ``u_table_port.bift_id[35]``, with the
+scan enable of those elements. Chain 1 is now 894 long and keeps the bit
+it shifts (polarity true), where it was 893 long and inverted; every other
+chain is as in release 1.4 (section 5.2). A test program for release 1.5
+must take the new length and polarity of chain 1 into account.

@@ -6,7 +6,84 @@
 Hermon-BFER release notes
 =========================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 adds the control bit ``CTRL.PROTO_DROP`` (bit 2). While it is 1,
+a header whose first failing check is reason 5 (proto neither 2 nor 4) gets
+outcome drop in place of punt, keeps reason 5, is counted by ``STAT_DROP``
+in place of ``STAT_PUNT``, changes no other counter, sends no descriptor and
+leaves at the same fixed latency. The bit resets to 0 with the core reset,
+applies to headers by the write rule of ``MISS_DROP``, and is independent of
+it. With ``PROTO_DROP`` at 0 every functional port cycle is that of release
+1.4; software that wrote ``CTRL`` with 0 to 3 sees no change.
+
+The bit is a metal-only change of the 1.4 layout: 18 spares of 10 clusters
+are wired into the logic, and no cell is added, removed, moved or resized,
+fill and decap included. The masks that change are M1 to M7 and V1 to V6;
+every layer below M1, M8, M9, V7, V8, the power grid, the outline and every
+signal and supply pin are those of release 1.4. The new register joins
+chain 1, which becomes 894 long with polarity true. The RTL, model and
+testbench changes are patches applied after those of release 1.3, which
+stay as they were. The figures stand in the README and in record R28, and
+the Hermon-BFER integration guide (sections 5.2 and 13) describes what a
+user of 1.4 must know. Release 1.5 is tagged ``v1.5`` on the commit that
+records R28.
+
+1.1 Changes since release 1.4
+-----------------------------
+
+The changes are listed below, each with the record that gives its figures.
+
+=============== =============================================================
+Run             Change
+=============== =============================================================
+R27             Plan of the metal-only change: the fan-in cones read from the
+                1.4 netlist, the gates of the spare mix by instance, the
+                register in cluster c062 on an ungated ``core_clk`` leaf,
+                the branch through six branch buffers, chain 1, the masks
+                that may change and the counts that the run must match.
+R28             Release run of both grades on the metal-only database, with
+                the base-layer check, the spare check and map with the used
+                spares, the leaf's sinks, the new paths and the branch, the
+                proofs and the deck draws chosen to cover the new nets and
+                the used clusters.
+=============== =============================================================
+
+Masks changed from release 1.4: M1, M2, M3, M4, M5, M6, M7 and V1, V2,
+V3, V4, V5, V6. Masks kept: every layer below M1, V7, M8, V8 and M9.
+
+Each release is tagged on the commit that records its release run, as
+listed below.
+
+======= ==== ============== ==============
+Release Tag  Commit         Record
+======= ==== ============== ==============
+1.5     v1.5 records R28    R28
+1.4     v1.4 7558a83        R26
+1.3     v1.3 001296b        R24
+1.2     v1.2 96399fd        R22
+1.1     v1.1 4dc2dd4        R19
+1.0     v1.0 25941db        R11
+======= ==== ============== ==============
+
+1.2 Known limits
+----------------
+
+The leaf's other sinks move by up to 2.2 ps at ``SS_eol`` against the 1 ps
+aimed at, and the worst setup slack stands 2.29 ps above release 1.4's at
+both grades, outside the 0.5 ps band; both are recorded with their three
+attempts in R28 and listed in ``signoff/pending``. The four-state check
+sends no reason-5 header and writes no ``CTRL`` bit above 0, so it does not
+cover the new bit. The six clusters of the branch (c062, c055, c034, c022,
+c013 and c005) have no branch buffer left, and c051 and c055 no buffer, so
+a later branch along that way must take its buffers from other clusters.
+The 1.5 GHz grade's setup margin stays short of the +10 ps aimed at in
+release 1.2. The deck's coverage of the die stays as recorded in R18.
+Mutants 94 and 103 still survive, and power, IR drop and macro slacks rest
+on the SRAMs' typical-only models.
+
+2. Release 1.4
 ==============
 
 Release 1.4 adds spare cells to the database of the 1.3 layout, so that a
@@ -26,7 +103,7 @@ and the Hermon-BFER integration guide (sections 11 and 12) describes how a
 change uses the spares and what a user of 1.3 must know. Release 1.4 is
 tagged ``v1.4`` on the commit that records R26.
 
-1.1 Changes since release 1.3
+2.1 Changes since release 1.3
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -59,7 +136,7 @@ Release Tag  Commit         Record
 1.0     v1.0 25941db        R11
 ======= ==== ============== ==============
 
-1.2 Known limits
+2.2 Known limits
 ----------------
 
 No branch through the spares has been timed. The branch of release 1.3
@@ -72,7 +149,7 @@ coverage of the die stays as recorded in R18. Mutants 94 and 103 still
 survive, and power, IR drop and macro slacks rest on the SRAMs' typical-only
 models.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 adds the control bit ``CTRL.MISS_DROP``, with which route
@@ -90,7 +167,7 @@ in the README and in record R24, and the Hermon-BFER integration guide
 (section 10) lists what a user of 1.2 must know. Release 1.3 is tagged
 ``v1.3`` on ``001296b``, the commit that records R24.
 
-2.1 Changes since release 1.2
+3.1 Changes since release 1.2
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -110,7 +187,7 @@ R24   Release run of both grades on the ECO database, with the
       bad case, measures the SLVT share of the ECO layout.
 ===== =============================================================
 
-2.2 Known limits
+3.2 Known limits
 ----------------
 
 The 1.5 GHz grade's setup margin stays short of the +10 ps aimed at in
@@ -122,7 +199,7 @@ than 1 ps and the buffer was left alone. The deck's coverage of the die
 stays as recorded in R18. Mutants 94 and 103 still survive, and power, IR
 drop and macro slacks rest on the SRAMs' typical-only models.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is the layout of the release run R22. The same GDS, abstract
@@ -135,7 +212,7 @@ the README and in record R22, and the Hermon-BFER integration guide
 (sections 8 and 9) gives the grade and each figure that moved. Release 1.2
 is tagged ``v1.2`` on ``96399fd``, the commit that records R22.
 
-3.1 Changes since release 1.1
+4.1 Changes since release 1.1
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -156,7 +233,7 @@ R21   Synthesis and layout aim at 666 ps, the constraints' new
 R22   Release run of both grades.
 ===== =============================================================
 
-3.2 Known limits
+4.2 Known limits
 ----------------
 
 The 666 ps grade signs off with +5.6 ps of setup slack at SS_eol,
@@ -169,7 +246,7 @@ on this layout are listed in record R22. The two surviving control mutants
 are explained by reasoning in the testbench report, and no proof at the
 block's ports has decided them.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is the layout of the release run R19. It keeps the RTL, the
@@ -181,7 +258,7 @@ release run of 1.1, R16, left the hold-cell target and one hand-off
 comparison missed; the layout of R19 replaces it, and the tag ``v1.1`` now
 marks the commit that records R19, ``4dc2dd4``.
 
-4.1 Changes since release 1.0
+5.1 Changes since release 1.0
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -221,7 +298,7 @@ R18   The deck ran on fourteen draws of the release layout, seven of
 R19   Release run.
 ===== =============================================================
 
-4.2 Known limits
+5.2 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'
@@ -234,7 +311,7 @@ deck judged 67.0% of the die's windows over all draws of the release
 layout. The two surviving control mutants are explained by reasoning in the
 testbench report, and no proof at the block's ports has decided them.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is the layout of the release run R11, signed off at the
@@ -243,7 +320,7 @@ The RTL and the outline are those of run R06, the first sign-off pass. The
 figures of the release stand in the README and in record R11. It is tagged
 ``v1.0`` on commit ``25941db``.
 
-5.1 Views
+6.1 Views
 ---------
 
 ``make views`` builds the hand-off views of the routed block in
@@ -267,7 +344,7 @@ View                 Contents
 ``make handoff-check`` times the views on their own against sign-off's
 slack and reads the abstract and models into a small top.
 
-5.2 Changes since R06
+6.2 Changes since R06
 ---------------------
 
 The changes since the first sign-off pass are listed below, each with the
@@ -291,7 +368,7 @@ R10   The proof harness for surviving mutants refutes a control.
 R11   Release run and the integration guide.
 ===== =============================================================
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'
