@@ -56,6 +56,7 @@ step eco-synth     make eco-synth
 step eco           make eco-final NUM_CORES="$NUM_CORES"
 step spare-eco     make spare-eco
 step spares        make spare-final NUM_CORES="$NUM_CORES"
+step spares-spef   make flow-spef FLOW_VARIANT=spares
 step metal-sources make metal-sources
 step metal-synth   make metal-synth
 step metal-spares  make metal-spares
