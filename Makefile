@@ -430,8 +430,9 @@ metal-paths: scripts/eco_paths.tcl
 	( $(call metal_path_run,ff_func_hold,$(METAL_PATH_LIBS_FF),constraints/bfer_func.sdc,min,$(METAL_PATH_FUNC)) ) & \
 	( $(call metal_path_run,ff_shift_hold,$(METAL_PATH_LIBS_FF),constraints/bfer_shift.sdc,min,$(METAL_PATH_SHIFT) $(METAL_PATH_FUNC)) ) & \
 	( $(call metal_path_run,ss_shift_setup,$(METAL_PATH_LIBS_SS),constraints/bfer_shift.sdc,max,$(METAL_PATH_SHIFT)) ) & \
-	status=0; for job in 1 2 3 4; do wait -n || status=1; done; [ $$status -eq 0 ]
-	for run in ss_func_setup ff_func_hold ff_shift_hold ss_shift_setup; do \
+	( export CORE_PERIOD_PS=714; $(call metal_path_run,ss_func_setup_714,$(METAL_PATH_LIBS_SS),constraints/bfer_func.sdc,max,$(METAL_PATH_FUNC)) ) & \
+	status=0; for job in 1 2 3 4 5; do wait -n || status=1; done; [ $$status -eq 0 ]
+	for run in ss_func_setup ss_func_setup_714 ff_func_hold ff_shift_hold ss_shift_setup; do \
 	  echo "# $$run"; sed -n '/^entry /,$$p' $(METAL_PATH_OUT)/$$run.log; done | tee $(METAL_PATH_OUT)/summary.txt
 	$(call METAL_PATH_AIM,$(METAL_PATH_AIM_PS))
 

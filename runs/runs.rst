@@ -45,6 +45,7 @@ R24   f311678    release pass   +6.0     0        +10.9  n/a      0     67,073  
 R25   a8224ff    spare plan     n/a      n/a      n/a    n/a      n/a   67,213      r25_spare_plan
 R26   1fa156e    sign-off fail  +6.0     0        +10.7  n/a      0     67,213      r26_release
 R26   369ea48    release pass   +6.0     0        +10.7  n/a      0     67,213      r26_release
+R27   70d6f6e    metal plan     n/a      n/a      n/a    n/a      n/a   67,213      r27_metal_plan
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -74,4 +75,6 @@ From R25 on the layout is R24's with the spare clusters added; its area is
 R24's with the spares' and ties' 140.6 um2. R25's row is the plan, whose
 area is the planned one. R26's first row is the first pair of record runs,
 in which grid and ir failed on the new cells' unjoined supply pins, and its
-second the release run of record.
+second the release run of record. From R27 on the layout is R26's with
+the metal-only change of ``CTRL.PROTO_DROP``, which adds no cell, so its
+area is R26's; R27's row is the plan.
