@@ -1042,3 +1042,66 @@ partner must be exactly the 91 spare flip-flops. The step was seen to fail
 on a copy in which one register input was moved off its net onto a spare
 output. Sign-off's equiv and rtl checks compare the spare netlist with the
 patched synthesis and with the patched RTL.
+
+12. The release 1.5 metal-only change
+=====================================
+
+Release 1.5 builds ``CTRL.PROTO_DROP`` (section 4.1) from the spares of
+release 1.4 by rewiring alone. Every cell of release 1.4, fill and decap
+included, keeps its master, place and orientation, so the base layers are
+those of release 1.4. Run record R27 gives the plan and run record R28 the
+sign-off figures at both grades; the Hermon-BFER integration guide,
+section 13, gives the spares used and left, the masks, the leaf and the
+chain.
+
+12.1 Netlist and layout change
+------------------------------
+
+The RTL change is a patch applied after those of release 1.3. It is not
+mapped by a new synthesis: the cones that it touches were found by query in
+the 1.4 netlist and built from spares, each named by its instance in the
+plan, which the edit stage applies by query and by nothing else. The
+change is counted below.
+
+=================================== =====
+Item                                Count
+=================================== =====
+Spares used                         18
+Tie pins cut from tie nets          29
+New nets                            18
+Existing nets whose wiring changes  21
+Cells added, removed, moved,        0
+resized
+Scan chains changed                 1 (chain 1, 893 to 894)
+=================================== =====
+
+The new register is clocked from an ungated ``core_clk`` leaf that clocks
+no port register, and goes on chain 1 between two elements on that leaf,
+with their scan enable.
+
+12.2 Routing
+------------
+
+The touched nets are routed in a copy of the 1.4 database in which every
+other net is held as special wiring; their old wiring is removed there, and
+only their new wiring is copied into the DEF. The leaf keeps its wiring of
+release 1.4, which the router extends to the new clock pin, and held clock
+trunks keep their non-default rule. The stage fails when a cell is added,
+removed, moved or resized, when the wiring of an untouched net differs from
+release 1.4's, or when routing leaves an open or a violation. The
+project's base-layer check compares every component, the rails and straps,
+the pins and every GDS layer with the rebuilt 1.4 layout; only M1 to M7
+and V1 to V6 may differ. The clock wiring check allows only the new
+register's leaf to differ from release 1.4.
+
+12.3 Equivalence
+----------------
+
+The 1.5 patched RTL is proved against its own synthesis, and the
+metal-only netlist is then proved against that synthesis register by
+register, as in section 10.3. The used spares are named to the proof; the
+unused spares are extra cells that drive nothing, the registers left
+without a partner must be exactly the 90 free spare flip-flops, and the
+spare flip-flop ``spare_c062_sdfh_0`` is paired by name with the new
+register. The step was seen to fail on a copy in which one input of the
+punt select was left on its tie net.
