@@ -44,6 +44,21 @@ bfer_1g5_eco,setup_slack_ns,0.006007
 bfer_1g5_eco,synth_cells,35815
 bfer_1g5_eco,timed_endpoints,66371
 bfer_1g5_eco,wire_length_um,695230
+bfer_1g5_metal_eco,bench_disposition_latency_cycles,9
+bfer_1g5_metal_eco,bench_headers_mpps,750.75
+bfer_1g5_metal_eco,bench_replica_interval_cycles,2
+bfer_1g5_metal_eco,cell_area_um2,9273.23
+bfer_1g5_metal_eco,core_area_um2,103085
+bfer_1g5_metal_eco,die_area_um2,105897
+bfer_1g5_metal_eco,excepted_endpoints,0
+bfer_1g5_metal_eco,exceptions,2
+bfer_1g5_metal_eco,hold_slack_ns,0.010613
+bfer_1g5_metal_eco,period_ns,0.666
+bfer_1g5_metal_eco,power_mw,142.608
+bfer_1g5_metal_eco,setup_slack_ns,0.008289
+bfer_1g5_metal_eco,synth_cells,36636
+bfer_1g5_metal_eco,timed_endpoints,66375
+bfer_1g5_metal_eco,wire_length_um,696574
 bfer_1g5_spares,bench_disposition_latency_cycles,9
 bfer_1g5_spares,bench_headers_mpps,750.75
 bfer_1g5_spares,bench_replica_interval_cycles,2
@@ -74,6 +89,21 @@ bfer_eco,setup_slack_ns,0.054007
 bfer_eco,synth_cells,35815
 bfer_eco,timed_endpoints,66371
 bfer_eco,wire_length_um,695230
+bfer_metal_eco,bench_disposition_latency_cycles,9
+bfer_metal_eco,bench_headers_mpps,700.28
+bfer_metal_eco,bench_replica_interval_cycles,2
+bfer_metal_eco,cell_area_um2,9273.23
+bfer_metal_eco,core_area_um2,103085
+bfer_metal_eco,die_area_um2,105897
+bfer_metal_eco,excepted_endpoints,0
+bfer_metal_eco,exceptions,2
+bfer_metal_eco,hold_slack_ns,0.010613
+bfer_metal_eco,period_ns,0.714
+bfer_metal_eco,power_mw,133.175
+bfer_metal_eco,setup_slack_ns,0.056289
+bfer_metal_eco,synth_cells,36636
+bfer_metal_eco,timed_endpoints,66375
+bfer_metal_eco,wire_length_um,696574
 bfer_spares,bench_disposition_latency_cycles,9
 bfer_spares,bench_headers_mpps,700.28
 bfer_spares,bench_replica_interval_cycles,2
