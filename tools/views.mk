@@ -57,13 +57,45 @@ $(eval $(call arrival_rule,FF,$(HANDOFF_FAST_LIBS)))
 HANDOFF_ARRIVALS = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOFF_DIR)/arrivals_$(mode)_$(corner).txt))
 .SECONDARY: $(HANDOFF_ARRIVALS)
 
+# The port budgets count from the register that the constraints' budget
+# procedure takes at the mean clock arrival. Several hundred registers lie
+# within 0.1 ps of the mean, and the flow's parasitics and sign-off's own
+# extraction pick different ones; their late edges can differ by some ps,
+# which the budgets then differ by (record R28: 2.6 ps at SS_eol). With
+# HANDOFF_REFERENCES naming a sign-off output folder, the references that
+# sign-off's sessions took, read from its effective constraints of each mode
+# and corner, stand in for those of the arrival sessions. Empty by default,
+# so that views written before any sign-off are as in earlier releases.
+HANDOFF_REFERENCES ?=
+ifeq ($(strip $(HANDOFF_REFERENCES)),)
+HANDOFF_MODE_ARRIVALS = $(HANDOFF_DIR)/arrivals_$(1)_$(2).txt
+else
+HANDOFF_MODE_ARRIVALS = $(HANDOFF_DIR)/arrivals_$(1)_$(2).signoff.txt
+define signoff_reference_rule
+$(HANDOFF_DIR)/arrivals_%_$(1).signoff.txt: $(HANDOFF_DIR)/arrivals_%_$(1).txt FORCE
+	test -s $(HANDOFF_REFERENCES)/timing/$$*/$(1)/effective.sdc \
+	  || { echo "views: no effective constraints $(HANDOFF_REFERENCES)/timing/$$*/$(1)/effective.sdc"; exit 1; }
+	sed -n 's/^set_input_delay .*-clock \[get_clocks {\([^}]*\)}\] .*-reference_pin \[get_pins {\([^}]*\)}\].*$$$$/reference \1 \2/p' \
+	  $(HANDOFF_REFERENCES)/timing/$$*/$(1)/effective.sdc | sort -u > $$@.references
+	if [ "$$$$(cut -d' ' -f2 $$@.references | sort -u | wc -l)" != 2 ] || [ "$$$$(wc -l < $$@.references)" != 2 ]; then \
+	  echo "views: $(HANDOFF_REFERENCES)/timing/$$*/$(1)/effective.sdc does not name one reference for each of two clocks"; \
+	  cat $$@.references; exit 1; fi
+	grep -v '^reference ' $$< > $$@.new
+	cat $$@.references >> $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	sed 's/^/views: sign-off reference $(1) $$*: /' $$@.references
+endef
+$(eval $(call signoff_reference_rule,SS_eol))
+$(eval $(call signoff_reference_rule,FF))
+endif
+
 # Both grades read the same constraints, at the period that CORE_PERIOD_PS
 # gives, and the writer sets each file's period down as a number. The
 # 1.4 GHz files keep the names of release 1.0.
 # $(1) file prefix, $(2) core period in ps
 define mode_sdc_rule
 $(HANDOFF_DIR)/$(1)%.sdc: $(HANDOFF_STAGE)/6_final.odb $(HANDOFF_SPEF) constraints/bfer_%.sdc constraints/bfer.sdc \
-		$(KIT_DIR)/derates.tcl scripts/mode_sdc.tcl scripts/script_inputs.tcl $(HANDOFF_DIR)/arrivals_%_SS_eol.txt $(HANDOFF_DIR)/arrivals_%_FF.txt
+		$(KIT_DIR)/derates.tcl scripts/mode_sdc.tcl scripts/script_inputs.tcl $(call HANDOFF_MODE_ARRIVALS,%,SS_eol) $(call HANDOFF_MODE_ARRIVALS,%,FF)
 	mkdir -p $$(@D)
 	$(HANDOFF_RUN) run OPENROAD_EXE=/usr/local/bin/laypnr \
 	  RUN_SCRIPT=$(CURDIR)/scripts/mode_sdc.tcl \
@@ -71,7 +103,7 @@ $(HANDOFF_DIR)/$(1)%.sdc: $(HANDOFF_STAGE)/6_final.odb $(HANDOFF_SPEF) constrain
 	  CORE_PERIOD_PS=$(2) \
 	  MODE_DB=$$(abspath $$<) \
 	  MODE_SPEF=$(abspath $(HANDOFF_SPEF)) \
-	  MODE_ARRIVALS="$$(abspath $(HANDOFF_DIR)/arrivals_$$*_SS_eol.txt $(HANDOFF_DIR)/arrivals_$$*_FF.txt)" \
+	  MODE_ARRIVALS="$$(abspath $(call HANDOFF_MODE_ARRIVALS,$$*,SS_eol) $(call HANDOFF_MODE_ARRIVALS,$$*,FF))" \
 	  MODE_CONSTRAINTS=constraints/bfer_$$*.sdc \
 	  MODE_SDC=$(CURDIR)/$$@ > /dev/null \
 	  || { tail -n 20 $(HANDOFF_LOGS)/mode_$(1)$$*.log; exit 1; }
