@@ -63,8 +63,6 @@ step metal-spares  make metal-spares
 step metal         make metal-final NUM_CORES="$NUM_CORES"
 step metal-spef    make flow-spef FLOW_VARIANT=metal
 step picture       make metal-picture
-step views         make views FLOW_VARIANT=metal NUM_CORES="$NUM_CORES"
-step spare-map     make metal-spare-map
 
 # ============================================================================
 # Sign-off
@@ -74,6 +72,11 @@ step spare-map     make metal-spare-map
 # miss can run without --release while the other is released.
 step signoff-metal     signoff run signoff/bfer_metal_eco.toml -j "$SIGNOFF_CORES" ${SIGNOFF_METAL_ARGS-${SIGNOFF_ARGS:-}}
 step signoff-1g5-metal signoff run signoff/bfer_1g5_metal_eco.toml -j "$SIGNOFF_CORES" ${SIGNOFF_1G5_METAL_ARGS-${SIGNOFF_ARGS:-}}
+
+# The views' port budgets count from the registers that sign-off's sessions
+# took at the mean clock arrival, so the views are written after sign-off.
+step views         make views FLOW_VARIANT=metal NUM_CORES="$NUM_CORES" HANDOFF_REFERENCES=build/signoff/bfer_metal_eco
+step spare-map     make metal-spare-map
 
 # ============================================================================
 # Own checks on the metal-only database
@@ -108,7 +111,7 @@ step outline       make metal-outline
 step outline-bad   make metal-outline-bad
 step equivalence   make metal-equivalence EQUIV_THREADS=8
 step equiv-bad     make metal-equivalence-synth-bad metal-equivalence-layout-bad EQUIV_THREADS=8
-HANDOFF_REPORTS=(HANDOFF_SIGNOFF=build/signoff/bfer_metal_eco/report.json HANDOFF_SIGNOFF_1G5=build/signoff/bfer_1g5_metal_eco/report.json)
+HANDOFF_REPORTS=(HANDOFF_SIGNOFF=build/signoff/bfer_metal_eco/report.json HANDOFF_SIGNOFF_1G5=build/signoff/bfer_1g5_metal_eco/report.json HANDOFF_REFERENCES=build/signoff/bfer_metal_eco)
 step handoff       make -j 4 handoff-check FLOW_VARIANT=metal "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
 step handoff-bad   make handoff-bad FLOW_VARIANT=metal "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
 step pins          make handoff-pins FLOW_VARIANT=metal
