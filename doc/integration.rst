@@ -422,8 +422,17 @@ from the clock at a named reference pin. Sign-off's procedure chooses the
 register nearest the mean of its clock in a session of each corner alone,
 and the views name the register whose early and late clock edges lie
 nearest those of each corner's own choice, at both corners (within 0.05 ps
-for ``core_clk`` and 1.22 ps for ``axi_clk`` in R19). The SDCs keep the drivers and loads of section 4.2,
-with the driving cell named without its library.
+for ``core_clk`` and 1.22 ps for ``axi_clk`` in R19). Several hundred
+registers lie within 0.1 ps of the mean, so the choice turns on the
+parasitics: on the layout of release 1.5 the flow's extraction and
+sign-off's own picked ``core_clk`` registers whose late edges lie 2.6 ps
+apart at ``SS_eol``. From release 1.5 the views therefore take each
+corner's choice from sign-off's own constraints of that run (``make views
+HANDOFF_REFERENCES=build/signoff/bfer_metal_eco``, which ``make signoff``
+uses), and are written after sign-off; the register named is then within
+1.34 ps of both corners' choices for ``core_clk`` and 2.10 ps for
+``axi_clk`` (R28). The SDCs keep the drivers and loads of section 4.2, with
+the driving cell named without its library.
 
 6.3 Checks of the views
 -----------------------
@@ -922,8 +931,9 @@ The register is clocked from ``clknet_leaf_129_core_clk``, an ungated
 ``core_clk`` leaf that also clocks ``u_table_port.read_word[3]`` and
 ``MISS_DROP`` and no port register. Every other clock net keeps the wiring
 of release 1.4. The leaf's other sinks moved by up to 2.2 ps at ``SS_eol``
-and 1.2 ps at FF (record R28); the insertion delays of section 3.2 are
-within 0.1 ps of release 1.4's.
+and 1.2 ps at FF (record R28), where 1 ps was aimed at; the middles of
+section 3.2 are those of release 1.4 to 0.1 ps (section 13.5), so the chip
+needs no new balancing.
 
 13.4 Scan
 ---------
@@ -934,3 +944,36 @@ scan enable of those elements. Chain 1 is now 894 long and keeps the bit
 it shifts (polarity true), where it was 893 long and inverted; every other
 chain is as in release 1.4 (section 5.2). A test program for release 1.5
 must take the new length and polarity of chain 1 into account.
+
+13.5 Figures
+------------
+
+The figures are listed below, release 1.4 from R26 and release 1.5 from
+R28, at 714 ps where a figure depends on the period and at 666 ps where
+named.
+
+==================================== ============== ======================
+Figure                               Release 1.4    Release 1.5
+==================================== ============== ======================
+Middle, ``core_clk``, ``SS_eol``     277.9 ps       277.9 ps
+Middle, ``axi_clk``, ``SS_eol``      284.1 ps       284.1 ps
+Middle, ``core_clk``, FF             177.0 ps       177.0 ps
+Middle, ``axi_clk``, FF              184.0 ps       184.0 ps
+Setup at ``SS_eol``, 714 ps          +54.0 ps       +56.3 ps
+Setup at ``SS_eol``, 666 ps          +6.0 ps        +8.3 ps
+Hold at FF, func and shift           +10.7, +10.9   +10.6, +10.9 ps
+Port registers from the mean, 666 ps 33.2 ps        33.2 ps
+Clock slew at registers, TT          38.6 ps        41.1 ps
+Worst data slew, ``SS_eol``          126.7 ps       128.2 ps
+Cells added for hold                 3,286          3,286
+Spares used                          none           18, 2.10 um2
+Standard cells                       55,509         55,509
+Standard-cell area                   9,273.2 um2    9,273.2 um2
+Power, workload at 714 ps            133.17 mW      133.18 mW
+Scan flip-flops, chains              13,753, 16     13,754, 16
+==================================== ============== ======================
+
+The worst clock slew at TT is now at the new register's clock pin, on the
+leaf that it joined, and stays under sign-off's 60 ps. The worst data slew
+is on the ``CTRL`` address decode, which the read-back of bit 2 now also
+loads.
