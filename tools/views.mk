@@ -58,7 +58,7 @@ HANDOFF_ARRIVALS = $(foreach mode,func shift,$(foreach corner,SS_eol FF,$(HANDOF
 .SECONDARY: $(HANDOFF_ARRIVALS)
 
 # The port budgets count from the register that the constraints' budget
-# procedure takes at the mean clock arrival. Several hundred registers lie
+# procedure takes at the mean clock arrival. Over a hundred registers lie
 # within 0.1 ps of the mean, and the flow's parasitics and sign-off's own
 # extraction pick different ones; their late edges can differ by some ps,
 # which the budgets then differ by (record R28: 2.6 ps at SS_eol). With
