@@ -422,7 +422,7 @@ from the clock at a named reference pin. Sign-off's procedure chooses the
 register nearest the mean of its clock in a session of each corner alone,
 and the views name the register whose early and late clock edges lie
 nearest those of each corner's own choice, at both corners (within 0.05 ps
-for ``core_clk`` and 1.22 ps for ``axi_clk`` in R19). Several hundred
+for ``core_clk`` and 1.22 ps for ``axi_clk`` in R19). More than a hundred
 registers lie within 0.1 ps of the mean, so the choice turns on the
 parasitics: on the layout of release 1.5 the flow's extraction and
 sign-off's own picked ``core_clk`` registers whose late edges lie 2.6 ps
