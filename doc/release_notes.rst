@@ -27,7 +27,9 @@ chain 1, which becomes 894 long with polarity true. The RTL, model and
 testbench changes are patches applied after those of release 1.3, which
 stay as they were. The figures stand in the README and in record R28, and
 the Hermon-BFER integration guide (sections 5.2 and 13) describes what a
-user of 1.4 must know. Release 1.5 is tagged ``v1.5`` on the commit that
+user of 1.4 must know. The hand-off views' port budgets now count from the
+registers that sign-off took at the mean clock arrival, so the views are
+written after sign-off (integration guide, section 6.2). Release 1.5 is tagged ``v1.5`` on the commit that
 records R28.
 
 1.1 Changes since release 1.4
