@@ -46,6 +46,8 @@ R25   a8224ff    spare plan     n/a      n/a      n/a    n/a      n/a   67,213  
 R26   1fa156e    sign-off fail  +6.0     0        +10.7  n/a      0     67,213      r26_release
 R26   369ea48    release pass   +6.0     0        +10.7  n/a      0     67,213      r26_release
 R27   70d6f6e    metal plan     n/a      n/a      n/a    n/a      n/a   67,213      r27_metal_plan
+R28   08bf12a    sign-off pass  +8.3     0        +10.6  n/a      0     67,213      r28_release
+R28   9ef32ef    release pass   +8.3     0        +10.6  n/a      0     67,213      r28_release
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -77,4 +79,6 @@ area is the planned one. R26's first row is the first pair of record runs,
 in which grid and ir failed on the new cells' unjoined supply pins, and its
 second the release run of record. From R27 on the layout is R26's with
 the metal-only change of ``CTRL.PROTO_DROP``, which adds no cell, so its
-area is R26's; R27's row is the plan.
+area is R26's; R27's row is the plan. R28's first row is the pair of
+record runs, and its second the release run of record, after the views
+took sign-off's reference registers.
