@@ -142,6 +142,8 @@ module bfer
 
   // Configuration
   logic                            enable;
+  logic                            miss_drop;
+  logic                            proto_drop;
   logic [VRF_WIDTH-1:0]            default_vrf;
   logic [BIFT_ENTRIES-1:0]         bift_valid;
   logic [BIFT_ID_WIDTH-1:0]        bift_id       [BIFT_ENTRIES];
@@ -353,6 +355,8 @@ module bfer
     .compare_walker    (compare_walker),
     .compare_handle    (compare_handle),
     .compare_epoch     (compare_epoch),
+    .miss_drop         (miss_drop),
+    .proto_drop        (proto_drop),
     .record_valid      (record_valid),
     .record_outcome    (record_outcome),
     .record_epoch      (record_epoch),
@@ -459,6 +463,8 @@ module bfer
     .done_error        (core_error),
     .busy              (core_busy),
     .enable            (enable),
+    .miss_drop         (miss_drop),
+    .proto_drop        (proto_drop),
     .default_vrf       (default_vrf),
     .bift_valid        (bift_valid),
     .bift_id           (bift_id),

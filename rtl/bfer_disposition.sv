@@ -21,6 +21,10 @@ module bfer_disposition
   input  logic [HANDLE_WIDTH-1:0]     compare_handle,
   input  logic                        compare_epoch,
 
+  // Configuration
+  input  logic                        miss_drop,
+  input  logic                        proto_drop,
+
   // Record stage, also the walker queue push
   output logic                        record_valid,
   output logic [OUTCOME_WIDTH-1:0]    record_outcome,
@@ -112,7 +116,7 @@ module bfer_disposition
   always_comb begin
     if (reason == REASON_NONE) begin
       outcome = OUTCOME_REPLICATE;
-    end else if ((reason == REASON_PROTO) | (reason == REASON_ROUTE_MISS)) begin
+    end else if (((reason == REASON_PROTO) & ~proto_drop) | ((reason == REASON_ROUTE_MISS) & ~miss_drop)) begin
       outcome = OUTCOME_PUNT;
     end else begin
       outcome = OUTCOME_DROP;

@@ -25,6 +25,8 @@ module bfer_table_port
 
   // Configuration
   output logic                            enable,
+  output logic                            miss_drop,
+  output logic                            proto_drop,
   output logic [VRF_WIDTH-1:0]            default_vrf,
   output logic [BIFT_ENTRIES-1:0]         bift_valid,
   output logic [BIFT_ID_WIDTH-1:0]        bift_id       [BIFT_ENTRIES],
@@ -174,7 +176,7 @@ module bfer_table_port
     if (request_address == 16'h0000) begin
       read_word <= IDENTITY;
     end else if (request_address == 16'h0001) begin
-      read_word[0] <= enable;
+      read_word[2:0] <= {proto_drop, miss_drop, enable};
     end else if (request_address == 16'h0002) begin
       read_word[2:0] <= {idle, fence_busy, clear_busy};
     end else if (request_address == 16'h0004) begin
@@ -307,6 +309,8 @@ module bfer_table_port
   always_ff @(posedge clock) begin
     if (reset) begin
       enable       <= 1'b0;
+      miss_drop    <= 1'b0;
+      proto_drop   <= 1'b0;
       default_vrf  <= '0;
       bift_valid   <= '0;
       bift_id      <= '{default: '0};
@@ -314,7 +318,9 @@ module bfer_table_port
       bift_own_bit <= '{default: '0};
     end else if (accept & request_write) begin
       if (word_control) begin
-        enable <= request_data[0];
+        enable     <= request_data[0];
+        miss_drop  <= request_data[1];
+        proto_drop <= request_data[2];
       end
       if (word_default_vrf) begin
         default_vrf <= request_data[VRF_WIDTH-1:0];
