@@ -63,10 +63,13 @@ module bfer
   logic                            core_port_reset;
   logic                            core_reset_seen;
   logic                            axi_reset;
+  logic                            axi_port_reset;
 
   // Ingress
   logic                            phase;
+  logic                            header_arrival;
   logic                            header_valid;
+  logic                            header_waited;
   logic [HEADER_WIDTH-1:0]         header_data;
   logic [META_WIDTH-1:0]           header_meta;
   logic                            header_epoch;
@@ -139,6 +142,7 @@ module bfer
   logic                            counter_done;
   logic [63:0]                     snapshot;
   logic                            force_slot;
+  logic                            force_next_slot;
 
   // Configuration
   logic                            enable;
@@ -150,7 +154,7 @@ module bfer
   logic [BSL_WIDTH-1:0]            bift_bsl      [BIFT_ENTRIES];
   logic [7:0]                      bift_select   [BIFT_ENTRIES];
   logic [BIFT_ENTRIES-1:0]         bift_in_range;
-  logic                            clear_busy;
+  logic                            clear_closing;
   logic                            epoch;
 
   // Table writes
@@ -195,7 +199,8 @@ module bfer
     .core_reset      (core_reset),
     .core_port_reset (core_port_reset),
     .core_reset_seen (core_reset_seen),
-    .axi_reset       (axi_reset)
+    .axi_reset       (axi_reset),
+    .axi_port_reset  (axi_port_reset)
   );
 
   // ===========================================================================
@@ -211,13 +216,16 @@ module bfer
     .hdr_data         (hdr_data),
     .hdr_meta         (hdr_meta),
     .enable           (enable),
-    .clear_busy       (clear_busy),
+    .clear_closing    (clear_closing),
     .walker_room      (walker_room),
     .disposition_room (disposition_room),
     .force_slot       (force_slot),
+    .force_next_slot  (force_next_slot),
     .epoch            (epoch),
     .phase            (phase),
+    .header_arrival   (header_arrival),
     .header_valid     (header_valid),
+    .header_waited    (header_waited),
     .header_data      (header_data),
     .header_meta      (header_meta),
     .header_epoch     (header_epoch)
@@ -249,14 +257,14 @@ module bfer
   );
 
   bfer_steer u_steer (
-    .clock        (core_clk),
-    .reset        (core_reset),
-    .entropy      (check_entropy),
-    .walker       (check_walker),
-    .header_valid (header_valid),
-    .record_valid (record_valid),
-    .queue_level  (queue_level),
-    .walker_room  (walker_room)
+    .clock          (core_clk),
+    .reset          (core_reset),
+    .entropy        (check_entropy),
+    .walker         (check_walker),
+    .header_arrival (header_arrival),
+    .record_valid   (record_valid),
+    .queue_level    (queue_level),
+    .walker_room    (walker_room)
   );
 
   bfer_ctx_lookup u_ctx_lookup (
@@ -337,6 +345,7 @@ module bfer
     .read_done            (counter_done),
     .snapshot             (snapshot),
     .force_slot           (force_slot),
+    .force_next_slot      (force_next_slot),
     .clear_write          (write_counter),
     .clear_index          (write_index[MACRO_ADDRESS_WIDTH-1:0])
   );
@@ -365,7 +374,8 @@ module bfer
     .disp_valid        (disp_valid),
     .disp_ready        (disp_ready),
     .disp_data         (disp_data),
-    .header_valid      (header_valid),
+    .header_arrival    (header_arrival),
+    .header_waited     (header_waited),
     .disposition_room  (disposition_room),
     .record_left       (record_left),
     .record_left_epoch (record_left_epoch)
@@ -420,6 +430,7 @@ module bfer
   bfer_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .axi_reset       (axi_reset),
+    .axi_port_reset  (axi_port_reset),
     .core_reset_seen (core_reset_seen),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
@@ -471,10 +482,10 @@ module bfer
     .bift_bsl          (bift_bsl),
     .bift_select       (bift_select),
     .bift_in_range     (bift_in_range),
-    .clear_busy        (clear_busy),
+    .clear_closing     (clear_closing),
     .epoch             (epoch),
     .hdr_ready         (hdr_ready),
-    .header_valid      (header_valid),
+    .header_arrival    (header_arrival),
     .header_epoch      (header_epoch),
     .record_valid      (record_valid),
     .record_outcome    (record_outcome),

@@ -7,6 +7,7 @@ module bfer_axi_slave
 (
   input  logic                    axi_clk,
   input  logic                    axi_reset,
+  input  logic                    axi_port_reset,
   input  logic                    core_reset_seen,
 
   // AXI4-Lite slave
@@ -109,11 +110,21 @@ module bfer_axi_slave
   assign write_data_fill_next    = write_data_fill + 2'(s_axi_wvalid & s_axi_wready) - 2'(start & choose_write);
   assign read_address_fill_next  = read_address_fill + 2'(s_axi_arvalid & s_axi_arready) - 2'(start & choose_read);
 
+  // The ready registers clear from the reset pin itself (bfer_reset)
+  always_ff @(posedge axi_clk) begin
+    if (axi_port_reset) begin
+      s_axi_awready <= 1'b0;
+      s_axi_wready  <= 1'b0;
+      s_axi_arready <= 1'b0;
+    end else begin
+      s_axi_awready <= accepting & (write_address_fill_next != 2'd2);
+      s_axi_wready  <= accepting & (write_data_fill_next != 2'd2);
+      s_axi_arready <= accepting & (read_address_fill_next != 2'd2);
+    end
+  end
+
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      s_axi_awready      <= 1'b0;
-      s_axi_wready       <= 1'b0;
-      s_axi_arready      <= 1'b0;
       write_address_fill <= '0;
       write_data_fill    <= '0;
       read_address_fill  <= '0;
@@ -124,9 +135,6 @@ module bfer_axi_slave
       read_address_in    <= 1'b0;
       read_address_out   <= 1'b0;
     end else begin
-      s_axi_awready      <= accepting & (write_address_fill_next != 2'd2);
-      s_axi_wready       <= accepting & (write_data_fill_next != 2'd2);
-      s_axi_arready      <= accepting & (read_address_fill_next != 2'd2);
       write_address_fill <= write_address_fill_next;
       write_data_fill    <= write_data_fill_next;
       read_address_fill  <= read_address_fill_next;
@@ -279,9 +287,10 @@ module bfer_axi_slave
   // Response registers
   // ===========================================================================
 
-  // The ready inputs clear the valid registers directly
+  // The ready inputs clear the valid registers directly, and so does the
+  // reset pin (bfer_reset)
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (axi_port_reset) begin
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin

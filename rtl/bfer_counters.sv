@@ -21,6 +21,7 @@ module bfer_counters
   output logic                            read_done,
   output logic [63:0]                     snapshot,
   output logic                            force_slot,
+  output logic                            force_next_slot,
 
   // Table clear
   input  logic                            clear_write,
@@ -158,8 +159,11 @@ module bfer_counters
     end
   end
 
-  // Holds the header port closed for exactly one slot
-  assign force_slot = wait_slots == WAIT_WIDTH'(FORCED_READ_SLOTS);
+  // Holds the header port closed for exactly one slot. The header port
+  // decides the first cycle of a slot at the header edge before it, when the
+  // count has yet to step, so it takes the step ahead.
+  assign force_slot      = wait_slots == WAIT_WIDTH'(FORCED_READ_SLOTS);
+  assign force_next_slot = read_request & ~read_taken & (wait_slots == WAIT_WIDTH'(FORCED_READ_SLOTS - 1));
 
   // ===========================================================================
   // Table clear registers

@@ -37,8 +37,9 @@ module bfer_disposition
   input  logic                        disp_ready,
   output logic [RECORD_WIDTH-1:0]     disp_data,
 
-  // Room and departures
-  input  logic                        header_valid,
+  // Arrivals, room and departures
+  input  logic                        header_arrival,
+  input  logic                        header_waited,
   output logic                        disposition_room,
   output logic                        record_left,
   output logic                        record_left_epoch
@@ -62,6 +63,14 @@ module bfer_disposition
   record_t                     record;
   logic [VRF_WIDTH-1:0]        record_vrf;
   logic [NODE_WIDTH-1:0]       record_head;
+
+  // Latency alignment
+  logic [RECORD_STAGES-1:0]    waited_line;
+  logic                        record_waited;
+  logic                        late_valid;
+  logic [ENTRY_WIDTH-1:0]      late_entry;
+  logic                        arrive_valid;
+  logic [ENTRY_WIDTH-1:0]      arrive_entry;
 
   // Output FIFO
   logic [ENTRY_WIDTH-1:0]      fifo [DISPOSITION_DEPTH];
@@ -159,17 +168,45 @@ module bfer_disposition
   };
 
   // ===========================================================================
+  // Latency alignment
+  // ===========================================================================
+
+  // A header that waited a cycle in the header register for its slot reaches
+  // the record stage one cycle later after its transfer than one that entered
+  // at once. The record of the latter waits that cycle here, so every record
+  // is offered at the same latency. Records come at header edges alone, so
+  // a waiting record never meets a new one.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      waited_line <= '0;
+      late_valid  <= 1'b0;
+    end else begin
+      waited_line <= {waited_line[RECORD_STAGES-2:0], header_waited};
+      late_valid  <= record_valid & ~record_waited;
+    end
+  end
+
+  assign record_waited = waited_line[RECORD_STAGES-1];
+
+  always_ff @(posedge clock) begin
+    late_entry <= {record_epoch, record};
+  end
+
+  assign arrive_valid = late_valid | (record_valid & record_waited);
+  assign arrive_entry = late_valid ? late_entry : {record_epoch, record};
+
+  // ===========================================================================
   // Output FIFO, passed through when empty
   // ===========================================================================
 
   assign fifo_empty   = fifo_fill == '0;
-  assign source_valid = ~fifo_empty | record_valid;
-  assign source_entry = fifo_empty ? {record_epoch, record} : fifo[read_pointer];
+  assign source_valid = ~fifo_empty | arrive_valid;
+  assign source_entry = fifo_empty ? arrive_entry : fifo[read_pointer];
 
   // The skid register decides, so the port ready never reaches this logic
   assign take = source_valid & ~skid_valid;
   assign pop  = take & ~fifo_empty;
-  assign push = record_valid & ~(take & fifo_empty);
+  assign push = arrive_valid & ~(take & fifo_empty);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -178,10 +215,10 @@ module bfer_disposition
       fifo_fill     <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == POINTER_WIDTH'(DISPOSITION_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == POINTER_WIDTH'(DISPOSITION_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       fifo_fill <= fifo_fill + FILL_WIDTH'(push) - FILL_WIDTH'(pop);
     end
@@ -189,7 +226,7 @@ module bfer_disposition
 
   always_ff @(posedge clock) begin
     if (push) begin
-      fifo[write_pointer] <= {record_epoch, record};
+      fifo[write_pointer] <= arrive_entry;
     end
   end
 
@@ -239,15 +276,15 @@ module bfer_disposition
     record_left_epoch <= output_epoch;
   end
 
-  // Counted from the header register until its record has left
+  // Counted from the transfer until its record has left
   always_ff @(posedge clock) begin
     if (reset) begin
       holding <= '0;
     end else begin
-      holding <= holding + ROOM_WIDTH'(header_valid) - ROOM_WIDTH'(record_left);
+      holding <= holding + ROOM_WIDTH'(header_arrival) - ROOM_WIDTH'(record_left);
     end
   end
 
-  assign disposition_room = holding + ROOM_WIDTH'(header_valid) < ROOM_WIDTH'(DISPOSITION_ROOM);
+  assign disposition_room = holding + ROOM_WIDTH'(header_arrival) < ROOM_WIDTH'(DISPOSITION_ROOM);
 
 endmodule

@@ -17,21 +17,29 @@ module bfer_ingress
 
   // Admission
   input  logic                    enable,
-  input  logic                    clear_busy,
+  input  logic                    clear_closing,
   input  logic                    walker_room,
   input  logic                    disposition_room,
   input  logic                    force_slot,
+  input  logic                    force_next_slot,
   input  logic                    epoch,
 
   // Slot phase, 0 in the cycle before a header edge
   output logic                    phase,
 
-  // Header register
+  // A header transferred at the last edge, counted from here on
+  output logic                    header_arrival,
+
+  // Header register, entering the pipeline at a header edge
   output logic                    header_valid,
+  output logic                    header_waited,
   output logic [HEADER_WIDTH-1:0] header_data,
   output logic [META_WIDTH-1:0]   header_meta,
   output logic                    header_epoch
 );
+
+  logic transfer;
+  logic waiting;
 
   // ===========================================================================
   // Slot phase
@@ -49,17 +57,26 @@ module bfer_ingress
   // Header ready
   // ===========================================================================
 
-  // Raised only for a phase 0 cycle, so it is never high twice in a row
+  // A header slot starts at a header edge and lasts two cycles. Both cycles
+  // before a header edge offer its slot: the phase 0 cycle, whose header
+  // enters at once, and the phase 1 cycle ahead of it, whose header waits one
+  // cycle in the header register. A sender's pattern of either phase is
+  // therefore served. The ready register falls for the cycle after every
+  // transfer, so at most one header transfers every two cycles and no slot
+  // takes two. The phase 1 cycle decides one cycle earlier, so it looks
+  // ahead to a forced counter read in its slot.
+  assign transfer = hdr_valid & hdr_ready;
+
   always_ff @(posedge clock) begin
     if (port_reset) begin
       hdr_ready <= 1'b0;
     end else begin
-      hdr_ready <= phase
+      hdr_ready <= ~transfer
                  & enable
-                 & ~clear_busy
+                 & ~clear_closing
                  & walker_room
                  & disposition_room
-                 & ~force_slot;
+                 & (phase ? ~force_slot : ~force_next_slot);
     end
   end
 
@@ -67,11 +84,20 @@ module bfer_ingress
   // Header register
   // ===========================================================================
 
+  // A header taken in a phase 1 cycle waits in the header register for the
+  // next header edge. The ready register is low in that cycle, so the
+  // register holds it.
   always_ff @(posedge clock) begin
     if (reset) begin
-      header_valid <= 1'b0;
+      header_arrival <= 1'b0;
+      waiting        <= 1'b0;
+      header_valid   <= 1'b0;
+      header_waited  <= 1'b0;
     end else begin
-      header_valid <= hdr_valid & hdr_ready;
+      header_arrival <= transfer;
+      waiting        <= transfer & phase;
+      header_valid   <= (transfer & ~phase) | waiting;
+      header_waited  <= waiting;
     end
   end
 

@@ -13,10 +13,12 @@ package bfer_pkg;
   localparam int WALKER_WIDTH       = 3;
   localparam int QUEUE_DEPTH        = 12;
   localparam int QUEUE_LEVEL_WIDTH  = 4;
-  localparam int DISPOSITION_DEPTH  = 4;
+  localparam int DISPOSITION_DEPTH  = 5;
   localparam int DISPOSITION_ROOM   = DISPOSITION_DEPTH + 2;
   localparam int OUTSTANDING_WIDTH  = 8;
   localparam int FORCED_READ_SLOTS  = 8;
+  // Cycles from the header register to the record stage
+  localparam int RECORD_STAGES      = 7;
 
   // ===========================================================================
   // Field widths

@@ -12,8 +12,8 @@ module bfer_steer
   input  logic [ENTROPY_WIDTH-1:0]     entropy,
   output logic [WALKER_WIDTH-1:0]      walker,
 
-  // Headers entering and leaving the pipeline ahead of the queues
-  input  logic                         header_valid,
+  // Headers arriving and leaving the pipeline ahead of the queues
+  input  logic                         header_arrival,
   input  logic                         record_valid,
 
   // Queue levels
@@ -42,12 +42,12 @@ module bfer_steer
     if (reset) begin
       pipeline_count <= '0;
     end else begin
-      pipeline_count <= pipeline_count + 3'(header_valid) - 3'(record_valid);
+      pipeline_count <= pipeline_count + 3'(header_arrival) - 3'(record_valid);
     end
   end
 
-  // The header register is counted too, because it took its slot at the last edge
-  assign committed = LEVEL_WIDTH'(pipeline_count) + LEVEL_WIDTH'(header_valid);
+  // A header that transferred at the last edge is counted too
+  assign committed = LEVEL_WIDTH'(pipeline_count) + LEVEL_WIDTH'(header_arrival);
 
   // ===========================================================================
   // Room for one more header in every queue

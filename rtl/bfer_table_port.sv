@@ -35,10 +35,10 @@ module bfer_table_port
   output logic [BIFT_ENTRIES-1:0]         bift_in_range,
 
   // Header port control
-  output logic                            clear_busy,
+  output logic                            clear_closing,
   output logic                            epoch,
   input  logic                            hdr_ready,
-  input  logic                            header_valid,
+  input  logic                            header_arrival,
   input  logic                            header_epoch,
 
   // Header events
@@ -106,6 +106,7 @@ module bfer_table_port
   logic                          commit_issue;
   logic [1:0]                    pending_table;
   logic [INDEX_WIDTH-1:0]        pending_index;
+  logic [STAGE_WIDTH-1:0]        pending_word;
   logic                          commit_context;
   logic                          commit_route;
   logic                          commit_list;
@@ -118,6 +119,7 @@ module bfer_table_port
   logic [7:0]                    bift_own_bit [BIFT_ENTRIES];
 
   // Clear and fence
+  logic                          clear_busy;
   logic                          fence_busy;
   logic                          zeroing;
   logic [CONTEXT_INDEX_WIDTH-1:0] clear_index;
@@ -289,6 +291,15 @@ module bfer_table_port
     end
   end
 
+  // The staged word is taken with the request. An AXI reset may zero the
+  // staging registers before the write issues, and the entry must still end
+  // with its old word or the staged one.
+  always_ff @(posedge clock) begin
+    if (accept & word_commit) begin
+      pending_word <= stage_word;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       done_data  <= '0;
@@ -365,14 +376,14 @@ module bfer_table_port
   // ===========================================================================
 
   for (genvar side = 0; side < 2; side++) begin : g_epoch
-    logic                         header_arrival;
+    logic                         arrival;
     logic                         walk_arrival;
     logic                         record_departure;
     logic [LANES-1:0]             walk_departure;
     logic [OUTSTANDING_WIDTH-1:0] departures;
 
     // A header holds one count for its record and one for its walk
-    assign header_arrival   = header_valid & (header_epoch == 1'(side));
+    assign arrival          = header_arrival & (header_epoch == 1'(side));
     assign walk_arrival     = record_valid & (record_outcome == OUTCOME_REPLICATE) & (record_epoch == 1'(side));
     assign record_departure = record_left & (record_left_epoch == 1'(side));
     assign walk_departure   = walk_left & ((side == 1) ? walk_left_epoch : ~walk_left_epoch);
@@ -389,15 +400,15 @@ module bfer_table_port
         outstanding[side] <= '0;
       end else begin
         outstanding[side] <= outstanding[side]
-                           + OUTSTANDING_WIDTH'(header_arrival)
+                           + OUTSTANDING_WIDTH'(arrival)
                            + OUTSTANDING_WIDTH'(walk_arrival)
                            - departures;
       end
     end
   end
 
-  assign drained        = (outstanding[0] == '0) & (outstanding[1] == '0) & ~header_valid;
-  assign old_epoch_done = (outstanding[~epoch] == '0) & ~(header_valid & (header_epoch != epoch));
+  assign drained        = (outstanding[0] == '0) & (outstanding[1] == '0) & ~header_arrival;
+  assign old_epoch_done = (outstanding[~epoch] == '0) & ~(header_arrival & (header_epoch != epoch));
   assign idle           = drained;
 
   // ===========================================================================
@@ -405,6 +416,10 @@ module bfer_table_port
   // ===========================================================================
 
   assign clear_start = accept & request_write & word_command & request_data[0] & ~clear_busy;
+
+  // The header port decides a slot's first cycle one cycle ahead, so it sees
+  // a clear that starts at the same edge.
+  assign clear_closing = clear_busy | clear_start;
   assign fence_start = accept & request_write & word_command & request_data[1] & ~fence_busy;
 
   always_ff @(posedge clock) begin
@@ -454,11 +469,11 @@ module bfer_table_port
   assign write_index   = zeroing ? INDEX_WIDTH'(clear_index) : pending_index;
 
   // The word reaches every macro, so it comes from a register rather than
-  // through a select on the clear state. No commit is taken while a clear is
-  // busy, so the register holds zeros for the whole clear and the staged word
-  // again before the next commit.
+  // through a select on the clear state. No commit issues while a clear is
+  // busy, so the register holds zeros for the whole clear and the word taken
+  // with the request again before the commit issues.
   always_ff @(posedge clock) begin
-    write_word <= clear_busy ? '0 : stage_word;
+    write_word <= clear_busy ? '0 : pending_word;
   end
 
   // The list copies lie farthest away, so their writes take one more stage.
