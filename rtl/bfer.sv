@@ -63,7 +63,6 @@ module bfer
   logic                            core_port_reset;
   logic                            core_reset_seen;
   logic                            axi_reset;
-  logic                            axi_port_reset;
 
   // Ingress
   logic                            phase;
@@ -199,8 +198,7 @@ module bfer
     .core_reset      (core_reset),
     .core_port_reset (core_port_reset),
     .core_reset_seen (core_reset_seen),
-    .axi_reset       (axi_reset),
-    .axi_port_reset  (axi_port_reset)
+    .axi_reset       (axi_reset)
   );
 
   // ===========================================================================
@@ -430,7 +428,6 @@ module bfer
   bfer_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .axi_reset       (axi_reset),
-    .axi_port_reset  (axi_port_reset),
     .core_reset_seen (core_reset_seen),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),

@@ -7,7 +7,6 @@ module bfer_axi_slave
 (
   input  logic                    axi_clk,
   input  logic                    axi_reset,
-  input  logic                    axi_port_reset,
   input  logic                    core_reset_seen,
 
   // AXI4-Lite slave
@@ -76,6 +75,13 @@ module bfer_axi_slave
   logic [1:0]    read_address_fill_next;
   logic [1:0]    read_address_cut;
 
+  // Ready and valid registers, seen at the ports outside an AXI reset
+  logic          address_write_ready;
+  logic          data_write_ready;
+  logic          address_read_ready;
+  logic          write_response_valid;
+  logic          read_response_valid;
+
   // Transaction
   state_t        state;
   logic          read_turn;
@@ -110,40 +116,33 @@ module bfer_axi_slave
   assign write_data_fill_next    = write_data_fill + 2'(s_axi_wvalid & s_axi_wready) - 2'(start & choose_write);
   assign read_address_fill_next  = read_address_fill + 2'(s_axi_arvalid & s_axi_arready) - 2'(start & choose_read);
 
-  // The ready registers clear from the reset pin itself (bfer_reset)
-  always_ff @(posedge axi_clk) begin
-    if (axi_port_reset) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
-      s_axi_arready <= 1'b0;
-    end else begin
-      s_axi_awready <= accepting & (write_address_fill_next != 2'd2);
-      s_axi_wready  <= accepting & (write_data_fill_next != 2'd2);
-      s_axi_arready <= accepting & (read_address_fill_next != 2'd2);
-    end
-  end
-
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      write_address_fill <= '0;
-      write_data_fill    <= '0;
-      read_address_fill  <= '0;
-      write_address_in   <= 1'b0;
-      write_address_out  <= 1'b0;
-      write_data_in      <= 1'b0;
-      write_data_out     <= 1'b0;
-      read_address_in    <= 1'b0;
-      read_address_out   <= 1'b0;
+      address_write_ready <= 1'b0;
+      data_write_ready    <= 1'b0;
+      address_read_ready  <= 1'b0;
+      write_address_fill  <= '0;
+      write_data_fill     <= '0;
+      read_address_fill   <= '0;
+      write_address_in    <= 1'b0;
+      write_address_out   <= 1'b0;
+      write_data_in       <= 1'b0;
+      write_data_out      <= 1'b0;
+      read_address_in     <= 1'b0;
+      read_address_out    <= 1'b0;
     end else begin
-      write_address_fill <= write_address_fill_next;
-      write_data_fill    <= write_data_fill_next;
-      read_address_fill  <= read_address_fill_next;
-      write_address_in   <= write_address_in ^ (s_axi_awvalid & s_axi_awready);
-      write_data_in      <= write_data_in ^ (s_axi_wvalid & s_axi_wready);
-      read_address_in    <= read_address_in ^ (s_axi_arvalid & s_axi_arready);
-      write_address_out  <= write_address_out ^ (start & choose_write);
-      write_data_out     <= write_data_out ^ (start & choose_write);
-      read_address_out   <= read_address_out ^ (start & choose_read);
+      address_write_ready <= accepting & (write_address_fill_next != 2'd2);
+      data_write_ready    <= accepting & (write_data_fill_next != 2'd2);
+      address_read_ready  <= accepting & (read_address_fill_next != 2'd2);
+      write_address_fill  <= write_address_fill_next;
+      write_data_fill     <= write_data_fill_next;
+      read_address_fill   <= read_address_fill_next;
+      write_address_in    <= write_address_in ^ (s_axi_awvalid & s_axi_awready);
+      write_data_in       <= write_data_in ^ (s_axi_wvalid & s_axi_wready);
+      read_address_in     <= read_address_in ^ (s_axi_arvalid & s_axi_arready);
+      write_address_out   <= write_address_out ^ (start & choose_write);
+      write_data_out      <= write_data_out ^ (start & choose_write);
+      read_address_out    <= read_address_out ^ (start & choose_read);
     end
   end
 
@@ -287,17 +286,29 @@ module bfer_axi_slave
   // Response registers
   // ===========================================================================
 
-  // The ready inputs clear the valid registers directly, and so does the
-  // reset pin (bfer_reset)
+  // The ready inputs clear the valid registers directly
   always_ff @(posedge axi_clk) begin
-    if (axi_port_reset) begin
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+    if (axi_reset) begin
+      write_response_valid <= 1'b0;
+      read_response_valid  <= 1'b0;
     end else begin
-      s_axi_bvalid <= (respond & respond_write) | (s_axi_bvalid & ~s_axi_bready);
-      s_axi_rvalid <= (respond & ~respond_write) | (s_axi_rvalid & ~s_axi_rready);
+      write_response_valid <= (respond & respond_write) | (s_axi_bvalid & ~s_axi_bready);
+      read_response_valid  <= (respond & ~respond_write) | (s_axi_rvalid & ~s_axi_rready);
     end
   end
+
+  // ===========================================================================
+  // Port masks
+  // ===========================================================================
+
+  // The registers above clear one AXI edge after the first that samples the
+  // reset, and a response loaded at that edge would transfer when a one-cycle
+  // reset ends. The pin register masks them from that edge instead.
+  assign s_axi_awready = address_write_ready & ~axi_reset;
+  assign s_axi_wready  = data_write_ready & ~axi_reset;
+  assign s_axi_arready = address_read_ready & ~axi_reset;
+  assign s_axi_bvalid  = write_response_valid & ~axi_reset;
+  assign s_axi_rvalid  = read_response_valid & ~axi_reset;
 
   always_ff @(posedge axi_clk) begin
     if (respond) begin

@@ -10,8 +10,7 @@ module bfer_reset (
   output logic core_reset,
   output logic core_port_reset,
   output logic core_reset_seen,
-  output logic axi_reset,
-  output logic axi_port_reset
+  output logic axi_reset
 );
 
   logic core_pin;
@@ -53,11 +52,5 @@ module bfer_reset (
   end
 
   assign axi_reset = ~axi_pin;
-
-  // The slave's ready and valid registers clear at the first AXI edge that
-  // samples the reset, one edge before the pin register passes it on, so a
-  // master that leaves reset at the next AXI edge finds no response of a
-  // dropped transaction.
-  assign axi_port_reset = ~axi_rst_n | ~axi_pin;
 
 endmodule
