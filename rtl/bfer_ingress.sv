@@ -38,6 +38,7 @@ module bfer_ingress
   output logic                    header_epoch
 );
 
+  logic admitted;
   logic transfer;
   logic waiting;
 
@@ -61,32 +62,33 @@ module bfer_ingress
   // before a header edge offer its slot: the phase 0 cycle, whose header
   // enters at once, and the phase 1 cycle ahead of it, whose header waits one
   // cycle in the header register. A sender's pattern of either phase is
-  // therefore served. The ready register falls for the cycle after every
-  // transfer, so at most one header transfers every two cycles and no slot
-  // takes two. The phase 1 cycle decides one cycle earlier, so it looks
-  // ahead to a forced counter read in its slot.
-  assign transfer = hdr_valid & hdr_ready;
-
+  // therefore served. The phase 1 cycle decides one cycle earlier, so it
+  // looks ahead to a forced counter read in its slot.
   always_ff @(posedge clock) begin
     if (port_reset) begin
-      hdr_ready <= 1'b0;
+      admitted <= 1'b0;
     end else begin
-      hdr_ready <= ~transfer
-                 & enable
-                 & ~clear_closing
-                 & walker_room
-                 & disposition_room
-                 & (phase ? ~force_slot : ~force_next_slot);
+      admitted <= enable
+                & ~clear_closing
+                & walker_room
+                & disposition_room
+                & (phase ? ~force_slot : ~force_next_slot);
     end
   end
+
+  // The arrival register masks the cycle after every transfer, so at most
+  // one header transfers every two cycles and no slot takes two. The input
+  // thus reaches no register behind the admission logic.
+  assign hdr_ready = admitted & ~header_arrival;
+  assign transfer  = hdr_valid & hdr_ready;
 
   // ===========================================================================
   // Header register
   // ===========================================================================
 
   // A header taken in a phase 1 cycle waits in the header register for the
-  // next header edge. The ready register is low in that cycle, so the
-  // register holds it.
+  // next header edge. hdr_ready is low in that cycle, so the register holds
+  // it.
   always_ff @(posedge clock) begin
     if (reset) begin
       header_arrival <= 1'b0;
