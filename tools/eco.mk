@@ -184,3 +184,73 @@ eco-outline-bad: $(ECO_BASE_RESULTS)/2_floorplan.def $(ECO_RESULTS)/6_final.def
 	if [ $$status -eq 0 ] || ! grep -q '^outline_check: FAIL SLVT share' $(ECO_RESULTS)/outline_bad.txt; then \
 	  echo "eco-outline-bad: the outline check did not fail on an all-SLVT netlist (exit $$status)"; exit 1; fi; \
 	echo "eco-outline-bad: the outline check failed on the SLVT share, as it must"
+
+# ============================================================================
+# ECO synthesis
+# ============================================================================
+
+# The patched RTL of release 1.3, synthesized by the same script. Its
+# netlist is the reference that the ECO's equivalence steps and sign-off's
+# equiv check read, and its hints serve only its own proof.
+ECO_SYNTH_DIR     = build/eco/synth
+ECO_SYNTH_SOURCES = $(ECO_SRC)/rtl/bfer_pkg.sv $(filter-out %/bfer_pkg.sv,$(addprefix $(ECO_SRC)/,$(SYNTH_SOURCES)))
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/bfer.v
+
+$(ECO_SYNTH_NETLIST): $(ECO_RTL_STAMP) $(call digest,synth) $(KIT_STAMP)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_RUN:$(SYNTH_DIR)/%=$(ECO_SYNTH_DIR)/%) tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_SYNTH_SOURCES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/cell_count.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# ============================================================================
+# ECO of release 1.3
+# ============================================================================
+
+# The patched synthesis is proved against the patched RTL with its own hints,
+# then the ECO layout against that synthesis, register by register. The 1.2
+# hints fit neither the patched RTL nor the ECO netlist.
+ECO_EQUIV_SYNTH       ?= $(ECO_SYNTH_NETLIST)
+ECO_EQUIV_HINTS       ?= $(ECO_SYNTH_DIR)/hints
+ECO_EQUIV_SOURCES     ?= $(ECO_SYNTH_SOURCES)
+ECO_EQUIV_NETLIST     ?= $(FLOW_WORK)/results/asap7/bfer/eco/6_final.v
+ECO_EQUIV_SYNTH_WORK  ?= build/equivalence/eco_synth
+ECO_EQUIV_LAYOUT_WORK ?= build/equivalence/eco_layout
+ECO_EQUIV_WALL_S      ?= 300
+
+ECO_EQUIV_COMMON = tools/equivalence.sh \
+	--synth '$(ECO_EQUIV_SYNTH)' \
+	--threads '$(EQUIV_THREADS)' \
+	--wall '$(ECO_EQUIV_WALL_S)' \
+	--libs '$(strip $(EQUIV_LIBS))'
+
+ECO_EQUIV_SYNTH_RUN = $(ECO_EQUIV_COMMON) \
+	--netlist '$(ECO_EQUIV_SYNTH)' \
+	--from '$(ECO_EQUIV_SYNTH)' \
+	--hints '$(ECO_EQUIV_HINTS)' \
+	--sources '$(strip $(ECO_EQUIV_SOURCES))'
+
+ECO_EQUIV_LAYOUT_RUN = $(ECO_EQUIV_COMMON) \
+	--reference netlist \
+	--netlist '$(ECO_EQUIV_NETLIST)'
+
+.PHONY: eco-equivalence eco-equivalence-synth eco-equivalence-layout \
+	eco-equivalence-synth-bad eco-equivalence-layout-bad
+
+eco-equivalence: eco-equivalence-synth eco-equivalence-layout
+
+eco-equivalence-synth:
+	$(ECO_EQUIV_SYNTH_RUN) --work '$(ECO_EQUIV_SYNTH_WORK)'
+
+eco-equivalence-layout:
+	$(ECO_EQUIV_LAYOUT_RUN) --work '$(ECO_EQUIV_LAYOUT_WORK)'
+
+# Pass only if the check refutes the netlist with one output inverted
+eco-equivalence-synth-bad:
+	$(ECO_EQUIV_SYNTH_RUN) --work '$(ECO_EQUIV_SYNTH_WORK)_bad' --invert '$(EQUIV_BAD_PORT)'
+
+eco-equivalence-layout-bad:
+	$(ECO_EQUIV_LAYOUT_RUN) --work '$(ECO_EQUIV_LAYOUT_WORK)_bad' --invert '$(EQUIV_BAD_PORT)'

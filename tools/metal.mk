@@ -146,3 +146,88 @@ metal-wiring-bad: scripts/net_wiring.py
 	  || ! grep -q '^net_wiring: FAIL 1 rules (untouched)' $(METAL_REPORTS)/wiring_bad/report.txt; then \
 	  echo "metal-wiring-bad: the comparison did not fail on the moved segment of $$(cat $(METAL_REPORTS)/wiring_bad/net.txt) (exit $$status)"; exit 1; fi; \
 	echo "metal-wiring-bad: the comparison failed on $$(cat $(METAL_REPORTS)/wiring_bad/net.txt), as it must"
+
+# ============================================================================
+# Metal-only change synthesis
+# ============================================================================
+
+# The patched RTL of release 1.5, synthesized by the same script. Its
+# netlist is the reference of the metal-only change's proofs and the
+# sign-off configurations' files.synth; the change itself is read from the
+# RTL patch, not from this netlist, which maps unchanged logic afresh.
+METAL_SYNTH_DIR     = build/metal/synth
+METAL_SYNTH_SOURCES = $(METAL_SRC)/rtl/bfer_pkg.sv $(filter-out %/bfer_pkg.sv,$(addprefix $(METAL_SRC)/,$(SYNTH_SOURCES)))
+METAL_SYNTH_NETLIST = $(METAL_SYNTH_DIR)/bfer.v
+
+$(METAL_SYNTH_NETLIST): $(METAL_RTL_STAMP) $(call digest,synth) $(KIT_STAMP)
+	mkdir -p $(METAL_SYNTH_DIR)
+	$(SYNTH_RUN:$(SYNTH_DIR)/%=$(METAL_SYNTH_DIR)/%) tools/synth.tcl $(METAL_SYNTH_DIR) $(METAL_SYNTH_SOURCES) > $(METAL_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 30 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(METAL_SYNTH_DIR)/synth.log
+	cat $(METAL_SYNTH_DIR)/cell_count.txt
+
+.PHONY: metal-synth
+metal-synth: $(METAL_SYNTH_NETLIST)
+
+# ============================================================================
+# Metal-only change of release 1.5
+# ============================================================================
+
+# The 1.5 synthesis is proved against the 1.5 patched RTL with its own
+# hints, then the metal-only layout against that synthesis, register by
+# register. The census leaves out the spares that the plan takes into use,
+# and the flip-flop among them takes the name of the new register in the
+# copy, so that eqcheck pairs the two by name rather than by behaviour.
+METAL_EQUIV_SYNTH       ?= $(METAL_SYNTH_NETLIST)
+METAL_EQUIV_HINTS       ?= $(METAL_SYNTH_DIR)/hints
+METAL_EQUIV_SOURCES     ?= $(METAL_SYNTH_SOURCES)
+METAL_EQUIV_NETLIST     ?= $(FLOW_WORK)/results/asap7/bfer/metal/6_final.v
+METAL_EQUIV_SYNTH_WORK  ?= build/equivalence/metal_synth
+METAL_EQUIV_LAYOUT_WORK ?= build/equivalence/metal_layout
+METAL_EQUIV_WALL_S      ?= 300
+METAL_SPARES_USED        = $(sort $(shell awk -F '\t' '$$1 ~ /^spare_/ { print $$1 }' $(METAL_PLAN)))
+METAL_EQUIV_PAIRS       ?= spare_c062_sdfh_0=u_table_port.proto_drop$$_DFFE_PP_
+
+# Input of the punt and drop select left on its tie net by the bad case
+METAL_EQUIV_BAD_TIE     ?= spare_c007_aoi21_0/A1
+
+METAL_EQUIV_COMMON = tools/equivalence.sh \
+	--synth '$(METAL_EQUIV_SYNTH)' \
+	--threads '$(EQUIV_THREADS)' \
+	--wall '$(METAL_EQUIV_WALL_S)' \
+	--libs '$(strip $(EQUIV_LIBS))'
+
+METAL_EQUIV_SYNTH_RUN = $(METAL_EQUIV_COMMON) \
+	--netlist '$(METAL_EQUIV_SYNTH)' \
+	--from '$(METAL_EQUIV_SYNTH)' \
+	--hints '$(METAL_EQUIV_HINTS)' \
+	--sources '$(strip $(METAL_EQUIV_SOURCES))'
+
+METAL_EQUIV_LAYOUT_RUN = $(METAL_EQUIV_COMMON) \
+	--reference netlist \
+	--netlist '$(METAL_EQUIV_NETLIST)' \
+	--spares required \
+	--used '$(METAL_SPARES_USED)' \
+	--pair '$(METAL_EQUIV_PAIRS)'
+
+.PHONY: metal-equivalence metal-equivalence-synth metal-equivalence-layout \
+	metal-equivalence-synth-bad metal-equivalence-layout-bad
+
+# One proof at a time
+.NOTPARALLEL: metal-equivalence
+metal-equivalence: metal-equivalence-synth metal-equivalence-layout
+
+metal-equivalence-synth:
+	$(METAL_EQUIV_SYNTH_RUN) --work '$(METAL_EQUIV_SYNTH_WORK)'
+
+metal-equivalence-layout:
+	$(METAL_EQUIV_LAYOUT_RUN) --work '$(METAL_EQUIV_LAYOUT_WORK)'
+
+# Passes only if the check refutes the netlist with one output inverted
+metal-equivalence-synth-bad:
+	$(METAL_EQUIV_SYNTH_RUN) --work '$(METAL_EQUIV_SYNTH_WORK)_bad' --invert '$(EQUIV_BAD_PORT)'
+
+# Passes only if the check refutes the netlist with one input of a spare in
+# use back on its tie net
+metal-equivalence-layout-bad:
+	$(METAL_EQUIV_LAYOUT_RUN) --work '$(METAL_EQUIV_LAYOUT_WORK)_bad' --spare-tie '$(METAL_EQUIV_BAD_TIE)'

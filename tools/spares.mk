@@ -213,3 +213,32 @@ spare-outline-bad: $(ECO_BASE_RESULTS)/2_floorplan.def $(SPARE_RESULTS)/6_final.
 	if [ $$status -eq 0 ] || ! grep -q '^outline_check: FAIL SLVT share' $(SPARE_RESULTS)/outline_bad.txt; then \
 	  echo "spare-outline-bad: the outline check did not fail on an all-SLVT netlist (exit $$status)"; exit 1; fi; \
 	echo "spare-outline-bad: the outline check failed on the SLVT share, as it must"
+
+# ============================================================================
+# Spare cells of release 1.4
+# ============================================================================
+
+# The spare layout takes the ECO layout's second step against the patched
+# synthesis, after a census that finds its spare cells tied and driving
+# nothing. The first step is eco-equivalence-synth, unchanged.
+SPARE_EQUIV_NETLIST ?= $(FLOW_WORK)/results/asap7/bfer/spares/6_final.v
+SPARE_EQUIV_WORK    ?= build/equivalence/spare_layout
+
+SPARE_EQUIV_RUN = $(ECO_EQUIV_COMMON) \
+	--reference netlist \
+	--netlist '$(SPARE_EQUIV_NETLIST)' \
+	--spares required
+
+.PHONY: spare-equivalence spare-equivalence-layout spare-equivalence-layout-bad
+
+# One proof at a time
+.NOTPARALLEL: spare-equivalence
+spare-equivalence: eco-equivalence-synth spare-equivalence-layout
+
+spare-equivalence-layout:
+	$(SPARE_EQUIV_RUN) --work '$(SPARE_EQUIV_WORK)'
+
+# Passes only if the check refutes the netlist with the data input of its
+# first register moved onto the output of a spare gate
+spare-equivalence-layout-bad:
+	$(SPARE_EQUIV_RUN) --work '$(SPARE_EQUIV_WORK)_bad' --spare-load first-register
