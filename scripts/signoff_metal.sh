@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : rebuild the metal-only database and run the whole sign-off
+# signoff_metal.sh : rebuild and sign off the release 1.5 layout
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."

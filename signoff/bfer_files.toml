@@ -1,5 +1,5 @@
 # ============================================================================
-# bfer_files.toml : synthesis and layout of release 1.2
+# bfer_files.toml : synthesis and layout of the flow run
 # ============================================================================
 
 [files]
