@@ -78,6 +78,7 @@ module bfer_disposition
   logic [POINTER_WIDTH-1:0]    read_pointer;
   logic [FILL_WIDTH-1:0]       fifo_fill;
   logic                        fifo_empty;
+  logic [ENTRY_WIDTH-1:0]      fifo_head;
   logic                        source_valid;
   logic [ENTRY_WIDTH-1:0]      source_entry;
   logic                        take;
@@ -201,7 +202,19 @@ module bfer_disposition
 
   assign fifo_empty   = fifo_fill == '0;
   assign source_valid = ~fifo_empty | arrive_valid;
-  assign source_entry = fifo_empty ? arrive_entry : fifo[read_pointer];
+  // The pointers wrap at five entries, so the head is read by compare, and
+  // a pointer value past the last entry, which no run reaches, reads zero
+  // rather than an undefined word that the equivalence proof cannot match.
+  always_comb begin
+    fifo_head = '0;
+    for (int entry = 0; entry < DISPOSITION_DEPTH; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry)) begin
+        fifo_head = fifo[entry];
+      end
+    end
+  end
+
+  assign source_entry = fifo_empty ? arrive_entry : fifo_head;
 
   // The skid register decides, so the port ready never reaches this logic
   assign take = source_valid & ~skid_valid;
