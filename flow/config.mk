@@ -92,9 +92,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export FLOW_CONSTRAINTS       = $(SDC_FILE)
 
-# Clock nets above the leaves, and from global routing on the port nets
+# Clock nets above the leaves, and the port nets through global routing
 export PRE_CTS_TCL          = $(PROJECT_DIR)/tools/clock_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_hooks.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/port_release.tcl
 
 # The tree is built of SLVT buffers. They cut the insertion delay by a
 # tenth, and with it the 13 % spread between early and late clock arrival

@@ -1,13 +1,14 @@
 # ==============================================================================
-# port_hold.tcl : port nets held from global routing on
+# port_hold.tcl : port nets held through global routing
 # ==============================================================================
 
 # Power recovery after global routing takes off a port buffer whose paths
 # have slack to spare, and sign-off's electrical check fails the port that
 # then meets logic. On the repaired netlist that was hdr_valid, whose paths
 # had +108 ps at 666 ps. Each port net that one buffer or inverter serves is
-# held from here on, so no step takes that cell off, while repair may still
-# size it (holding the cells themselves cost 15 ps in record R21).
+# held through global routing, so that no step takes that cell off, while
+# repair may still size it (holding the cells themselves cost 15 ps in record
+# R21). port_release.tcl lets them go before detailed routing.
 set held {}
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
