@@ -62,18 +62,18 @@ bfer_1g5_metal_eco,wire_length_um,696574
 bfer_1g5_repair,bench_disposition_latency_cycles,10
 bfer_1g5_repair,bench_headers_mpps,750.75
 bfer_1g5_repair,bench_replica_interval_cycles,2
-bfer_1g5_repair,cell_area_um2,9348.58
+bfer_1g5_repair,cell_area_um2,9378.86
 bfer_1g5_repair,core_area_um2,103085
 bfer_1g5_repair,die_area_um2,105897
 bfer_1g5_repair,excepted_endpoints,0
 bfer_1g5_repair,exceptions,2
-bfer_1g5_repair,hold_slack_ns,0.002265
+bfer_1g5_repair,hold_slack_ns,0.010808
 bfer_1g5_repair,period_ns,0.666
-bfer_1g5_repair,power_mw,143.689
-bfer_1g5_repair,setup_slack_ns,0.013704
-bfer_1g5_repair,synth_cells,37488
+bfer_1g5_repair,power_mw,143.789
+bfer_1g5_repair,setup_slack_ns,0.000158
+bfer_1g5_repair,synth_cells,37123
 bfer_1g5_repair,timed_endpoints,67487
-bfer_1g5_repair,wire_length_um,705644
+bfer_1g5_repair,wire_length_um,693637
 bfer_1g5_spares,bench_disposition_latency_cycles,9
 bfer_1g5_spares,bench_headers_mpps,750.75
 bfer_1g5_spares,bench_replica_interval_cycles,2
@@ -122,18 +122,18 @@ bfer_metal_eco,wire_length_um,696574
 bfer_repair,bench_disposition_latency_cycles,10
 bfer_repair,bench_headers_mpps,700.28
 bfer_repair,bench_replica_interval_cycles,2
-bfer_repair,cell_area_um2,9348.58
+bfer_repair,cell_area_um2,9378.86
 bfer_repair,core_area_um2,103085
 bfer_repair,die_area_um2,105897
 bfer_repair,excepted_endpoints,0
 bfer_repair,exceptions,2
-bfer_repair,hold_slack_ns,0.002265
+bfer_repair,hold_slack_ns,0.010808
 bfer_repair,period_ns,0.714
-bfer_repair,power_mw,134.183
-bfer_repair,setup_slack_ns,0.061704
-bfer_repair,synth_cells,37488
+bfer_repair,power_mw,134.276
+bfer_repair,setup_slack_ns,0.048158
+bfer_repair,synth_cells,37123
 bfer_repair,timed_endpoints,67487
-bfer_repair,wire_length_um,705644
+bfer_repair,wire_length_um,693637
 bfer_spares,bench_disposition_latency_cycles,9
 bfer_spares,bench_headers_mpps,700.28
 bfer_spares,bench_replica_interval_cycles,2
