@@ -682,3 +682,69 @@ review.
      - minor
      - The base-layer check compares the special nets too.
      - ``make metal-base-layers`` and its bad case for a changed strap
+
+8. Faults of release 1.5 and review of their repair
+===================================================
+
+Three faults at the ports were found in the released block of release 1.5,
+each present since release 1.2. Their repair changes the header port's
+slot and the disposition latency, and was reviewed in the same way against
+the repaired RTL and the interface description, with directed simulations
+of AXI resets of one to three cycles at each AXI edge around a ``COMMIT``, a
+``STAGE`` write and a counter read, and of core resets of one to three
+cycles at each edge around headers of either phase. The review found no
+fault in the repair. H1 to H3 are the faults, and H4 and H5 the points
+that the review raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - A ``COMMIT`` whose later handshake falls one AXI edge before the
+       first that samples ``axi_rst_n`` low is taken by the core, and the
+       AXI reset zeroes the staging registers before the write issues, so
+       the entry is written all zero (a context miss for every header of
+       its key, or a list node of BFR-id 0 and next 0).
+     - serious
+     - The table port takes the staged word with the request and writes
+       that word.
+     - bench run ``axi_reset``; fault ``fault_commit_word_live``
+   * - H2
+     - With a one-cycle AXI reset, the response of the dropped transaction
+       is loaded at AXI edge a and transfers at AXI edge b to a master that
+       holds its ready high.
+     - major
+     - The pin register masks the slave's ready and valid outputs from
+       AXI edge a on.
+     - bench run ``axi_reset``; fault ``fault_axi_valid_late``
+   * - H3
+     - A sender whose ``hdr_valid`` repeats every two cycles in the phase
+       that ``hdr_ready`` never took is never served.
+     - serious
+     - Each slot is offered in both of its cycles; a header taken in the
+       first waits one cycle in the header register, and the record of one
+       taken in the second waits one cycle ahead of the disposition FIFO,
+       so the latency is 10 cycles for both.
+     - bench runs ``ready_random``, ``counters`` and ``table_writes``;
+       fault ``fault_header_phase_fixed``
+   * - H4
+     - A counter read that issues at the header edge where its wait count
+       reaches eight still closes the next slot, so one slot is lost though
+       the read has already taken its edge (reasoning only, as in every
+       earlier release).
+     - minor
+     - No fix; the rule of the interface description, section 6.4, is
+       kept, and the lost slot costs no header.
+     - not covered
+   * - H5
+     - The testbench's quiet window of an AXI reset started at AXI edge
+       a+2, so a ready or valid output at AXI edge a+1 would pass.
+     - minor
+     - The window starts at AXI edge a+1, the power-on reset included.
+     - every bench run

@@ -61,19 +61,23 @@ hdr_meta       in    64    Packet metadata (section 4.2)
 ============== ===== ===== ==================================================
 
 A header transfers at an edge where ``hdr_valid`` and ``hdr_ready`` are both
-high. ``hdr_ready`` comes from a register and is never high in two
-consecutive cycles, so at most one header transfers every two cycles. The
-sender may hold ``hdr_valid`` high or low in any pattern; a header that is not
-taken is offered again unchanged.
+high. ``hdr_ready`` comes from registers, with no path from any input, and is
+low in the cycle after every transfer, so at most one header transfers every
+two cycles. The sender may hold ``hdr_valid`` high or low in any pattern; a
+header that is not taken is offered again unchanged.
 
-``hdr_ready`` is high in a cycle only when all of the following hold:
+The block takes headers in slots of two cycles, and ``hdr_ready`` offers a
+free slot in both of its cycles. A sender whose pattern repeats every two
+cycles is therefore served whatever its phase. ``hdr_ready`` is high in a
+cycle only when all of the following hold:
 
 * the core domain is out of reset and ``CTRL.ENABLE`` is 1;
 * no table clear is in progress;
 * every walker queue has a free entry after counting every accepted header
   that has not yet entered its queue, whatever its outcome;
 * the disposition FIFO has room for every header in flight;
-* the slot is not taken by a forced counter read (section 6.4).
+* the slot is not taken by a forced counter read (section 6.4), which keeps
+  ``hdr_ready`` low in both of its cycles.
 
 Each walker queues 12 headers. Behind a stalled lane, a walker also holds
 one header in its walk and one descriptor in each of its output and lane
@@ -148,8 +152,10 @@ s_axi_rresp      out   2     Read response
 ================ ===== ===== ================================================
 
 Address bits 1 and 0 are ignored. The slave handles one transaction at a
-time: a write (address and data) or a read. When a write and a read are both
-waiting, they are served alternately, starting with the write after reset.
+time: a write (address and data) or a read. A write waits once its address
+and data are both accepted, and a read once its address is. When both wait,
+the kind not served last goes first, and the write after an AXI reset; a core
+reset does not change the turn.
 Each transaction is taken by the core before its response is given, and
 anything that a later header or transaction can observe has taken effect
 by then, so transactions act in the order in which their responses are
@@ -173,6 +179,7 @@ first later edge that samples it high. Then:
   in the cycles that end at those edges.
 * A header that transferred at edge r+1 or earlier and is not yet finished
   (section 6.3) is discarded, with no record and no further descriptors.
+  Its counter update may or may not have been made.
 * The configuration registers (``CTRL``, ``DEFAULT_VRF``, ``BIFT_*``), the
   statistics registers and ``STATUS`` return to their reset values (a fence
   or clear in progress is dropped), so ``CTRL.ENABLE``, ``CTRL.MISS_DROP``
@@ -181,10 +188,11 @@ first later edge that samples it high. Then:
 * The internal core reset lasts at least two cycles, even for a one-cycle
   pulse at the pin.
 * The AXI slave accepts no transfer (``AWREADY``, ``WREADY`` and ``ARREADY``
-  low) at any AXI edge from edge r+3 until edge q+3. A transaction accepted
-  before and not yet answered ends with SLVERR, unless the core carried it
-  out by edge r, in which case it is answered OKAY by AXI edge r+4. A write
-  answered SLVERR has changed nothing. The ready outputs rise again within
+  low) at any AXI edge from edge r+3 until edge q+3. A transaction with any
+  handshake before edge r+3, ``STAGE`` accesses included, that is not yet
+  answered ends with SLVERR, unless it was carried out by edge r, in which
+  case it is answered OKAY by AXI edge r+4. A write answered SLVERR has
+  changed nothing. The ready outputs rise again within
   four AXI cycles after edge q+3.
 * Table, list and counter contents are kept, and so are the staging
   registers. A table clear answered OKAY and then cut off by the reset
@@ -197,8 +205,10 @@ first later edge that samples it high. Then:
 Let AXI edge a be the first that samples ``axi_rst_n`` low, and AXI edge b
 the first later one that samples it high. Then:
 
-* From AXI edge a+1 until AXI edge b+1 the slave's ready and valid outputs
-  are low. A transaction in progress is dropped without a response.
+* The slave's ready and valid outputs are low in the cycles that end at AXI
+  edges a+1 to b+1, whatever the length of the reset. A transaction in
+  progress is dropped without a response, and a dropped write has taken
+  effect in full or not at all.
 * The staging registers return to 0.
 * After AXI edge b+1 the ready outputs stay low until the core domain has
   finished any request that the AXI domain had passed to it, and has thrown
@@ -424,15 +434,19 @@ descriptor with index i carries Last = 1 when i is count-1, and List error =
 --------------------
 
 The record of a header that transfers at edge t is offered on the
-disposition port from edge t+8, so it can transfer at edge t+9, when every
-earlier record has left the port by then. Records leave in header order.
+disposition port from edge t+9, so it can transfer at edge t+10, when every
+earlier record has left the port by then; otherwise it is offered from the
+edge at which the record ahead of it transfers. The latency is the same in
+both cycles of a slot. Records leave in header order.
 
-While its lane is ready, a walker sends one descriptor every two cycles.
+While its lane is ready, a walker sends one descriptor every two cycles, and
+the first after a cycle in which its lane was not ready may take three.
 Descriptors of one walker leave in header order and, within a header, in
 list order. Descriptors of different walkers have no order between them.
 
 The header port accepts one header every two cycles (700 M headers/s at
-1.4 GHz) as long as every walker keeps up and the output ports are ready.
+1.4 GHz), in either phase of the sender's pattern, as long as every walker
+keeps up and the output ports are ready.
 This holds when consecutive replicated headers are steered to the walkers
 in turn and their replica count averages at most 4. With randomly spread
 entropy, short bursts to one walker fill its queue, and the mean must stay
@@ -444,8 +458,9 @@ at or below 2.5.
 6.1 Map
 -------
 
-Every register is 32 bits. Reset values are 0 unless stated. Registers in
-the AXI domain are reset by the AXI reset; all others by the core reset.
+Every register is 32 bits. Reset values are 0 unless stated. Bits outside
+the fields read as 0, and writes to them are ignored. Registers in the AXI
+domain are reset by the AXI reset; all others by the core reset.
 
 =========== ================ ===== ==== =====================================
 Offset      Name             Dom   Acc  Fields
@@ -477,17 +492,17 @@ Offset      Name             Dom   Acc  Fields
 Statistics registers wrap at 2^32. ``STATUS.IDLE`` is 1 when no accepted
 header has a record or a descriptor still to send.
 
+A read returns the value at an edge between its address handshake and its
+response. ``STATUS`` follows a record or descriptor transfer within three
+cycles. A statistics register counts a record at edge t+8 of its header, or
+t+9 for a header taken in the first cycle of its slot, and a list-error
+descriptor when its walker forms it, both before they transfer.
+
 ``CTRL.MISS_DROP`` turns the punt of a route miss (reason 7) into a drop,
 and ``CTRL.PROTO_DROP`` turns the punt of a header whose proto is neither 2
 nor 4 (reason 5) into a drop (section 5.4). The two bits are independent, and
 neither changes anything else. Other reasons and outcomes, every field and
-the latency of section 5.7 stay as they are. Release 1.3 adds ``MISS_DROP``
-and release 1.5 adds ``PROTO_DROP``. With both bits at 0 every port cycle in
-functional mode is that of release 1.2, and with ``PROTO_DROP`` at 0 it is
-that of release 1.4. Software that writes
-``CTRL`` with a value from 0 to 3 therefore sees no change from release 1.4.
-Because every write is a whole word, software that sets bit 2 of ``CTRL``
-now has the headers of reason 5 dropped.
+the latency of section 5.7 stay as they are.
 
 6.2 Table writes
 ----------------
@@ -504,8 +519,9 @@ the disposition port before the later of the write's address and data is
 accepted keeps the outcome of the old values. Every header that transfers
 after the write response takes its outcome from the new values, and any other
 header accepted before the response may take the old or the new value of each
-bit. To retire a route or list safely, software removes the route, issues a
-fence and waits for it before it reuses the nodes (section 6.3).
+bit. To retire a route or list safely, software removes the route, waits
+until ``FENCE_BUSY`` reads 0, writes ``COMMAND.FENCE``, and waits until
+``FENCE_BUSY`` reads 0 again before it reuses the nodes (section 6.3).
 
 6.3 Fence and table clear
 -------------------------
@@ -517,23 +533,26 @@ Writing ``COMMAND.FENCE`` sets ``STATUS.FENCE_BUSY`` before the write
 response. It falls once every header that transferred at or before the edge
 at which the later of the write's address and data was accepted is
 finished. Headers that transfer after the write response never delay it,
-and those that transfer in between may. A fence
-written while one is busy is ignored.
+and those that transfer in between may. A fence written while one is busy is
+ignored.
 
 Writing ``COMMAND.CLEAR`` sets ``STATUS.CLEAR_BUSY`` before the write
 response and closes the header port from the next slot. When every accepted
 header is finished, every context, route, list and counter word and every
 statistics register is set to 0, and ``CLEAR_BUSY`` falls. The zeroing takes
-at most 2,100 cycles. The header port then opens again if ``CTRL.ENABLE`` is
-1. A clear written while one is busy is ignored. Table writes and counter
-reads during a clear wait until it ends.
+from 2,048 to 2,100 cycles. The header port then opens again if
+``CTRL.ENABLE`` is 1. A clear written while one is busy is ignored. Table
+writes and counter reads during a clear wait until it ends.
+
+A write of ``COMMAND`` with both bits set starts both, each under its own
+rule.
 
 6.4 Counter reads
 -----------------
 
 A read of ``COUNTER_LO[c]`` reads the counter macro of context c at an edge
 that no header uses. If no such edge comes within eight header slots, the
-next header slot is taken: ``hdr_ready`` stays low for that slot. The value
+next header slot is taken: ``hdr_ready`` stays low in both of its cycles. The value
 returned counts every header whose counter update preceded the read, and the
 whole 64-bit word is kept as the snapshot that ``COUNTER_HI`` returns. When
 no header is in flight, the counts are exact. ``COUNTER_HI[c]`` returns the
