@@ -81,7 +81,7 @@ step trunk       make flow-trunk NUM_CORES="$NUM_CORES"
 step skew        make flow-skew NUM_CORES="$NUM_CORES"
 step metrics     make flow-metrics
 step equivalence make equivalence NUM_CORES="$NUM_CORES"
-step handoff     make -j 4 handoff-check "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
+step handoff     make -k -j 4 handoff-check "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
 step handoff-bad make handoff-bad "${HANDOFF_REPORTS[@]}" NUM_CORES="$NUM_CORES"
 step pins        make handoff-pins
 step pins-bad    make handoff-bad-pins
