@@ -17,12 +17,8 @@ fixed latency and walks the route's receiver list to send one replica
 descriptor per receiver. The block is built flat, as one level, on ASAP7 at
 1.4 GHz, and the same layout signs off as a 1.5 GHz speed grade
 (section 9). It signs off at the end-of-life slow corner ``SS_eol``, which is the
-kit's SS Liberty (0.63 V, 100 C) with cell delays scaled up by 6%. Release
-1.3 adds one control bit by an ECO on the released layout of release 1.2
-(section 10). Release 1.4 adds spare cells to the database of release 1.3
-for later metal-only changes, with no change to the RTL (section 11).
-Release 1.5 adds the control bit ``CTRL.PROTO_DROP`` (section 4.1) as a
-metal-only change on the spare cells of release 1.4.
+kit's SS Liberty (0.63 V, 100 C) with cell delays scaled up by 6%. The layout
+is one run of the flow on the whole RTL.
 
 Ports, formats, registers and ordering rules are given in the Hermon-BFER
 interface description, called the interface description below. This document
@@ -83,10 +79,9 @@ the RTL and the floorplan take any value from 3 to 7. The plan estimated
 30,023 cells at N = 6 and 32,808 at N = 7, macros included, so a walker
 costs about 2,400 cells and no count from 3 to 7 comes near the estimate of
 82,000 cells. N was set to 7, the count nearest it, and no logic was added
-to reach a size. The RTL as built synthesizes to 36,018 cells, macros
-included, of which 13,752 are registers (synthesis of the release run
-R19). Synthesized for 666 ps, it gives 35,601 cells in the release run
-R22. The ``ID`` register reports N.
+to reach a size. Synthesized for 666 ps, the RTL gives 37,123 cells,
+macros included, of which 14,026 are registers (release run R30). The
+``ID`` register reports N.
 
 2. Clocks, resets and modes
 ===========================
@@ -136,7 +131,8 @@ stage and the internal reset. They clear at edge r+1 and stay clear until the
 internal reset ends, with no gap between the pin register and the
 distributed reset. The same OR, called the reset-seen level below, goes to
 the table port and the AXI slave (section 4.8). ``axi_rst_n`` is registered
-at the pin, and that register resets the AXI slave.
+at the pin, and that register resets the AXI slave and masks its ready and
+valid outputs.
 
 Each flip-flop has a synchronous reset or none, so that all of them can be
 scan flip-flops. The stages that carry an issued table write to the macros
@@ -166,62 +162,70 @@ functional mode and at 1 in shift mode.
 ---------------
 
 The core works on a two-cycle header slot. A phase bit, reset with the core,
-marks the even edges, and headers transfer only at even edges. The stages
-below count from the transfer edge t of a header, and each is a register
-boundary.
+marks the even edges, at which headers enter the pipeline. ``hdr_ready``
+offers a free slot in both of its cycles. A header that transfers at an even
+edge enters at once, and one that transfers at the odd edge before it waits
+one cycle in the header register. The stages below count from the even edge
+s at which a header enters, and each is a register boundary.
 
 ==== ====================================================================
 Edge Registered at this edge
 ==== ====================================================================
-t    header, metadata and epoch tag
-t+1  check results, BIFT match, own-bit candidates, extracted keys
-t+2  verdict with the own bit, context hashes, (S,G) part of each route
+s    header, metadata and epoch tag
+s+1  check results, BIFT match, own-bit candidates, extracted keys
+s+2  verdict with the own bit, context hashes, (S,G) part of each route
      hash
-t+3  context macros capture the address
-t+4  first hit, VRF, row and the address in each route way, for each
+s+3  context macros capture the address
+s+4  first hit, VRF, row and the address in each route way, for each
      context way
-t+5  route macros and the counter macro capture the address
-t+6  first hit, count in range, count and head of each route way, and
+s+5  route macros and the counter macro capture the address
+s+6  first hit, count in range, count and head of each route way, and
      the counter read data
-t+7  record and walk, counter sum
-t+8  record in the ``disp_`` output register, counter write-back,
-     replicated header in its walker queue
-t+9  first edge at which the record can transfer
+s+7  record and walk, counter sum
+s+8  record in the ``disp_`` output register if the header waited, else
+     in the alignment register; counter write-back, replicated header in
+     its walker queue
+s+9  record of a header that entered at once in the ``disp_`` output
+     register
 ==== ====================================================================
 
-The 256-way own-bit select is split over t+1 and t+2. At t+1 each BIFT entry
+The 256-way own-bit select is split over s+1 and s+2. At s+1 each BIFT entry
 keeps the bit at its own-bit offset within each 16-bit group of the
 BitString. After the register a 16:1 select by the group number gives the
-own bit, which enters the verdict at t+2.
+own bit, which enters the verdict at s+2.
 
-The context stage keeps the select by hit off its compare path. At t+4 it
+The context stage keeps the select by hit off its compare path. At s+4 it
 registers, for each context way, a one-hot first hit, the way's VRF and row,
 and the four route addresses formed from the hash of that VRF and the (S,G)
 part. The last way's slot carries ``DEFAULT_VRF`` when no way hits, which
 serves proto 4. Only a 4:1 select by the registered first hit lies between
-these registers and the route and counter macro pins at t+5. The first-hit
+these registers and the route and counter macro pins at s+5. The first-hit
 register is kept once for each route way, so that each copy sits beside that
 way's macros. The route stage registers the first hit and each way's count
-check at t+6, so the record is formed at t+7 from registered bits.
+check at s+6, so the record is formed at s+7 from registered bits.
 
-Latency counts from the transfer edge to the first edge at which the record
-can transfer, so it is 9 cycles against the specification's limit of 10. The
-disposition FIFO falls through when it is empty, so it adds nothing while
-``disp_ready`` is high.
+Latency counts from the transfer edge t to the first edge at which the record
+can transfer. A header that waited transferred at s-1, and its record can
+transfer at s+9. The record of a header that entered at once waits one cycle
+in the alignment register and can transfer at s+10. Both take 10 cycles,
+against the specification's limit of 10. Records reach the alignment
+register at even edges and leave it at odd ones, so it never meets a new
+record. The disposition FIFO falls through when it is empty, so it adds
+nothing while ``disp_ready`` is high.
 
 3.2 SRAM slots
 --------------
 
 The phase bit also fixes which edges each macro reads and writes on, so that a
 table write and a lookup never meet at one macro. The schedule is given below,
-with t even.
+with s even.
 
 ================= ======== ========= ===============================
 Macros            Reads    Writes    Other accesses
 ================= ======== ========= ===============================
-context (8)       odd, t+3 even      none
-route (16)        odd, t+5 even      none
-counter (8)       odd, t+5 even, t+8 AXI counter read on a free edge
+context (8)       odd, s+3 even      none
+route (16)        odd, s+5 even      none
+counter (8)       odd, s+5 even, s+8 AXI counter read on a free edge
 list, even walker even     odd       none
 list, odd walker  odd      even      none
 ================= ======== ========= ===============================
@@ -245,11 +249,11 @@ pipeline and the walkers are idle, and all macros are written at each edge.
 3.3 Counter update and bypass
 -----------------------------
 
-A counter word is read at t+5. Its read data is registered at t+6, so that
-the adder starts from a flip-flop, the sum is registered at t+7 as the
-pending sum, and it is written back at t+8. Each counter macro has a read
+A counter word is read at s+5. Its read data is registered at s+6, so that
+the adder starts from a flip-flop, the sum is registered at s+7 as the
+pending sum, and it is written back at s+8. Each counter macro has a read
 register, an adder and a pending sum beside it. The header of the next slot
-would read at t+7, before that write-back, so when it hits the same context
+would read at s+7, before that write-back, so when it hits the same context
 it skips the macro read and adds to the pending sum. The bypass is decided
 from registered context indices and registered per macro.
 
@@ -257,7 +261,8 @@ An AXI counter read uses an edge at which its macro neither reads nor writes
 for a header. A stream of one context leaves the odd edges free through the
 bypass. Two contexts of one macro in alternate slots use every edge, so if no
 free edge comes within eight header slots, ``bfer_ingress`` holds
-``hdr_ready`` low for the next slot, and the read takes that slot's t+5 edge.
+``hdr_ready`` low in both cycles of the next slot, and the read takes that
+slot's s+5 edge.
 The value read is the last written-back word, and a pending sum is not
 included. It is registered after the read and loaded as the 64-bit snapshot
 one edge later.
@@ -293,7 +298,7 @@ registers of the table port (``u_table_port.miss_drop`` and
 clears them with the other configuration registers. The record select of
 ``bfer_disposition`` reads both between the route compare's registers
 (``compare_*``) and the record register, in the same cycle as the reason is
-formed (the cycle that ends at t+7). It gives punt for reason 5 with
+formed (the cycle that ends at s+7). It gives punt for reason 5 with
 ``PROTO_DROP`` at 0 and for reason 7 with ``MISS_DROP`` at 0, replicate for
 reason 0 and drop in every other case. A header reaches the compare stage
 several cycles after it transferred, and the table port writes both
@@ -312,8 +317,8 @@ The checker holds four BIFT entries (``BIFT_ID[k]`` and ``BIFT_CFG[k]``), each
 mapping a BIFT-id to a BSL and to the index of the own bit. The table port
 turns each index into a position in the BitString field for the entry's BSL,
 with a flag for an index beyond the BitString, and keeps both in registers.
-At t+1 the checker compares the header's BIFT-id with the valid entries and
-registers each entry's match, BSL check and own-bit candidates. Before t+2
+At s+1 the checker compares the header's BIFT-id with the valid entries and
+registers each entry's match, BSL check and own-bit candidates. Before s+2
 it takes the lowest match, checks the BSL against it and completes the
 own-bit select (section 3.1). A header that matches no entry reads as own bit
 clear and is dropped. This keeps a copy sent for another BIER set from being
@@ -348,8 +353,10 @@ Packet length Packets wrap Bytes wrap
 ============= ============ ==========
 
 The two wrap together at 4,096 bytes, so for ordinary packet lengths the
-packet count bounds the polling interval. Software that reads each context at
-intervals of 90 ms or less cannot miss a wrap. A context that takes the full
+packet count bounds the polling interval. For packets of at most 4,096 bytes,
+software that reads each context at intervals of 90 ms or less cannot miss a
+wrap. At the 16-bit length's limit of 65,535 bytes the byte count wraps after
+2^38 / (R x 65,535) = 6.0 ms. A context that takes the full
 header rate is an extreme (at 1,500 bytes it would carry 8.4 Tbit/s), and the
 interval grows in inverse proportion to a context's share of the headers.
 
@@ -387,12 +394,13 @@ entropy. Behind a stalled lane and with one-node lists, a walker holds three
 headers beyond its queue, in its node, descriptor and lane registers, so the
 port accepts 15 headers for that walker before it closes.
 
-The disposition side admits a header while fewer than six headers are held
-from the header register until their record has left the port. Six records
-fill the four-entry FIFO, the skid register and the output register, so no
-record is lost while ``disp_ready`` is low. At the full rate with
-``disp_ready`` high five are held when a slot is decided, so the rule does not
-slow the port.
+The disposition side admits a header while fewer than seven headers are held
+from their transfer until their record has left the port. Seven records fill
+the five-entry FIFO, the skid register and the output register, so no record
+is lost while ``disp_ready`` is low. A record passes the alignment register
+in one cycle and never stays there. At the full rate with ``disp_ready`` high
+a header is held for 11 cycles, so five or six are held when a slot is
+decided and the rule does not slow the port.
 
 The sustained rate of one header per slot (700.28 M headers/s) therefore holds
 under the conditions below.
@@ -419,7 +427,7 @@ is full.
 walker queue. It takes 1 off when its record transfers and 1 more when its
 last descriptor transfers. A count is therefore zero only when all headers
 of its epoch are finished, and ``STATUS.IDLE`` is high when both counts are
-zero and the header register is empty.
+zero and no header transferred at the last edge.
 
 A ``COMMAND.FENCE`` flips the epoch when the core takes the command, which is
 after the later of the write's address and data was accepted, so each header
@@ -441,13 +449,16 @@ full drain before a clear answer the Hermon-BFER design review, case S1.
 
 ``bfer_axi_slave`` takes the write address, write data and read address into
 two-entry skid buffers behind registered ready outputs and serves one
-transaction at a time, writes and reads in turn. It holds the staging
+transaction at a time, writes and reads in turn. The pin register of
+``axi_rst_n`` masks the ready and valid outputs from the first AXI edge that
+samples the pin low. It holds the staging
 registers and answers their accesses itself. Each other access goes to
 ``bfer_table_port`` as a request level with its address, data and the staged
-word, which stay unchanged until the response, and the core reads them over
-the synchronous crossing. The table port registers the address decode and the
-register value at the first edge after the request rises and takes the
-request at the next edge. It answers with a done level, the read data and the
+word, and the core reads them over the synchronous crossing. The address and
+data stay unchanged until the response. The table port registers the address
+decode and the register value at the first edge after the request rises and
+takes the request at the next edge, when it also takes the staged word of a
+``COMMIT``, which an AXI reset may zero before the write issues. It answers with a done level, the read data and the
 response, which are held until the slave lowers the request. The slave's read
 data register loads from a 2:1 select between the staging registers, while
 the slave is idle, and the core's data register, while a request is out.
@@ -470,7 +481,8 @@ levels have fallen.
 
 An AXI reset clears the request level, the staging registers and the slave's
 ready and valid outputs, but a request that the core has already taken is
-finished there. After the reset the slave keeps its ready outputs low until
+finished there with the word it took, so the entry ends with its old word or
+the staged one. After the reset the slave keeps its ready outputs low until
 the core's busy and done levels have fallen, so the result of the old request
 is thrown away and the first transaction after the reset cannot receive it
 (the Hermon-BFER design review, case S3).
@@ -501,8 +513,8 @@ aspect of 1.80:1. With a margin of about 2 um on each side the die is
 435.0 x 243.5 um. The plan assumed 12,000 um2 of standard cells and about
 82,000 cells in all. N = 7 does not reach that estimate, and nothing was
 added to reach it. After scan insertion, the clock tree and timing repair the
-routed block of the release run R22 holds 54,222 standard cells, taps and
-fill aside, of which 3,278 were added for hold.
+routed block of the release run R30 holds 56,200 standard cells, taps and
+fill aside, of which 3,438 were added for hold.
 
 5.2 Zones
 ---------
@@ -568,7 +580,7 @@ above the leaf level route on M5 to M7, where lower resistance keeps the
 slews, and hence the aging of the clock buffers, down. Nets that feed only
 clock gates are given these layers by name, since the router would take them
 for leaves. At least 90% of each clock's trunk length must lie on M5 to M7,
-and the routed block of R22 has 98.7% there.
+and the routed block of R30 has 98.7% there.
 
 Each macro clock pin is driven by its own clock gate and leaf buffer, because
 one 25 fF macro pin on a shared leaf gives about 115 ps of slew at
@@ -581,8 +593,8 @@ inputs reach get a buffer of their own ahead of their clock pins, 16 pins
 to a buffer, where their leaf clocks them before the mean arrival, since
 their input budget counts from a late edge of the reference register and
 the capture takes an early one (run records R20 and R21). Clock slew must
-stay under 80 ps and data slew under 150 ps. R22 has 69.2 ps at the
-worst pin of the clock networks and 126.7 ps on the worst data pin at
+stay under 80 ps and data slew under 150 ps. R30 has 69.8 ps at the
+worst pin of the clock networks and 134.9 ps on the worst data pin at
 ``SS_eol``.
 
 Hold is repaired after the tree, after routing and by an ECO on the routed
@@ -657,27 +669,25 @@ The supply is fed from bumps on a 50 um pitch per rail. The VDD bumps sit at
 (25 + 50i, 25 + 50j) um, and the VSS bumps are offset from them by 25 um in
 both directions. A bump pad is 16 um wide, so each M9 strap of the bump's net
 that passes under the pad is fed at the pad's centre line and 6 um above and
-below it. The power analysis takes its activity from the workload run
-(section 8). The release run R22 measured 133.2 mW on that workload at
-714 ps and a worst static drop of 11.6 mV (1.66%, VSS) at the typical
-corner, and 142.6 mW and 12.4 mV (1.78%) at 666 ps, so the 50 um pitch
-stands. Both figures rest on the typical-only SRAM models
-and the stated macro powers, and are estimates.
+below it. The power analysis takes its activity from the workload run (section
+8). The release run R30 measured 134.3 mW on that workload at 714 ps and a
+worst static drop of 13.0 mV (1.86%, VDD) at the typical corner, and 143.8 mW
+and 14.0 mV (2.00%, VDD) at 666 ps, so the 50 um pitch stands. Both figures
+rest on the typical-only SRAM models and the stated macro powers, and are
+estimates.
 
 6.3 Test
 --------
 
-All 13,752 flip-flops are replaced by scan flip-flops after synthesis and
+All 14,026 flip-flops are replaced by scan flip-flops after synthesis and
 stitched into 16 chains after placement. Chains 0 to 14 take the
 ``core_clk`` registers, and chain 15 takes the 362 ``axi_clk`` registers, so
 each chain stays on one clock. The chains are reordered by clock leaf after
 the tree is built, so that most links share their clock path and need no
 hold buffer. Synthesis ties the test enable of the clock gates it infers
-low, and scan insertion connects all 1,421 of them to ``scan_en``. In shift
+low, and scan insertion connects all 1,472 of them to ``scan_en``. In shift
 mode the clock gates are opened by their test enable and the macros are
 disabled. SLVT cells are at most 32% of all cells, and LVT is unrestricted.
-The ECO of release 1.3 adds one scan flip-flop to chain 2 (section 10.1).
-The 91 spare flip-flops of release 1.4 are on no chain (section 11.1).
 
 7. Timing budgets
 =================
@@ -710,11 +720,12 @@ enables directly, so the in-block share is 714 - 360 - 20 = 334 ps on the east
 edge and 1428 - 785 - 20 = 623 ps on the AXI port. A path between the clocks
 has 714 - 30 = 684 ps. Macro input hold is checked at all corners, and the
 constraints hold no multicycle path. The routed block of the release run
-R22 meets setup at ``SS_eol`` with 53.6 ps to spare and hold at FF with
-10.9 ps in both modes. Its worst setup path runs from ``rep_ready[0]`` to
-the lane register ``u_lanes.g_lane[0].descriptor[28]``, at both grades, and
-its worst hold path is the scan link from ``g_walker[5].u_walker.array[0][33]``
-to ``array[1][30]`` in both modes.
+R30 meets setup at ``SS_eol`` with 48.2 ps to spare and hold at FF with
+10.8 ps in both modes. Its worst setup path runs from ``rep_ready[0]`` to
+the lane register ``u_lanes.g_lane[0].descriptor[49]``, at both grades. Its
+worst hold path is the scan link from ``u_lanes.g_lane[0].descriptor[73]``
+to ``descriptor[81]`` in functional mode and the header input
+``hdr_data[421]`` in shift mode.
 
 8. Verification
 ===============
@@ -723,8 +734,9 @@ The self-checking testbench compares each record, descriptor and AXI response
 with the reference model, on the kit's SRAM models with their write corrected
 to replace the stored word. Each run also checks the port rules of the
 interface description in all traffic. The record of a header transferred at
-edge t must be offered from edge t+8 (section 3.1), ``hdr_ready`` is not high
-in two consecutive cycles, a waiting record, descriptor or AXI response stays
+edge t must be offered from edge t+9 (section 3.1), ``hdr_ready`` is never
+high in the cycle after a transfer, a waiting record, descriptor or AXI
+response stays
 unchanged, each descriptor comes on its walker's lane in order, and no port
 transfers inside a reset window. The runs are selected by name
 (``+test=NAME``) and are listed below.
@@ -739,11 +751,15 @@ outcomes        register map and its SLVERR cases, all reason codes, BIFT
                 neighbours, headers with random field damage
 ready_random    random ready on all lanes, ``disp_``, B and R, random
                 ``hdr_valid``, register and counter reads in traffic, with no
-                loss, duplicate or reorder
+                loss, duplicate or reorder; a header offered every other
+                cycle and a stream of 200 headers in each slot phase, at
+                the full rate and latency 10, a random sender that settles
+                on a period of two, statistics read in traffic
 counters        one context, then two contexts of one counter macro in
                 alternate slots, at full rate while their counters are read,
                 bounded read wait through the forced slot, exact counts when
-                idle
+                idle, one slot taken by each forced read from senders in
+                either slot cycle and in every cycle
 long_lists      all seven walkers on walks of 1,400 and 1,500 nodes, list
                 writes during walks in both parity groups, replica interval
 list_limits     a 2,048-node list, counts 0, 1, 2,048, 2,049 and 4,095, a walk
@@ -758,11 +774,17 @@ axi_reset       AXI reset during a counter read and during a forced counter
                 read, access in the first cycle after, staging registers
                 cleared, write before read after the reset, address and data
                 apart, writes and reads in turn and in the order of their
-                responses, core traffic unaffected
+                responses, core traffic unaffected; context and list
+                ``COMMIT`` cut by resets of two and three AXI cycles at six
+                timings, with the entry's old or staged word in every copy;
+                reads and writes cut by one- and two-cycle resets, with no
+                response from AXI edge a+1 on
 table_writes    route and list writes in traffic, fences in traffic and over
                 42 walks held by stalled lanes, a route retired and its nodes
                 reused after a fence, a clear in traffic with a table write and
-                a counter read waiting, a clear waiting for a held walk
+                a counter read waiting, a clear waiting for a held walk, a
+                clear taken while a lone header transfers in either slot
+                cycle
 lane_order      one flow of fixed entropy under random lane ready, two walkers
                 of one lane under a ready that toggles, each walker alone on a
                 stalled lane (12 to 18 headers taken, 15 as built)
@@ -780,7 +802,7 @@ miss_drop_rate  2,400 headers at the full rate with 20% route misses and the
 
 A fault in which the RTL ignores ``MISS_DROP`` makes both of these runs fail.
 
-In release 1.5 the runs miss_drop and miss_drop_rate also cover
+The runs miss_drop and miss_drop_rate also cover
 ``CTRL.PROTO_DROP``. They send headers of reasons 5 and 7 under every
 combination of the two bits and compare every ``CTRL`` read-back on bits 2
 to 0. They check the reset value of the bit, which a core reset alone clears
@@ -789,6 +811,10 @@ flight. A fault that drops either term of the punt select (reason 5 with
 ``PROTO_DROP`` at 0, or reason 7 with ``MISS_DROP`` at 0) must make both
 runs fail.
 
+A fault that writes the live staged word, clears the AXI outputs one AXI
+edge late or offers a slot only in its second cycle makes the runs named in
+its patch fail (``tests/cases/fault_*.patch``, which sign-off plants).
+
 The figures are printed by the runs given below, against the specification's
 bounds.
 
@@ -796,14 +822,13 @@ bounds.
 Figure                     Run        Bound        Result
 ========================== ========== ============ ======
 headers_mpps               workload   at least 700 700.28
-disposition_latency_cycles workload   at most 10   9
+disposition_latency_cycles workload   at most 10   10
 replica_interval_cycles    long_lists at most 2    2.00
 ========================== ========== ============ ======
 
 Apart from the runs, the control outputs are checked in four-state simulation
 after reset, each scan chain of the routed netlist is shifted in simulation,
-and equivalence checking compares the routed netlist with the RTL. For the
-ECO netlist of release 1.3 the comparison goes in two steps (section 10.3).
+and equivalence checking compares the routed netlist with the RTL.
 
 9. The 1.5 GHz grade
 ====================
@@ -815,7 +840,7 @@ it, and keeps every other limit of the block: uncertainties, derates, slew
 limits, port budgets in picoseconds against the mean clock arrival, outline,
 pins and shift-mode clocks. The cycle behaviour at the ports is that of
 sections 3 and 4, so the grade takes 750 M headers/s at the same latency of
-9 cycles.
+10 cycles.
 
 Both grades read the same constraints. The core period comes from the
 variable ``CORE_PERIOD_PS``, whose default of 666 ps synthesis, layout and
@@ -847,261 +872,23 @@ node data register, next-address mux, list setup        90+40+60+55 = 245     40
 lane register to ``rep_data`` pin                       90+40+360 = 490       156 ps
 ======================================================= ===================== ======
 
-As built, the east inputs are the tightest paths at 666 ps, since their
-budget counts from the reference register's late clock edge and the
-capture takes its own early one, with no credit for the tree that both
-share, about 35 ps at ``SS_eol``. The registers that the ready inputs reach
-are therefore clocked no earlier than the mean arrival (section 6.1), and
-the hold ECO adds no delay cell on a path with less than 45 ps of setup
-slack at 666 ps. The figures that differ between the grades on the release
-layout are given below, from the release run R22.
+As built, the east inputs are the tightest paths at 666 ps. The east inputs' budget counts from the reference register's late
+clock edge and the capture takes its own early one, with no credit for the
+tree that both share, about 35 ps at ``SS_eol``. The registers that the
+ready inputs reach are therefore clocked no earlier than the mean arrival
+(section 6.1), and the hold ECO adds no delay cell on a path with less than
+45 ps of setup slack at 666 ps. The figures that differ between the grades on the release
+layout are given below, from the release run R30.
 
 ========================= ==================== ====================
 Figure                    1.4 GHz (714 ps)     1.5 GHz (666 ps)
 ========================= ==================== ====================
-Setup at ``SS_eol``, func +53.6 ps             +5.6 ps
-Hold at FF, both modes    +10.9 ps             +10.9 ps
+Setup at ``SS_eol``, func +48.2 ps             +0.2 ps
+Hold at FF, both modes    +10.8 ps             +10.8 ps
 Header rate, workload     700.28 M/s           750.75 M/s
-Disposition latency       9 cycles             9 cycles
-Workload power            133.2 mW             142.6 mW
+Disposition latency       10 cycles            10 cycles
+Workload power            134.3 mW             143.8 mW
 Macro power at full load  1.5, 2.5, 3.0 mW     1.61, 2.69, 3.22 mW
-Worst static drop         1.66% (VSS)          1.78% (VSS)
-Port registers from mean  33.2 ps (bar 35.7)   33.2 ps (bar 33.3)
+Worst static drop         1.86%                2.00%
+Port registers from mean  26.7 ps (bar 35.7)   26.7 ps (bar 33.3)
 ========================= ==================== ====================
-
-10. The release 1.3 ECO
-=======================
-
-Release 1.3 adds ``CTRL.MISS_DROP`` (section 4.1). The layout of release 1.2
-stays as released, and the change is an ECO on its database. The cells are
-placed in free sites beside the cells that they copy or extend, and no
-existing cell is moved or resized. Run record R24 gives the sign-off figures
-of the ECO database at both grades.
-
-10.1 Netlist change
--------------------
-
-The cells that the ECO adds are listed below.
-
-====================== =========================== =========================
-Function               Cells                       Placed beside
-====================== =========================== =========================
-MISS_DROP register     SDFHx1                      ``read_word[0]``
-Next state             OA33, inverter, HB2xp67     ENABLE's next-state gate
-                       delay cell, as ENABLE's
-Write data bit 1       BUFx2                       ``request_data[1]``
-Read-back              inverter, AO21 into         ``read_word[1]``
-                       ``read_word[1]`` at the
-                       ``CTRL`` address
-Punt select            OA21 on the punt bit, AND2  the punt gate
-                       on the compared reason bits
-Path to the punt gate  4 SLVT BUFx6f, at most      along the 294 um from the
-                       75 um apart                 table port
-====================== =========================== =========================
-
-The punt bit of the record (``record[22]`` and ``record_outcome[0]``) is
-gated by the OA21. The AND2 keeps punt for reason 5, which among the punts of
-release 1.2 is the one with compared reason bit 1 clear and bit 2 set. The
-punt gate stands near the south edge, 294 um from the table port, so the
-bit crosses that distance on four SLVT buffers.
-
-The new register is clocked by ``clknet_leaf_129_core_clk``, the leaf of
-``CTRL``'s read-back register ``read_word[0]``, which clocks no port
-register. The leaf of ``CTRL.ENABLE`` also clocks four header input registers,
-which are port registers, and was not used, because the port registers lie
-within 0.1 ps of sign-off's skew bar at 666 ps (section 9). The register is
-inserted in scan chain 2 between ``read_word[0]`` and ``done_data[18]``, so
-chain 2 is 894 elements long and every other chain keeps its length.
-
-10.2 Placement and routing
---------------------------
-
-The counts of the ECO are given below.
-
-=============================== =====
-Count                           Value
-=============================== =====
-Logic cells added               13
-Fill and decap cells removed    20
-Fill and decap cells added      34
-Existing cells moved or resized 0
-Nets routed again               30
-=============================== =====
-
-Fill and decap cells are removed only under the new cells and are added back
-in the same rows. Of the nets routed again, 25 have pins that changed, and 5
-had wires on the lower layers that crossed a new cell. The changed nets are
-routed in a session of their own, in which every other net is held as
-special wiring, so the router cannot move a clock trunk or a neighbouring
-net. Every clock net except the new register's leaf keeps the wiring of
-release 1.2 exactly, which the project's clock wiring check confirms against
-the DEF of release 1.2.
-
-10.3 Equivalence
-----------------
-
-The ECO netlist was laid out from the synthesis of release 1.2, and the
-hints of the equivalence check fit only the netlist of their own synthesis.
-The proof therefore goes in two steps, each with a wall of 300 s. The
-patched RTL is first compared with its own synthesis, using that synthesis'
-hints, and the ECO netlist is then compared with that synthesis register by
-register, with no hints. Each step was seen to fail on a bad input (run
-record R23).
-
-11. The release 1.4 spare cells
-===============================
-
-Release 1.4 adds spare cells to the database of release 1.3, so that a
-later change of the logic can be made in the metal and via layers alone.
-The layout of release 1.3 stays as released, and the spares are placed in
-free sites where fill stood. The RTL is unchanged and holds no spare. Run
-record R26 gives the sign-off figures of the spare database at
-both grades, and the Hermon-BFER integration guide, section 11, the mix of
-a cluster and how a change uses it.
-
-11.1 Netlist and layout change
-------------------------------
-
-The spares form 91 clusters of 13 cells: a scan flip-flop, gates, a hold
-delay cell, a local buffer and an SLVT branch buffer. Each cluster has a
-TIELOx1 tie cell that drives one net, which holds every input of the
-cluster low, 25 inputs in all, the flip-flop's clock, data, scan input and
-scan enable among them. Every output is open. The cells and nets that the
-spares add, and the fill that they change, are given below.
-
-=============================== ===== ==========
-Item                            Count Area
-=============================== ===== ==========
-Spare cells                     1,183 136.66 um2
-Tie cells                       91    3.98 um2
-Tie nets                        91
-Fill and decap cells taken out  837
-Fill and decap cells put back   889
-Existing cells changed          0
-Existing nets rewired           0
-Clock nets changed              0
-=============================== ===== ==========
-
-The spare cells take 1.50% of the standard-cell area of release 1.3,
-9,132.6 um2. No existing cell is moved, removed or resized, and every
-existing net, the clock nets included, keeps the wiring of release 1.3.
-The spare flip-flops are on no scan chain, so the 16 chains are those of
-release 1.3. Fill is taken out only under the spares and put back only in
-their rows.
-
-The added objects are named as given below. NNN is the cluster's number
-(000 to 090, ordered by the y and then the x of its centre), FUNCTION the
-cell's function in the mix (sdfh, inv, nand2, nor2, aoi21, oai21, xor2,
-hold, buffer or branch) and K its index within that function.
-
-========================= ===================================================
-Name                      Object
-========================= ===================================================
-``spare_cNNN_FUNCTION_K`` spare cell
-``spare_cNNN_tie``        tie cell of the cluster
-``spare_cNNN_low``        tie net of the cluster
-``fill_for_spare_N``      fill or decap cell put back in a spare's row
-========================= ===================================================
-
-Every spare cell, tie cell and tie net matches ``spare_*``, and the fill
-never does. The spare and tie cells and the tie nets are marked
-do-not-touch in the database, so that no repair, sizing or clean-up stage
-removes or changes them. DEF carries no such mark, so the stage that reads
-the routed DEF back marks them again by name.
-
-11.2 Placement and routing
---------------------------
-
-The sites were chosen from the routed DEF of release 1.3. A spare is placed
-only where no M1, V1, M2 or V2 shape of any net, widened by 45 nm, crosses
-its site, so that no existing net has to be routed again around it. Every
-flip-flop of the design lies within 50 um, measured as wire, of the centre
-of a cluster, and every flip-flop of the control logic (table port, AXI
-slave, checker, disposition and lane arbitration) within 25 um. The worst
-distances are 41.0 um and 25.0 um (run record R25).
-
-The tie nets are routed on a copy of the database in which every other
-net is held as special wiring, so the router lays only the tie nets. Only
-their wiring is then copied into the DEF of the placed spares. The stage
-stops when a clock net's M1 to V2 shapes cross a spare. The project's clock
-wiring check compares every clock net with the DEF of release 1.3 and
-allows none to differ. Sign-off's frozen check compares the layout with
-that of release 1.3, and its goals allow 1,274 cells added and 91 nets
-routed again, the 91 new tie nets and no existing net.
-
-11.3 Equivalence
-----------------
-
-The spares are not in the RTL and drive nothing, so the proof is that of
-release 1.3 with the spares as extra cells. The patched RTL is proved
-against its own synthesis as for release 1.3 (section 10.3), and the spare
-netlist is then proved against that synthesis register by register. Before
-the proof a census of the netlist finds every spare input on its tie net
-and no load on any spare output. After it, the registers left without a
-partner must be exactly the 91 spare flip-flops. The step was seen to fail
-on a copy in which one register input was moved off its net onto a spare
-output. Sign-off's equiv and rtl checks compare the spare netlist with the
-patched synthesis and with the patched RTL.
-
-12. The release 1.5 metal-only change
-=====================================
-
-Release 1.5 builds ``CTRL.PROTO_DROP`` (section 4.1) from the spares of
-release 1.4 by rewiring alone. Every cell of release 1.4, fill and decap
-included, keeps its master, place and orientation, so the base layers are
-those of release 1.4. Run record R27 gives the plan and run record R28 the
-sign-off figures at both grades; the Hermon-BFER integration guide,
-section 13, gives the spares used and left, the masks, the leaf and the
-chain.
-
-12.1 Netlist and layout change
-------------------------------
-
-The RTL change is a patch applied after those of release 1.3. It is not
-mapped by a new synthesis: the cones that it touches were found by query in
-the 1.4 netlist and built from spares, each named by its instance in the
-plan, which the edit stage applies by query and by nothing else. The
-change is counted below.
-
-=================================== =====
-Item                                Count
-=================================== =====
-Spares used                         18
-Tie pins cut from tie nets          29
-New nets                            18
-Existing nets whose wiring changes  21
-Cells added, removed, moved,        0
-resized
-Scan chains changed                 1 (chain 1, 893 to 894)
-=================================== =====
-
-The new register is clocked from an ungated ``core_clk`` leaf that clocks
-no port register, and goes on chain 1 between two elements on that leaf,
-with their scan enable.
-
-12.2 Routing
-------------
-
-The touched nets are routed in a copy of the 1.4 database in which every
-other net is held as special wiring; their old wiring is removed there, and
-only their new wiring is copied into the DEF. The leaf keeps its wiring of
-release 1.4, which the router extends to the new clock pin, and held clock
-trunks keep their non-default rule. The stage fails when a cell is added,
-removed, moved or resized, when the wiring of an untouched net differs from
-release 1.4's, or when routing leaves an open or a violation. The
-project's base-layer check compares every component, the rails and straps,
-the pins and every GDS layer with the rebuilt 1.4 layout; only M1 to M7
-and V1 to V6 may differ. The clock wiring check allows only the new
-register's leaf to differ from release 1.4.
-
-12.3 Equivalence
-----------------
-
-The 1.5 patched RTL is proved against its own synthesis, and the
-metal-only netlist is then proved against that synthesis register by
-register, as in section 10.3. The used spares are named to the proof; the
-unused spares are extra cells that drive nothing, the registers left
-without a partner must be exactly the 90 free spare flip-flops, and the
-spare flip-flop ``spare_c062_sdfh_0`` is paired by name with the new
-register. The step was seen to fail on a copy in which one input of the
-punt select was left on its tie net.
