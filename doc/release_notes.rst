@@ -6,7 +6,97 @@
 Hermon-BFER release notes
 =========================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 repairs three faults at the ports, each present since release
+1.2, and is laid out afresh:
+
+* A ``COMMIT`` cut off by an AXI reset after the core had taken it could
+  write an all-zero entry. The core now takes the staged word with the
+  request, so the entry ends with its old word or the staged one.
+* After an AXI reset of one AXI cycle, the response of the dropped
+  transaction could transfer at AXI edge b. The slave's ready and valid
+  outputs are now low in the cycles that end at AXI edges a+1 to b+1.
+* A sender whose ``hdr_valid`` repeated every two cycles in the phase that
+  ``hdr_ready`` did not take was never served. Each slot is now offered in
+  both of its cycles, and ``hdr_ready`` is low in the cycle after every
+  transfer, where before it was never high in two consecutive cycles.
+
+Two figures at the ports change with the third repair. The record of a
+header that transfers at edge t is offered from edge t+9 and can transfer at
+t+10, so the disposition latency is 10 cycles for every header, up from 9
+and within the specification's limit of 10. A statistics register counts a
+record at t+8, or t+9 for a header taken in the first cycle of its slot.
+The rate, the formats, the registers and every other rule of the interface
+description are unchanged, and so are the outline, the signal pins and the
+supply pins, which the pin check confirms against release 1.0.
+
+The RTL of releases 1.3 and 1.5 and the repairs are one source in ``rtl/``,
+and the layout is a new run of the flow on it. The ECO of release 1.3, the
+spare cells of release 1.4 and the metal-only change of release 1.5 are
+not in this layout, which carries no spare cells. Every cell, the clock
+tree, the hold cells and the scan chains are new, so every hand-off view
+is rewritten and a scan test program must be generated again. The
+``core_clk`` middle stays within 1.5 ps of release 1.0's, and the
+``axi_clk`` middle moves by up to 6.1 ps. The testbench and model stay as
+locked, and the new cases are a patch applied after those of releases 1.3
+and 1.5. The scripts and patches of the 1.3 to 1.5 layouts stay in the
+tree and run from commit ``b8be032``. The figures stand in the README and
+in records R29 and R30, and the Hermon-BFER integration guide describes what
+a user of 1.5 must know. Release 1.6 is tagged ``v1.6`` on the commit that
+records R30.
+
+1.1 Changes since release 1.5
+-----------------------------
+
+The changes are listed below, each with the record that gives its figures.
+
+=============== =============================================================
+Run             Change
+=============== =============================================================
+R29             The three faults and their causes, the repair of each, the
+                bench cases that fail before it, four layouts of the flow on
+                the repaired RTL, and the record runs of both grades.
+R30             Release run of both grades on the new layout.
+=============== =============================================================
+
+Each release is tagged on the commit that records its release run, as
+listed below.
+
+======= ==== ============== ==============
+Release Tag  Commit         Record
+======= ==== ============== ==============
+1.6     v1.6 records R30    R30
+1.5     v1.5 b8be032        R28
+1.4     v1.4 7558a83        R26
+1.3     v1.3 001296b        R24
+1.2     v1.2 96399fd        R22
+1.1     v1.1 4dc2dd4        R19
+1.0     v1.0 25941db        R11
+======= ==== ============== ==============
+
+1.2 Known limits
+----------------
+
+The 1.5 GHz grade's worst setup slack is +0.16 ps, against +8.3 ps in
+release 1.5 and the +10 ps aimed at since release 1.2. Its paths run from
+``rep_ready[0]`` to the lane registers, through repeaters along the way from
+the pin, as in every release. Through the slow model the same input reads
+0.004 ps short of its budget at 666 ps, and the views' shift-mode setup lies
+2.01 ps from sign-off's against a 2 ps tolerance, so the hand-off check is a
+recorded miss. The ``axi_clk`` middle at ``SS_eol`` lies 6.1 ps after
+release 1.0's, beyond the 5 ps that the chip's tree absorbs, so a chip
+balanced against release 1.0 takes the new insertion delay (integration
+guide, section 3.2). The bench cannot see the edge at which the
+core takes a clear, so the clear's look-ahead at the header port is not
+checked. The layout has no spare cells for a later metal-only change. A
+counter read that issues at the edge where its wait reaches eight slots
+still closes one slot (the Hermon-BFER design review, H4). The deck's
+coverage of the die stays as recorded in R18, and power, IR drop and macro
+slacks rest on the SRAMs' typical-only models.
+
+2. Release 1.5
 ==============
 
 Release 1.5 adds the control bit ``CTRL.PROTO_DROP`` (bit 2). While it is 1,
@@ -26,13 +116,13 @@ signal and supply pin are those of release 1.4. The new register joins
 chain 1, which becomes 894 long with polarity true. The RTL, model and
 testbench changes are patches applied after those of release 1.3, which
 stay as they were. The figures stand in the README and in record R28, and
-the Hermon-BFER integration guide (sections 5.2 and 13) describes what a
-user of 1.4 must know. The hand-off views' port budgets now count from the
+the Hermon-BFER integration guide of that release described what a user of
+1.4 must know. The hand-off views' port budgets now count from the
 registers that sign-off took at the mean clock arrival, so the views are
-written after sign-off (integration guide, section 6.2). Release 1.5 is tagged ``v1.5`` on the commit that
+written after sign-off. Release 1.5 is tagged ``v1.5`` on the commit that
 records R28.
 
-1.1 Changes since release 1.4
+2.1 Changes since release 1.4
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -69,7 +159,7 @@ Release Tag  Commit         Record
 1.0     v1.0 25941db        R11
 ======= ==== ============== ==============
 
-1.2 Known limits
+2.2 Known limits
 ----------------
 
 The leaf's other sinks move by up to 2.2 ps at ``SS_eol`` against the 1 ps
@@ -85,7 +175,7 @@ release 1.2. The deck's coverage of the die stays as recorded in R18.
 Mutants 94 and 103 still survive, and power, IR drop and macro slacks rest
 on the SRAMs' typical-only models.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 adds spare cells to the database of the 1.3 layout, so that a
@@ -101,11 +191,11 @@ database, DEF and GDS are the hand-off from this release on, with a spare
 map beside the views. The outline, every signal pin and every supply pin
 are those of release 1.0, and every functional port cycle is that of
 release 1.3. The figures stand in the README and in record R26,
-and the Hermon-BFER integration guide (sections 11 and 12) describes how a
+and the Hermon-BFER integration guide of that release described how a
 change uses the spares and what a user of 1.3 must know. Release 1.4 is
 tagged ``v1.4`` on the commit that records R26.
 
-2.1 Changes since release 1.3
+3.1 Changes since release 1.3
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -138,7 +228,7 @@ Release Tag  Commit         Record
 1.0     v1.0 25941db        R11
 ======= ==== ============== ==============
 
-2.2 Known limits
+3.2 Known limits
 ----------------
 
 No branch through the spares has been timed. The branch of release 1.3
@@ -151,7 +241,7 @@ coverage of the die stays as recorded in R18. Mutants 94 and 103 still
 survive, and power, IR drop and macro slacks rest on the SRAMs' typical-only
 models.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 adds the control bit ``CTRL.MISS_DROP``, with which route
@@ -165,11 +255,11 @@ clock net but the new register's leaf wired as in 1.2. The ECO database,
 DEF and GDS are the hand-off from this release on. The outline, every
 signal pin and every supply pin are those of release 1.0, and with the bit
 at 0 every functional port cycle is that of release 1.2. The figures stand
-in the README and in record R24, and the Hermon-BFER integration guide
-(section 10) lists what a user of 1.2 must know. Release 1.3 is tagged
+in the README and in record R24, and the Hermon-BFER integration guide of
+that release listed what a user of 1.2 must know. Release 1.3 is tagged
 ``v1.3`` on ``001296b``, the commit that records R24.
 
-3.1 Changes since release 1.2
+4.1 Changes since release 1.2
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -189,7 +279,7 @@ R24   Release run of both grades on the ECO database, with the
       bad case, measures the SLVT share of the ECO layout.
 ===== =============================================================
 
-3.2 Known limits
+4.2 Known limits
 ----------------
 
 The 1.5 GHz grade's setup margin stays short of the +10 ps aimed at in
@@ -201,7 +291,7 @@ than 1 ps and the buffer was left alone. The deck's coverage of the die
 stays as recorded in R18. Mutants 94 and 103 still survive, and power, IR
 drop and macro slacks rest on the SRAMs' typical-only models.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is the layout of the release run R22. The same GDS, abstract
@@ -210,11 +300,11 @@ and pins sign off at 1.4 GHz (714 ps) under the unchanged limits and as a
 both. The outline, every signal pin, every supply pin and the cycle
 behaviour at the ports are those of release 1.0, and each clock's middle
 lies within 2.1 ps of release 1.0's. The figures of the release stand in
-the README and in record R22, and the Hermon-BFER integration guide
-(sections 8 and 9) gives the grade and each figure that moved. Release 1.2
+the README and in record R22, and the Hermon-BFER integration guide of that
+release gave the grade and each figure that moved. Release 1.2
 is tagged ``v1.2`` on ``96399fd``, the commit that records R22.
 
-4.1 Changes since release 1.1
+5.1 Changes since release 1.1
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -235,7 +325,7 @@ R21   Synthesis and layout aim at 666 ps, the constraints' new
 R22   Release run of both grades.
 ===== =============================================================
 
-4.2 Known limits
+5.2 Known limits
 ----------------
 
 The 666 ps grade signs off with +5.6 ps of setup slack at SS_eol,
@@ -248,19 +338,19 @@ on this layout are listed in record R22. The two surviving control mutants
 are explained by reasoning in the testbench report, and no proof at the
 block's ports has decided them.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is the layout of the release run R19. It keeps the RTL, the
 constraints, the outline, every signal pin and every supply pin of release
 1.0, so a chip placed against release 1.0 needs nothing new. The figures of
 the release stand in the README and in record R19, and the Hermon-BFER
-integration guide (section 7) lists each figure that moved. The first
+integration guide of that release listed each figure that moved. The first
 release run of 1.1, R16, left the hold-cell target and one hand-off
 comparison missed; the layout of R19 replaces it, and the tag ``v1.1`` now
 marks the commit that records R19, ``4dc2dd4``.
 
-5.1 Changes since release 1.0
+6.1 Changes since release 1.0
 -----------------------------
 
 The changes are listed below, each with the record that gives its figures.
@@ -300,7 +390,7 @@ R18   The deck ran on fourteen draws of the release layout, seven of
 R19   Release run.
 ===== =============================================================
 
-5.2 Known limits
+6.2 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'
@@ -313,7 +403,7 @@ deck judged 67.0% of the die's windows over all draws of the release
 layout. The two surviving control mutants are explained by reasoning in the
 testbench report, and no proof at the block's ports has decided them.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is the layout of the release run R11, signed off at the
@@ -322,7 +412,7 @@ The RTL and the outline are those of run R06, the first sign-off pass. The
 figures of the release stand in the README and in record R11. It is tagged
 ``v1.0`` on commit ``25941db``.
 
-6.1 Views
+7.1 Views
 ---------
 
 ``make views`` builds the hand-off views of the routed block in
@@ -346,7 +436,7 @@ View                 Contents
 ``make handoff-check`` times the views on their own against sign-off's
 slack and reads the abstract and models into a small top.
 
-6.2 Changes since R06
+7.2 Changes since R06
 ---------------------
 
 The changes since the first sign-off pass are listed below, each with the
@@ -370,7 +460,7 @@ R10   The proof harness for surviving mutants refutes a control.
 R11   Release run and the integration guide.
 ===== =============================================================
 
-6.3 Known limits
+7.3 Known limits
 ----------------
 
 Power, IR drop and every slack through an SRAM rest on the SRAMs'
