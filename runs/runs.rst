@@ -48,6 +48,11 @@ R26   369ea48    release pass   +6.0     0        +10.7  n/a      0     67,213  
 R27   70d6f6e    metal plan     n/a      n/a      n/a    n/a      n/a   67,213      r27_metal_plan
 R28   08bf12a    sign-off pass  +8.3     0        +10.6  n/a      0     67,213      r28_release
 R28   9ef32ef    release pass   +8.3     0        +10.6  n/a      0     67,213      r28_release
+R29   f20bff3    sign-off slack -21.4    -483     -7.7   n/a      n/a   n/a         r29_port_repair
+R29   81eb644    sign-off slack +18.0    0        +9.2   n/a      n/a   n/a         r29_port_repair
+R29   80c41c6    sign-off pass  +13.7    0        +2.3   n/a      0     66,765      r29_port_repair
+R29   1bce5f2    sign-off slack +0.2     0        +10.8  n/a      n/a   66,795      r29_port_repair
+R30   5a4e105    release pass   +0.2     0        +10.8  n/a      0     66,795      r30_release
 ===== ========== ============== ======== ======== ====== ======== ===== =========== =========================
 
 The DRC column counts the router's markers; R05's run of the kit's deck
@@ -81,4 +86,8 @@ second the release run of record. From R27 on the layout is R26's with
 the metal-only change of ``CTRL.PROTO_DROP``, which adds no cell, so its
 area is R26's; R27's row is the plan. R28's first row is the pair of
 record runs, and its second the release run of record, after the views
-took sign-off's reference registers.
+took sign-off's reference registers. From R29 on the layout is a new run
+of the flow on the repaired RTL. R29's rows are its layouts L2, L3, L4 and
+L6: L4 is the first pair of record runs, whose own proof and hand-off top
+check failed, and L6 the layout whose figures were recorded again; L6's DRC
+is that of R30. R30's row is the release run of record.
