@@ -88,6 +88,11 @@ netlist against the RTL, the hand-off checks' bad cases, the pin check with
 0 differences and its bad case, the census (3,438 cells added for hold) and
 its bad case, and the hold ECO's bad case.
 
+After the run, ``4c5addb`` corrected two comments in the constraints
+(``bfer_flow.sdc`` and ``bfer_func.sdc``) and changed no constraint. The
+layout rebuilt from scratch in the development tree with those files has
+the same DEF digest, ``cef90fa9``, so this run stands for the release.
+
 4. Continuous integration
 =========================
 
