@@ -100,7 +100,9 @@ CI (``.ci/run``) ran on a clean clone of ``5a4e105`` with an empty HOME,
 beside the release run's sign-off, and passed all 18 steps in 26.7 minutes.
 Its hand-off top check passed, because CI writes the views without
 sign-off's reference registers, so its port budgets count from the
-registers of its own arrival sessions.
+registers of its own arrival sessions. A second CI run, on a clean clone of
+``df40890`` with the documents of this release, passed the same 18 steps in
+18.5 minutes with the machine to itself.
 
 5. Not checked
 ==============
